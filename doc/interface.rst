@@ -1,0 +1,366 @@
+Interface of fps_engine
+=======================
+
+``fps_engine`` loads a cloud of up to 4,096 points over a 128-bit valid/ready
+stream, picks up to 1,024 centroids by farthest-point sampling and sends 32
+neighbor records for every centroid on a second 128-bit stream. You configure
+and start it over an 8-bit register ring. This page gives what you see at
+every port and register. The plan gives the internal structure.
+
+Conventions
+-----------
+
+A transfer on a valid/ready port happens at a rising edge of ``clk`` at which
+both valid and ready are high. Cycle numbers count rising edges of the clock
+named. ``W`` is the number of point words of a job, ``ceil(N / LANES)``, and
+``LANES`` is 16.
+
+Ports
+-----
+
+============================ ===== ===== ========== =======================================
+Port                         Dir   Width Clock      Notes
+============================ ===== ===== ========== =======================================
+``clk``                      in    1     --         core clock, 1.375 GHz
+``rst_n``                    in    1     async      core reset, active low
+``ring_clk``                 in    1     --         ring clock, 100 MHz, asynchronous to clk
+``ring_rst_n``               in    1     async      ring reset, active low
+``ring_in_valid``            in    1     ring_clk   flit valid
+``ring_in_data``             in    8     ring_clk   flit
+``ring_out_valid``           out   1     ring_clk   registered
+``ring_out_data``            out   8     ring_clk   registered
+``in_valid``                 in    1     clk        load beat valid
+``in_data``                  in    128   clk        load beat, registered at the port
+``in_ready``                 out   1     clk        registered
+``out_valid``                out   1     clk        registered
+``out_data``                 out   128   clk        from the skid FIFO's read multiplexer
+``out_ready``                in    1     clk        registered for the stall, and raw for the FIFO read
+``scan_en``                  in    1     --         0 in functional mode
+``scan_mode``                in    1     --         0 in functional mode
+``scan_in``                  in    32    --         scan chain inputs
+``scan_out``                 out   32    --         scan chain outputs
+============================ ===== ===== ========== =======================================
+
+Every input and output is registered at its port with three exceptions:
+
+* ``out_ready`` also drives the FIFO's read pointer and the next value of
+  ``out_valid``, so that a record leaves in the cycle in which ``out_valid``
+  and ``out_ready`` are both high.
+* ``out_data`` comes from the FIFO's entry registers through its 4:1 read
+  multiplexer.
+* ``in_valid`` also drives the load unit's beat counter and the next value of
+  ``in_ready``, so that ``in_ready`` falls in the cycle after the last beat.
+
+Load stream
+-----------
+
+A beat carries two points. Point ``2k`` of the beat occupies bits 63:0 and
+point ``2k + 1`` bits 127:64. Each half is laid out as follows.
+
+====== ==================================================
+Bits   Field
+====== ==================================================
+15:0   x, signed, in 1/256 m
+31:16  y, signed
+47:32  z, signed
+63:48  attribute, unsigned
+====== ==================================================
+
+A job takes exactly ``ceil(N / 2)`` beats. For odd ``N`` the upper half of
+the last beat is ignored. ``in_ready`` is high only in the load phase of a
+job, and it is low from the cycle after the last beat is transferred. A
+source that holds ``in_valid`` high across the end of a load keeps its next
+beat, because ``in_ready`` is already low in the following cycle. A beat
+offered while no job is loading is simply not accepted. Points are numbered
+in the order in which they arrive, from 0.
+
+Output stream
+-------------
+
+Every centroid gives one group of 32 records, in the order in which the
+centroids were picked. Within a group the records leave in slot order 0 to
+31. Each record is one 128-bit beat.
+
+======= ======================================================
+Bits    Field
+======= ======================================================
+9:0     centroid number (0 to M - 1, the order of picking)
+14:10   slot (0 to 31)
+15      pad flag
+27:16   point index
+44:28   offset x, point minus centroid, signed 17 bits
+61:45   offset y, signed 17 bits
+78:62   offset z, signed 17 bits
+94:79   attribute of the point
+127:95  zero
+======= ======================================================
+
+A point is a hit when its exact squared distance to the centroid is at most
+the programmed squared radius. The hits fill the slots in point order. When a
+group has ``K`` hits with ``K < 32``, slots ``K`` to 31 are copies of the
+record in slot 0 with the pad flag set and their own slot numbers. Hits after
+the 32nd are dropped. The centroid itself is always a hit, so slot 0 is never
+a pad.
+
+The sink may hold ``out_ready`` low for any number of cycles, before or after
+``out_valid`` rises, and no record is lost or repeated. ``out_valid`` never
+falls without a transfer while the engine is out of reset.
+
+Operation
+---------
+
+Sampling
+~~~~~~~~
+
+The squared distance between points ``p`` and ``q`` is
+``(xp - xq)^2 + (yp - yq)^2 + (zp - zq)^2``, exact in 34 bits. Each point
+keeps a minimum ``min[i]``, which starts at ``2^32 - 1``. The first centroid
+``c[0]`` is the programmed first index. Iteration ``k`` (1 to M - 1)
+broadcasts ``c[k - 1]``, sets ``min[i]`` to the smaller of ``min[i]`` and the
+squared distance to ``c[k - 1]`` saturated to ``2^32 - 1``, for every point
+``i < N``, and picks ``c[k]`` as the point with the largest ``min[i]``. Ties
+go to the lower index. A point that is already a centroid has a minimum of 0,
+so it is picked again only when every minimum is 0. M centroids take M - 1
+iterations, and M = 1 takes none.
+
+An iteration takes exactly ``W + 12`` cycles from one broadcast to the next,
+and sampling never waits for the output stream.
+
+Query
+~~~~~
+
+For each centroid in turn, every point ``i < N`` is compared with the
+programmed squared radius (34 bits, unsigned). The group's records are sent as
+described above. A sweep of a group takes ``W + 1`` cycles, but a group's sweep
+starts only when one of the two record buffers is free, so a small cloud is
+limited by the output stream (32 cycles a group) rather than by the sweep.
+
+Job limits
+~~~~~~~~~~
+
+A start command is refused, with the refused bit set and no job started, when
+any of the following holds. The checks use the values that the core captures
+with the command.
+
+* ``N`` is 0 or greater than 4,096.
+* ``M`` is 0 or greater than the smaller of ``N`` and 1,024.
+* The first index is ``N`` or greater.
+* A job is running.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+The ring carries 8-bit flits with no back-pressure. Every flit that the engine
+forwards leaves on ``ring_out_*`` exactly one ``ring_clk`` cycle after it
+entered on ``ring_in_*``. A run is a maximal sequence of consecutive cycles in
+which ``ring_in_valid`` is high. A packet is a run of exactly eight flits.
+
+====== =============================================================
+Flit   Content
+====== =============================================================
+0      route: bit 7 taken, bits 6:0 hop count
+1      header: bits 7:4 length (must be 8), bit 0 write (1) or read (0),
+       bits 3:1 reserved (sent as 0, ignored)
+2      register address
+3 to 7 data, least significant byte first (flit 3 holds bits 7:0)
+====== =============================================================
+
+The engine changes a packet as it passes.
+
+* Route flit with the taken bit set: forwarded unchanged.
+* Route flit with hop count 0 and taken clear: the engine takes the packet and
+  forwards the flit with the taken bit set.
+* Route flit with a non-zero hop count and taken clear: forwarded with the hop
+  count decremented by 1.
+* Flits 1 and 2: forwarded unchanged.
+* Data flits of a read that the engine takes: replaced by the bytes of the
+  addressed register (zero for an unused address).
+* Any other flit, including flits past the eighth of a long run: forwarded
+  unchanged.
+
+A write that the engine takes acts in the ``ring_clk`` cycle after the run's
+last flit (the idle cycle that ends the run), and only if the run had exactly
+the length in its header, that length is 8, and the engine forwarded the whole
+run. Otherwise the run is discarded with no effect. A read has no side effect,
+and the bytes of one read all come from one snapshot of the registers.
+
+Registers
+~~~~~~~~~
+
+======= ================= ====== ===== ===========================================
+Address Name              Access Width Content
+======= ================= ====== ===== ===========================================
+0x00    CONTROL           W      1     bit 0: write 1 to start a job
+0x01    POINT_COUNT       R/W    13    N
+0x02    CENTROID_COUNT    R/W    11    M
+0x03    FIRST_INDEX       R/W    12    first centroid index
+0x04    RADIUS_SQ         R/W    34    squared query radius
+0x08    STATUS            R      8     see below
+0x09    LOAD_CYCLES       R      32    cycles of the load phase of the last job
+0x0A    SAMPLE_CYCLES     R      32    cycles of the sampling phase
+0x0B    QUERY_CYCLES      R      32    cycles of the query phase
+0x0C    ITERATION_MAX     R      32    longest sampling iteration, in cycles
+0x0D    INFO              R      16    bits 4:0 LANES, bits 15:8 revision (1)
+======= ================= ====== ===== ===========================================
+
+A write sets the register's low bits from the packet's data and ignores the
+rest. Reads of CONTROL, of unused addresses and of unused high bits return 0.
+Writes to read-only or unused addresses are ignored.
+
+The configuration registers (POINT_COUNT, CENTROID_COUNT, FIRST_INDEX and
+RADIUS_SQ) have no reset value. You must write them before the first start
+command, and they keep their values through either reset. A write to one of
+them is ignored while a start command is in flight (STATUS bit 6).
+
+STATUS bits:
+
+===== ==================== =====================================================
+Bit   Name                 Meaning
+===== ==================== =====================================================
+0     busy                 a job is running
+2:1   phase                0 idle, 1 load, 2 sampling, 3 query
+3     refused              the last start command was refused
+4     dropped              a start command was dropped by a core reset
+5     done                 a job has ended since the last accepted command
+6     pending              a start command is in flight to the core
+7     snapshot_dropped     a status snapshot was discarded after a ring reset
+===== ==================== =====================================================
+
+Bits 3 and 4 clear when a command is accepted. Bit 5 sets when a job's last
+record is transferred and clears when a command is accepted. Bit 7 clears at
+the next start command.
+
+Counters
+~~~~~~~~
+
+The counters clear when a command is accepted and saturate at ``2^32 - 1``.
+
+* LOAD_CYCLES counts the cycles in which the job is in its load phase. It
+  includes the cycle in which ``in_ready`` first rises and ends with the
+  cycle in which the last point word is written.
+* SAMPLE_CYCLES counts the cycles of the sampling phase, which follows the
+  load phase directly and ends when the last centroid index has been written.
+  It equals ``(M - 1) * (W + 12)`` plus at most 24 cycles.
+* QUERY_CYCLES counts the cycles of the query phase, which follows the
+  sampling phase directly and ends with the cycle in which the last record is
+  transferred.
+* ITERATION_MAX is the largest number of cycles between two consecutive
+  loads of the broadcast register in the sampling phase, and 0 when M = 1.
+
+The three phase counters add up to the number of cycles from the cycle in
+which ``in_ready`` first rises to the cycle of the last record's transfer,
+both included, within 4 cycles.
+
+Command and status
+~~~~~~~~~~~~~~~~~~
+
+A write of 1 to CONTROL bit 0 raises a request to the core, unless one is
+already in flight, in which case the write is ignored. The core captures the
+configuration registers when it acknowledges, decides whether to accept or
+refuse the command and then completes a four-phase handshake. STATUS bit 6 is
+high from the write until the handshake has completed on the ring side.
+
+The core sends a snapshot of its status bits and counters to the ring side
+continuously: it starts a new snapshot handshake whenever the previous one
+completes, also when idle. The ring side takes a snapshot only when no run is
+in progress on the ring, so that a read returns one consistent snapshot. A
+change in the core reaches the STATUS and counter registers within 16
+``ring_clk`` cycles while the ring is idle.
+
+Resets
+------
+
+Both reset inputs are asynchronous and active low. Each is synchronized in
+its own domain by two flip-flops and then used as a synchronous reset.
+
+Timing of a reset
+~~~~~~~~~~~~~~~~~
+
+Let edge ``A`` be the first rising edge of the domain's clock at which the
+reset input is sampled low.
+
+* From edge ``A + 1`` the domain's ready and valid outputs are low
+  (``in_ready``, ``out_valid`` for the core, ``ring_out_valid`` for the ring),
+  so no port takes part in a transfer at edge ``A + 2`` or later.
+* At edge ``A + 2`` and at every edge while the synchronized reset is active,
+  all control registers of the domain, the port registers included, take
+  their reset values. The domain is in reset from edge ``A + 2``. The
+  assertion latency is therefore 2 edges.
+* Let edge ``B`` be the first edge at which the input is sampled high again.
+  The domain's logic leaves reset at edge ``B + 2``, the first edge at which
+  the registers are no longer cleared. Ports can take part in a transfer from
+  edge ``B + 3``.
+
+The minimum length of each reset is 4 cycles of its domain's clock (the input
+sampled low at 4 consecutive rising edges). Two edges flush the reset
+synchronizer from any start state, and two more fill the handshake
+synchronizers of the domain with true values, so that the rules below hold
+from any start state. A shorter pulse may or may not reset the domain.
+
+In ``shift`` mode (``scan_mode`` high) the synchronizers are bypassed and the
+reset inputs act directly.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset ends the running job. Its remaining records are not sent, the
+FIFO is emptied and ``in_ready`` and ``out_valid`` are low. The core's status
+returns to idle with the counters at 0. The ring registers and any packet in
+progress are not affected.
+
+If a start request is high when the core leaves reset (seen by the core's
+synchronizer in the first cycle after reset), the core acknowledges it without
+acting on it and sets the dropped bit. A request that rises in the last two
+cycles of a core reset may run or be dropped; the dropped bit tells which.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset clears STATUS bits 6 and 7 and the ring node's packet state,
+holds ``ring_out_valid`` low, and leaves a running job to finish. The
+configuration registers keep their values. A start request in flight is
+withdrawn; if the core saw it first, the job runs. After the reset the engine
+forwards and decodes only runs that begin after an idle cycle, so the rest of
+a run that was in progress when the reset ended is neither forwarded nor
+decoded. If a snapshot request from the core is high when the ring side leaves
+reset, the ring side acknowledges it, discards the snapshot and sets STATUS
+bit 7. The next snapshot follows at once, because the core repeats them.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain behaves as if reset alone. No job starts, no handshake is left
+waiting and both domains are idle once both resets have ended.
+
+Where requests meet
+-------------------
+
+==================================================== ==============================================
+Case                                                 Outcome
+==================================================== ==============================================
+Start command while a job runs                       refused (bit 3), the job continues
+Start command while a request is in flight           ignored
+Configuration write while a request is in flight     ignored
+Configuration write while a job runs                 takes effect, used by the next command only
+Ring read of a counter that is changing              one consistent snapshot for the whole packet
+Core reset during the command handshake              handshake completes, command dropped (bit 4)
+Ring reset during the command handshake              request withdrawn; job runs only if the core had seen it
+Ring reset during a snapshot handshake               snapshot discarded (bit 7), next one follows
+Output stall at a group boundary or in a group       records continue in order, none lost
+``out_ready`` low during load or sampling            no effect on those phases
+Load beat offered while not loading                  not accepted (``in_ready`` low)
+Load beat at the edge after the last beat            not accepted
+==================================================== ==============================================
+
+Scan
+----
+
+In ``shift`` mode, ``scan_en`` and ``scan_mode`` are 1 and both clocks are
+driven in phase at 100 MHz. Every clock gate is open. There are 32 chains,
+from ``scan_in[k]`` to ``scan_out[k]``, balanced within 10%. The ring
+domain's flip-flops head chain 0 behind a lockup latch. The scan flip-flops
+of ASAP7 have an inverting output, so a chain may invert data between
+flip-flops; the chain map gives the polarity of each position.

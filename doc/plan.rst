@@ -1,0 +1,199 @@
+fps_engine plan
+===============
+
+``fps_engine`` is a farthest-point sampling and ball-query engine for a 3D
+perception accelerator, which carries two of them. It loads a lidar or radar
+cloud of up to 4,096 points, picks up to 1,024 centroids by farthest-point
+sampling and sends 32 neighbor records for every centroid to the point-feature
+MLP engine. The block is one flat level in ASAP7, closed at 1.375 GHz (727 ps)
+at SS, 0.63 V, 100 C with 5% OCV. It holds 13 SRAM macros and, at 16 lanes,
+about 80,000 standard cells.
+
+This page is the specification of the block's structure: the units, the
+pipeline, the clocks and resets, scan, and the floorplan, with the derivation
+of each main size and margin. What is seen at the ports and registers is
+specified in *Interface of fps_engine*. The customer's targets stand in the
+sign-off limits, and the integration notes give what the chip needs to know.
+
+Data flow
+---------
+
+A job runs in three phases, started by one command on the register ring.
+
+1. Load. The load unit takes two points a beat from the load stream, stages
+   16 points (8 beats) in a 4 x 256-bit register and writes one word to each
+   of the four point banks X, Y, Z and A. Point ``i`` lives in word
+   ``i / 16``, lane ``i mod 16``.
+2. Sampling. Each iteration broadcasts the current centroid to the 16
+   distance lanes and sweeps every point word once. Each lane updates the
+   minimum squared distance of its point in the minimum store, and the argmax
+   tree picks the point with the largest minimum. The winner's coordinates are
+   read back from the point banks and loaded into the broadcast register for
+   the next iteration. Each centroid index is written to the list.
+3. Query. Each listed centroid is broadcast with the squared radius, every
+   point word is swept once, and the lanes flag the hits. The compaction unit
+   keeps the first 32 hits in point order, pads the group and sends its 32
+   records through the skid FIFO to the output stream.
+
+Units
+-----
+
+================== ===================================== =========================================
+Unit               Module                                Function
+================== ===================================== =========================================
+load unit          ``fps_load_unit``                     beat assembly, point bank writes, ``in_ready``
+point store        ``fps_point_store``                   banks X, Y, Z, A; sweep and winner reads
+distance lane      ``fps_distance_lane`` (x16)           difference, square, sum, minimum, radius compare
+minimum store      ``fps_min_store``                     ping-pong sets A and B of four banks each
+argmax tree        ``fps_argmax_tree``                   four compare levels and the running maximum
+control            ``fps_control``                       phases, sweep addresses, list, broadcast, counters
+compaction unit    ``fps_compaction``                    hit ordering, two record buffers, padding
+skid FIFO          ``fps_skid_fifo``                     four entries, ``stall``, output port
+ring node          ``fps_ring_node``                     packets, registers, ring side of handshakes
+core link          ``fps_core_link``                     core side of handshakes, refusals, status bits
+reset units        ``fps_reset_sync``                    reset synchronizers with scan bypass
+wrappers           ``fps_sram_*``, ``fps_clock_gate``,   macros with their clock gates, the ICG cell,
+                   ``fps_sync``                          two-stage synchronizers
+================== ===================================== =========================================
+
+Memories
+--------
+
+=============================== ================== ============ ==========================================
+Instance                        Macro              Words x bits Content
+=============================== ================== ============ ==========================================
+``u_bank_x``, ``_y``, ``_z``    fakeram7_256x256   256 x 256    coordinate of point 16w + l in bits 16l+15:16l
+``u_bank_a``                    fakeram7_256x256   256 x 256    attribute, same layout
+``u_min_a0`` to ``_a3``         fakeram_256x128    256 x 128    minimum of lanes 4g to 4g+3, set A
+``u_min_b0`` to ``_b3``         fakeram_256x128    256 x 128    the same, set B
+``u_list``                      fakeram_256x64     256 x 64     four 16-bit centroid indices a word
+=============================== ================== ============ ==========================================
+
+The macros have no write mask, so every write is a whole word. The kit's
+simulation model ORs a write into the old word and returns X while chip
+enable is low. The project uses its own model of each macro, with the kit's
+pins, in which a write replaces the word. That model is also the sign-off
+model. The macros' Liberty views are typical only, so every timing and power
+figure that rests on them is an estimate.
+
+Each macro's clock passes through its own clock gate. The gate opens for a
+load-unit access, or for a pipeline access while ``stall`` is low. A frozen
+macro therefore gets no edge and keeps its read data.
+
+Sampling loop
+-------------
+
+The sweep issues one point word a cycle. Each row below is one register
+stage, counted from the register that holds the last word's address.
+
+===== ==========================================================
+Stage Register contents
+===== ==========================================================
+0     sweep address of the last word
+1     macro output (read of the last word)
+2     lane input register
+3     differences against the broadcast centroid
+4, 5  squares, in two stages
+6     three-way sum, exact in 34 bits
+7     saturated minimum, which is also the minimum bank's write data
+8-11  argmax tree, one level a stage
+12    running maximum, the winner, which addresses the winner's read
+13    macro output (the winner's coordinates)
+14    capture at the centre
+15    broadcast register, after the 16:1 lane select
+===== ==========================================================
+
+The next sweep's first address is held in the cycle after the winner's read,
+so that its data reaches the lane input register together with the new
+broadcast. Stage 2 of the first word of the next sweep coincides with stage
+15 of the last word of this one, so an iteration takes ``(W - 1) + 15 - 2 = W + 12``
+cycles: 268 at 4,096 points, 12 beyond the 256 words and 4 inside the limit
+of 256 + 16.
+
+The minimum of word ``w`` is written to the write set at stage 7 and read
+again from the same set in the next iteration, about ``W + 12`` cycles later,
+so the ping-pong needs no bypass. The first iteration takes the old minimum as
+``2^32 - 1`` and reads no bank.
+
+In query, the list read and the coordinate read of the next centroid take one
+bubble in the sweep, so a group takes ``W + 1`` cycles.
+
+Stall and freeze
+----------------
+
+``stall`` is registered once, in the skid FIFO at the south port. It is set
+when ``out_ready`` is low and the FIFO holds a record or takes one in that
+cycle. In the following cycle it holds every register of the sweep pipeline:
+the address counters, the list, winner and coordinate reads, the centre
+capture, the broadcast register, the lanes, the argmax tree, the compaction
+unit and the FIFO's write side. The load unit and the ring node are outside
+it.
+
+FIFO occupancy
+~~~~~~~~~~~~~~
+
+While ``out_ready`` is high, a record written in cycle ``k`` is visible in
+cycle ``k + 1`` and leaves then, so the FIFO holds at most one record at the
+end of a cycle. In the first cycle with ``out_ready`` low, the FIFO keeps its
+record and may take one more, because ``stall`` is not yet set. From the next
+cycle the pipeline is held, so the FIFO never holds more than two records.
+The same count holds when ``out_ready`` toggles, because a write needs a
+cycle with ``stall`` low, which follows a cycle with ``out_ready`` high, in
+which a record left. One more register stage on the fan-out of ``stall``
+would raise the peak to three, so the four entries leave that stage for the
+layout if it needs it.
+
+An empty FIFO never raises ``stall``, so a sink that waits for ``out_valid``
+before it raises ready never deadlocks, and load and sampling, which write no
+records, never stall.
+
+Clocks
+------
+
+================ ============ =============================================
+Clock            Period       Domain
+================ ============ =============================================
+``clk``          727 ps       everything except the ring node
+``ring_clk``     10 ns        ring node, ring ports
+================ ============ =============================================
+
+The two clocks are asynchronous. Only single control bits cross between them,
+each through a two-stage synchronizer: the command request and acknowledge
+and the snapshot request and acknowledge. The configuration and snapshot
+buses cross as data held static under those handshakes.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers with an enable are gated through the kit's ICG cell, whose test
+enable is tied to ``scan_en``. Synthesis infers these gates. Each macro's gate
+is instantiated in the macro's wrapper.
+
+Resets
+------
+
+Each reset input is sampled by two flip-flops of its domain and then used as
+a synchronous reset, because the kit's scan flip-flops have no reset pin. The
+domain's ready and valid outputs are gated by the synchronized reset, so they
+fall one edge before the registers are cleared and no port takes part in a
+transfer while the logic behind it is in reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+From an arbitrary start state, the reset synchronizer needs two edges with the
+input low before its output is asserted. The synchronizers of the handshake
+inputs then need two more edges to hold true values, so that the check for a
+request that is already high reads the real request. The minimum length is
+therefore four cycles of the domain's clock. The synchronous reset clears the
+whole pipeline in one edge, so the pipeline adds nothing.
+
+Scan
+----
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, ``clk`` and
+``ring_clk`` are driven in phase at 100 MHz, every clock gate is open and the
+reset synchronizers are bypassed. The 32 chains each cover one column slice of
+the die, sized by flip-flop count, from ``scan_in[k]`` on the north edge to
+``scan_out[k]`` on the south edge. The ring domain's flip-flops head chain 0
+behind a lockup latch.
