@@ -177,7 +177,9 @@ The engine changes a packet as it passes.
   count decremented by 1.
 * Flits 1 and 2: forwarded unchanged.
 * Data flits of a read that the engine takes: replaced by the bytes of the
-  addressed register (zero for an unused address).
+  addressed register (zero for an unused address). This is done for every
+  taken run with header bit 0 clear, whatever its length turns out to be,
+  because each flit leaves before the run's end is known.
 * Any other flit, including flits past the eighth of a long run: forwarded
   unchanged.
 
@@ -207,7 +209,8 @@ Address Name              Access Width Content
 ======= ================= ====== ===== ===========================================
 
 A write sets the register's low bits from the packet's data and ignores the
-rest. Reads of CONTROL, of unused addresses and of unused high bits return 0.
+rest, so the job limits apply to the value cut to the register's width (a
+written N of 8,193 is taken as 1). Reads of CONTROL, of unused addresses and of unused high bits return 0.
 Writes to read-only or unused addresses are ignored.
 
 The configuration registers (POINT_COUNT, CENTROID_COUNT, FIRST_INDEX and
@@ -249,6 +252,9 @@ The counters clear when a command is accepted and saturate at ``2^32 - 1``.
   transferred.
 * ITERATION_MAX is the largest number of cycles between two consecutive
   loads of the broadcast register in the sampling phase, and 0 when M = 1.
+  The sampling phase loads the register with ``c[0]`` and then with the
+  winner of every iteration, the last one included, so M centroids give
+  M - 1 intervals.
 
 The three phase counters add up to the number of cycles from the cycle in
 which ``in_ready`` first rises to the cycle of the last record's transfer,

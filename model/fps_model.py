@@ -1,0 +1,271 @@
+# fps_engine reference model
+
+LANES = 16
+GROUP_SIZE = 32
+MAX_POINTS = 4096
+MAX_CENTROIDS = 1024
+MINIMUM_START = 2**32 - 1
+RADIUS_MAX = 2**34 - 1
+ITERATION_OVERHEAD = 12
+SAMPLE_SLACK = 24
+
+
+def unsigned(value, width):
+    return value & ((1 << width) - 1)
+
+
+def signed(value, width):
+    value = unsigned(value, width)
+    if value >> (width - 1):
+        return value - (1 << width)
+    return value
+
+
+# Load stream
+
+def pack_point(point):
+    x, y, z, attribute = point
+    return unsigned(x, 16) | unsigned(y, 16) << 16 | unsigned(z, 16) << 32 | attribute << 48
+
+
+def unpack_point(half):
+    return (signed(half, 16), signed(half >> 16, 16), signed(half >> 32, 16), unsigned(half >> 48, 16))
+
+
+def pack_beats(points, filler=(0, 0, 0, 0)):
+    """Return the ceil(N / 2) beats of a cloud.
+
+    For odd N the upper half of the last beat is ignored by the engine, and it
+    carries filler.
+    """
+    halves = list(points)
+    if len(halves) % 2:
+        halves.append(filler)
+    beats = []
+    for k in range(0, len(halves), 2):
+        beats.append(pack_point(halves[k]) | pack_point(halves[k + 1]) << 64)
+    return beats
+
+
+def unpack_beats(beats, count):
+    points = []
+    for beat in beats:
+        points.append(unpack_point(beat))
+        points.append(unpack_point(beat >> 64))
+    return points[:count]
+
+
+# Sampling
+
+def squared_distance(p, q):
+    return (p[0] - q[0]) ** 2 + (p[1] - q[1]) ** 2 + (p[2] - q[2]) ** 2
+
+
+def saturated_distance(p, q):
+    return min(squared_distance(p, q), MINIMUM_START)
+
+
+def sample_iterations(points, count, first, distance=saturated_distance):
+    """Yield (minima, winner) for each of the count - 1 iterations."""
+    minima = [MINIMUM_START] * len(points)
+    centroid = first
+    for _ in range(count - 1):
+        broadcast = points[centroid]
+        minima = [min(old, distance(point, broadcast)) for old, point in zip(minima, points)]
+
+        # index() returns the lowest index of the maximum, so ties go low
+        centroid = minima.index(max(minima))
+        yield minima, centroid
+
+
+def sample(points, count, first, distance=saturated_distance):
+    return [first] + [winner for _, winner in sample_iterations(points, count, first, distance)]
+
+
+# Query
+
+def group_hits(points, centroid, radius, distance=squared_distance):
+    """Return every hit of a group in point order, before the 32-hit limit."""
+    center = points[centroid]
+    return [i for i, point in enumerate(points) if distance(point, center) <= radius]
+
+
+def pack_record(number, slot, pad, index, offsets, attribute):
+    value = number | slot << 10 | pad << 15 | index << 16
+    for axis, offset in enumerate(offsets):
+        value |= unsigned(offset, 17) << (28 + 17 * axis)
+    return value | attribute << 79
+
+
+def unpack_record(value):
+    return {
+        "number": unsigned(value, 10),
+        "slot": unsigned(value >> 10, 5),
+        "pad": unsigned(value >> 15, 1),
+        "index": unsigned(value >> 16, 12),
+        "offsets": tuple(signed(value >> (28 + 17 * axis), 17) for axis in range(3)),
+        "attribute": unsigned(value >> 79, 16),
+        "zero": value >> 95,
+    }
+
+
+def group_records(points, number, centroid, radius, distance=squared_distance):
+    hits = group_hits(points, centroid, radius, distance)[:GROUP_SIZE]
+    center = points[centroid]
+    records = []
+    for slot in range(GROUP_SIZE):
+        pad = int(slot >= len(hits))
+        index = hits[0] if pad else hits[slot]
+        point = points[index]
+        offsets = [point[axis] - center[axis] for axis in range(3)]
+        records.append(pack_record(number, slot, pad, index, offsets, point[3]))
+    return records
+
+
+def query(points, centroids, radius, distance=squared_distance):
+    records = []
+    for number, centroid in enumerate(centroids):
+        records += group_records(points, number, centroid, radius, distance)
+    return records
+
+
+def run_job(points, count, first, radius):
+    """Return (centroids, records) of an accepted job."""
+    assert refusal(len(points), count, first) is None
+    centroids = sample(points, count, first)
+    return centroids, query(points, centroids, radius)
+
+
+# Job limits
+
+def refusal(points, centroids, first, busy=False):
+    """Return why a start command is refused, or None when it is accepted.
+
+    The arguments are the register values that the core captures.
+    """
+    if busy:
+        return "job running"
+    if not 1 <= points <= MAX_POINTS:
+        return "point count"
+    if not 1 <= centroids <= min(points, MAX_CENTROIDS):
+        return "centroid count"
+    if first >= points:
+        return "first index"
+    return None
+
+
+# Cycle figures
+
+def words(points):
+    return -(-points // LANES)
+
+
+def iteration_cycles(points):
+    return words(points) + ITERATION_OVERHEAD
+
+
+def iteration_max(points, centroids):
+    # Count the last winner's load of the broadcast register, which ends the last iteration
+    return iteration_cycles(points) if centroids > 1 else 0
+
+
+def sample_cycle_range(points, centroids):
+    low = (centroids - 1) * iteration_cycles(points)
+    return low, low + SAMPLE_SLACK
+
+
+def group_sweep_cycles(points):
+    return words(points) + 1
+
+
+# Register ring
+
+FLIT_COUNT = 8
+DATA_BYTES = 5
+REGISTERS = {
+    0x00: ("CONTROL", "W", 1),
+    0x01: ("POINT_COUNT", "RW", 13),
+    0x02: ("CENTROID_COUNT", "RW", 11),
+    0x03: ("FIRST_INDEX", "RW", 12),
+    0x04: ("RADIUS_SQ", "RW", 34),
+    0x08: ("STATUS", "R", 8),
+    0x09: ("LOAD_CYCLES", "R", 32),
+    0x0A: ("SAMPLE_CYCLES", "R", 32),
+    0x0B: ("QUERY_CYCLES", "R", 32),
+    0x0C: ("ITERATION_MAX", "R", 32),
+    0x0D: ("INFO", "R", 16),
+}
+INFO_VALUE = LANES | 1 << 8
+
+
+def register_bytes(registers, address):
+    """Return the five data bytes that a read of address returns."""
+    _, access, width = REGISTERS.get(address, ("", "", 0))
+    value = unsigned(registers.get(address, 0), width) if "R" in access else 0
+    return [unsigned(value >> (8 * k), 8) for k in range(DATA_BYTES)]
+
+
+def ring_runs(flits):
+    """Yield (start, run) for every run of valid flits (None is an idle cycle)."""
+    start = None
+    for cycle, flit in enumerate(flits + [None]):
+        if flit is not None and start is None:
+            start = cycle
+        if flit is None and start is not None:
+            yield start, flits[start:cycle]
+            start = None
+
+
+def ring_forward(flits, registers, after_reset=False):
+    """Pass a stream of flits through the engine's ring node.
+
+    flits holds one entry a ring_clk cycle, a byte or None for an idle cycle.
+    registers maps addresses to the values of one snapshot. With after_reset
+    the list starts in the first cycle after a ring reset, so a run that is
+    already valid in that cycle is neither forwarded nor decoded.
+
+    Returns (forwarded, writes). forwarded[t] leaves on ring_out one cycle
+    after flits[t] entered, None with ring_out_valid low. writes lists
+    (cycle, address, value) for each write that acts, with value cut to the
+    register width and cycle the idle cycle that ends its run.
+    """
+    forwarded = [None] * len(flits)
+    writes = []
+    for start, run in ring_runs(flits):
+        if after_reset and start == 0:
+            continue
+        out = list(run)
+
+        # Route flit
+        route = run[0]
+        taken = route == 0
+        if route & 0x80 == 0:
+            out[0] = 0x80 if taken else route - 1
+
+        # Substitute read data
+        header = run[1] if len(run) > 1 else None
+        if taken and header is not None and header & 1 == 0 and len(run) > 3:
+            data = register_bytes(registers, run[2])
+            for position in range(3, min(len(run), FLIT_COUNT)):
+                out[position] = data[position - 3]
+        forwarded[start:start + len(run)] = out
+
+        # Decode a write that ended with an idle cycle
+        end = start + len(run)
+        if not taken or header is None or header & 1 == 0 or end >= len(flits):
+            continue
+        if len(run) != FLIT_COUNT or header >> 4 != FLIT_COUNT:
+            continue
+        address = run[2]
+        _, access, width = REGISTERS.get(address, ("", "", 0))
+        if "W" in access:
+            value = sum(run[3 + k] << (8 * k) for k in range(DATA_BYTES))
+            writes.append((end, address, unsigned(value, width)))
+    return forwarded, writes
+
+
+def ring_packet(hops, address, write=False, value=0, taken=False):
+    """Return the eight flits of a packet."""
+    route = hops | (0x80 if taken else 0)
+    header = FLIT_COUNT << 4 | int(write)
+    return [route, header, address] + [unsigned(value >> (8 * k), 8) for k in range(DATA_BYTES)]
