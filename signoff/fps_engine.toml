@@ -4,9 +4,42 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/fps_engine.synth.v"
+synth = "build/synth/fps_engine.v"
 def = "build/fps_engine/6_final.def"
 gds = "build/fps_engine/6_final.gds"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/fps_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fps_engine.shift.sdc"]
+
+# Ports that the locked limits leave out: the same driver and load on every
+# port, the scan ports' budgets in functional mode, and one budget of a fifth
+# of the 10 ns shift period on every port in shift mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # project's own replace-on-write models
 [[macro]]
@@ -20,3 +53,50 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# Scan added by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the test enables of inferred clock gates are added after synthesis; scan_en low is functional mode"
+
+# Lockup latch of scan chain 0
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch on ring_clk that passes the last ring-domain bit of scan chain 0 to the core domain half a cycle late"
+
+# Handshakes between the clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.command_request*", "u_ring_node.snapshot_acknowledge*"]
+reason = "four-phase handshake from the ring into the core's two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_link.command_acknowledge*", "u_core_link.snapshot_request*"]
+reason = "four-phase handshake from the core into the ring's two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_*"]
+reason = "configuration is static while the command request is high and is captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link.snapshot_status*", "u_core_link.snapshot_load_cycles*", "u_core_link.snapshot_sample_cycles*", "u_core_link.snapshot_query_cycles*", "u_core_link.snapshot_iteration_max*"]
+reason = "the status snapshot is static while the snapshot request is high and is captured once the synchronized request is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset pins bypass the synchronizers and are timed as inputs; the tester holds them inactive while shifting"

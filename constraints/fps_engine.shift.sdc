@@ -1,0 +1,76 @@
+# fps_engine scan shift mode
+
+# Clock tree state
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+set shift_period 10000
+
+# Core clock
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Ring clock, driven in phase with the core clock
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
+set_clock_uncertainty -setup 22 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test pins
+# scan_en is held high in shift mode, which selects the scan input of every flop and opens every
+# clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# scan_mode is held high in shift mode, which bypasses the reset synchronizers with the reset pins.
+set_case_analysis 1 [get_ports scan_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival
+# Only the chains carry data in shift, so every port gets the same budget of a fifth of the period.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+set port_budget 2000
+
+# Scan chains
+set_input_delay {*}$core_edge -max $port_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max $port_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+
+# Resets, applied straight to the logic through the synchronizer bypass
+set_input_delay {*}$core_edge -max $port_budget [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_edge -max $port_budget [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
+
+# Load and output streams
+set_input_delay {*}$core_edge -max $port_budget [get_ports {in_valid in_data[*] out_ready}]
+set_input_delay {*}$core_edge -min 0 [get_ports {in_valid in_data[*] out_ready}]
+set_output_delay {*}$core_edge -max $port_budget [get_ports {in_ready out_valid out_data[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {in_ready out_valid out_data[*]}]
+
+# Register ring
+set_input_delay {*}$ring_edge -max $port_budget [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_edge -max $port_budget [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
