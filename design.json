@@ -22,24 +22,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.727, "target_ns": 0.727},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.727,
+      "target_ns": 0.727
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fps_engine_tb",
-    "files": ["tb/fps_engine_tb.sv"],
+    "files": [
+      "tb/fps_tb_pkg.sv",
+      "tb/fps_reset_watch.sv",
+      "tb/fps_ring_agent.sv",
+      "tb/fps_load_source.sv",
+      "tb/fps_output_sink.sv",
+      "tb/fps_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls_workload +seed=2",
+      "+test=small64",
+      "+test=limits",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=extremes +seed=4",
+      "+test=ties",
+      "+test=short_load +seed=5"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fps_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/fps_engine.func.sdc"]},
-  "goal": {"figure": "loop_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/fps_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "loop_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -103,7 +103,8 @@ the 32nd are dropped. The centroid itself is always a hit, so slot 0 is never
 a pad.
 
 The sink may hold ``out_ready`` low for any number of cycles, before or after
-``out_valid`` rises, and no record is lost or repeated. ``out_valid`` never
+``out_valid`` rises, and no record is lost or repeated. While ``out_valid`` is
+high and ``out_ready`` low, ``out_data`` holds. ``out_valid`` never
 falls without a transfer while the engine is out of reset.
 
 Operation
@@ -155,7 +156,9 @@ Packets
 
 The ring carries 8-bit flits with no back-pressure. Every flit that the engine
 forwards leaves on ``ring_out_*`` exactly one ``ring_clk`` cycle after it
-entered on ``ring_in_*``. A run is a maximal sequence of consecutive cycles in
+entered on ``ring_in_*``: a flit sampled at ``ring_in_*`` at edge ``e`` is on
+``ring_out_*`` from edge ``e + 1``, so the next node samples it at edge
+``e + 2``. A run is a maximal sequence of consecutive cycles in
 which ``ring_in_valid`` is high. A packet is a run of exactly eight flits.
 
 ====== =============================================================
@@ -314,7 +317,7 @@ Core reset alone
 
 A core reset ends the running job. Its remaining records are not sent, the
 FIFO is emptied and ``in_ready`` and ``out_valid`` are low. The core's status
-returns to idle with the counters at 0. The ring registers and any packet in
+returns to idle with the counters at 0 and the refused and done bits clear. The ring registers and any packet in
 progress are not affected.
 
 If a start request is high when the core leaves reset (seen by the core's
@@ -329,17 +332,21 @@ A ring reset clears STATUS bits 6 and 7 and the ring node's packet state,
 holds ``ring_out_valid`` low, and leaves a running job to finish. The
 configuration registers keep their values. A start request in flight is
 withdrawn; if the core saw it first, the job runs. After the reset the engine
-forwards and decodes only runs that begin after an idle cycle, so the rest of
-a run that was in progress when the reset ended is neither forwarded nor
-decoded. If a snapshot request from the core is high when the ring side leaves
+forwards and decodes only runs whose first flit is sampled at edge ``B + 3``
+or later, after an idle cycle. The rest of a run that was in progress when
+the reset ended, and a run that begins at edge ``B + 1`` or ``B + 2``, is
+neither forwarded nor decoded. If a snapshot request from the core is high when the ring side leaves
 reset, the ring side acknowledges it, discards the snapshot and sets STATUS
 bit 7. The next snapshot follows at once, because the core repeats them.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-Each domain behaves as if reset alone. No job starts, no handshake is left
-waiting and both domains are idle once both resets have ended.
+Each domain behaves as if reset alone. Neither reset starts a job, and no
+handshake is left waiting. A start command whose request rose before the ring
+reset took effect may still run, as with a ring reset alone, when the core's
+reset has ended by the time the request reaches it. Otherwise both domains
+are idle once both resets have ended.
 
 Where requests meet
 -------------------

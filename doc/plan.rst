@@ -197,3 +197,83 @@ reset synchronizers are bypassed. The 32 chains each cover one column slice of
 the die, sized by flip-flop count, from ``scan_in[k]`` on the north edge to
 ``scan_out[k]`` on the south edge. The ring domain's flip-flops head chain 0
 behind a lockup latch.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized cell area at 62% utilization:
+12,713 um2 of cells and 23,110 um2 of macros give 57,779 um2 of core. A 4:1
+core of that area is 481 x 120 um. Rows are taken in steps that keep the
+macros' M4 pins on the routing tracks, which gives a core of 488.16 x
+118.80 um (440 rows) inside a die of 492.48 x 123.12 um, and 61.8%
+utilization at the floorplan. The long edges face north and south.
+
+Macro row
+~~~~~~~~~
+
+The macros are 84 um tall (the list 42 um), so they stand in one row flush
+with the north core edge and leave a south strip of 34.8 um across the whole
+length. The row holds 283.5 um of macros (four of 33.25 um and nine of
+16.72 um). Fixed channels take 88 um: 20 um at each end, and 16 um each for
+the X pins, the load channel and the A and list pins. The four lane-group
+channels share the remaining 117 um, 29.2 um each, which is above the 8 um
+that every pin edge needs.
+
+========== ============= =========== ==========================================
+Macro      Origin x (um) Orientation Pins face
+========== ============= =========== ==========================================
+min_a0     22.16         MY          lane group 0
+min_b0     68.04         R0          lane group 0
+min_a1     84.76         MY          lane group 1
+min_b1     130.64        R0          lane group 1
+bank_x     163.36        R0          the 16 um channel to its west
+bank_y     196.61        MY          the load channel
+bank_z     245.86        R0          the load channel
+bank_a     279.11        MY          the 16 um channel to its east
+list       328.36        R0          the same channel
+min_a2     345.08        MY          lane group 2
+min_b2     390.96        R0          lane group 2
+min_a3     407.68        MY          lane group 3
+min_b3     453.56        R0          lane group 3
+========== ============= =========== ==========================================
+
+Every macro's lower edge is at y = 36.96 um, so its upper edge is flush with
+the north core edge (the list, 42 um tall, at y = 78.96 um).
+
+Set A of each lane group is mirrored, so that both of its minimum banks face
+the group's logic. Rows are cut 2.16 um around every macro. The broadcast,
+the stall, the argmax tree and the point read data all run from the centre
+to both ends, about 240 um each way, so the worst of them is at a far lane.
+
+Pins
+~~~~
+
+``clk`` sits at the middle of the west edge, with the resets, the ring ports,
+``scan_en`` and ``scan_mode``. The load stream sits in an 80 um window at the
+north centre, over the load channel, and the output stream in the same window
+at the south centre, under the compaction unit and the FIFO. ``scan_in[k]``
+sits on the north edge and ``scan_out[k]`` on the south edge at
+``(k + 0.5) / 32`` of the width, so that chain ``k`` runs through its own
+column slice.
+
+Power grid
+~~~~~~~~~~
+
+================== ============================================================
+Layer              Use
+================== ============================================================
+M1, M2             followpin rails of every row
+M5                 straps 0.12 um wide at a 4.32 um pitch across the whole core,
+                   over the macros too, crossing every row and every macro's M4
+                   supply pins
+M8, M9             mesh of 1.6 um straps at a 20 um pitch, the block's supply pins
+vias               stacks from M5 to M8 at a 0.078 um cut pitch, M8 to M9 at 0.114 um
+================== ============================================================
+
+Signals use M1 to M7. The grid is sized for about 140 mW: 79 mW of macros
+(the stated 3, 2 and 1 mW per macro plus about 3.7 mW each of clock energy at
+full rate) and about 60 mW of logic, so about 200 mA a rail and a drop
+within 14 mV at 0.7 V.
