@@ -21,7 +21,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad equiv early image ci-flow FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad equiv early image ci-flow function ci FORCE
 FORCE:
 
 # Content stamps
@@ -114,3 +114,18 @@ $(LAYOUT_DIR)/place.png: $(PLACED_DEF)
 
 # Synthesis through placement, with its checks
 ci-flow: synth equiv place check-floorplan check-floorplan-bad early
+
+# Bench, mutants and the locked files
+FUNCTION_CHECKS = lock,design,bench,mutants
+function:
+	signoff run signoff/fps_engine.toml --only $(FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/function
+
+# Everything that CI runs, one line a step and a count at the end
+ci:
+	bash scripts/ci.sh
+
+# Small picture of the placed design for the README
+doc/images/fps_engine_place.png: $(LAYOUT_DIR)/place.png
+	@mkdir -p doc/images
+	sed 's/-width 3000/-width 2000/; s#$(LAYOUT_DIR)/place.png#$@#' $(LAYOUT_DIR)/place_image.tcl > $(LAYOUT_DIR)/place_image_small.tcl
+	$(call run_picture,$(LAYOUT_DIR)/place_image_small.tcl,$(LOG_DIR)/place_image_small.log)
