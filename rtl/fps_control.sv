@@ -307,9 +307,15 @@ module fps_control
   end
 
   // Collect four indices a list word
+  // Decode the slot into constant selects. A write at a variable offset reads back in netlist form
+  // as a part-select with a negative base, which the simulator evaluates at offset 0.
   always_ff @(posedge clk) begin
     if (advance && sample_read) begin
-      list_word[16*centroid_count[1:0] +: 16] <= {4'd0, centroid_index};
+      for (int slot = 0; slot < 4; slot++) begin
+        if (centroid_count[1:0] == 2'(slot)) begin
+          list_word[16*slot +: 16] <= {4'd0, centroid_index};
+        end
+      end
     end
   end
 
