@@ -231,7 +231,8 @@ Bit   Name                 Meaning
 3     refused              the last start command was refused
 4     dropped              a start command was dropped by a core reset
 5     done                 a job has ended since the last accepted command
-6     pending              a start command is in flight to the core
+6     pending              a start command is in flight, or its acknowledge
+                           has not fallen yet
 7     snapshot_dropped     a status snapshot was discarded after a ring reset
 ===== ==================== =====================================================
 
@@ -277,7 +278,10 @@ continuously: it starts a new snapshot handshake whenever the previous one
 completes, also when idle. The ring side takes a snapshot only when no run is
 in progress on the ring, so that a read returns one consistent snapshot. A
 change in the core reaches the STATUS and counter registers within 16
-``ring_clk`` cycles while the ring is idle.
+``ring_clk`` cycles while the ring is idle. A ring reset leaves the last
+snapshot in place. After power-up, STATUS bits 5:0 and the counters are
+unknown until the first snapshot, which arrives within 16 ``ring_clk`` cycles
+after both resets have ended.
 
 Resets
 ------
@@ -328,7 +332,9 @@ cycles of a core reset may run or be dropped; the dropped bit tells which.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset clears STATUS bits 6 and 7 and the ring node's packet state,
+A ring reset clears STATUS bit 7, the start request and the ring node's
+packet state (bit 6 stays high until an acknowledge that the core has
+already given falls),
 holds ``ring_out_valid`` low, and leaves a running job to finish. The
 configuration registers keep their values. A start request in flight is
 withdrawn; if the core saw it first, the job runs. After the reset the engine

@@ -33,6 +33,9 @@ module fps_compaction_tb;
   // Count cycles and check the idle flag away from the sampling edge
   always @(negedge clk) begin
     cycle++;
+    if (cycle > 30000000) begin
+      $fatal(1, "fps_compaction_tb: FAIL, no progress after %0d cycles", cycle);
+    end
     if (!core_reset && compaction_idle && (pending_records != 0 || group_in_unit)) begin
       report($sformatf("compaction_idle with %0d records outstanding", pending_records));
     end

@@ -215,6 +215,9 @@ module fps_record_path_tb;
 
   always @(negedge clk) begin
     cycle++;
+    if (cycle > 5000000) begin
+      $fatal(1, "fps_record_path_tb: FAIL, no progress after %0d cycles", cycle);
+    end
   end
 
   task automatic run_phase(string name, int mode, int ready, int groups);

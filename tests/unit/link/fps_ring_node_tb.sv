@@ -84,6 +84,9 @@ module fps_ring_node_tb;
 
   always @(negedge ring_clk) begin
     ring_cycle++;
+    if (ring_cycle > 3000000) begin
+      $fatal(1, "fps_ring_node_tb: FAIL, no progress after %0d ring cycles", ring_cycle);
+    end
     if (stimulus.size() != 0) begin
       {ring_in_valid, ring_in_data} <= stimulus.pop_front();
     end else begin

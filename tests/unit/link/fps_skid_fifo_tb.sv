@@ -163,6 +163,9 @@ module fps_skid_fifo_tb;
 
   always @(negedge clk) begin
     cycle++;
+    if (cycle > 2000000) begin
+      $fatal(1, "fps_skid_fifo_tb: FAIL, no progress after %0d cycles", cycle);
+    end
   end
 
   task automatic run_phase(string name, int mode, int source, int ready, int cycles);
