@@ -313,8 +313,12 @@ synchronizer from any start state, and two more fill the handshake
 synchronizers of the domain with true values, so that the rules below hold
 from any start state. A shorter pulse may or may not reset the domain.
 
-In ``shift`` mode (``scan_mode`` high) the synchronizers are bypassed and the
-reset inputs act directly.
+With ``scan_mode`` high the synchronizers are bypassed and each reset input
+acts directly: the domain's registers take their reset values at every edge
+at which the input is low, and its ready and valid outputs are low while the
+input is low. The rule for ring runs after a reset (first flit at edge
+``B + 3`` or later) applies unchanged. ``scan_mode`` is meant for test and
+changes only while both resets are held.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

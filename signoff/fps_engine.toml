@@ -67,6 +67,12 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch on ring_clk that passes the last ring-domain bit of scan chain 0 to the core domain half a cycle late"
 
+# Zero bits of the output record
+[[allow]]
+what = "constant_output"
+names = ["out_data[95]", "out_data[96]", "out_data[97]", "out_data[98]", "out_data[99]", "out_data[100]", "out_data[101]", "out_data[102]", "out_data[103]", "out_data[104]", "out_data[105]", "out_data[106]", "out_data[107]", "out_data[108]", "out_data[109]", "out_data[110]", "out_data[111]", "out_data[112]", "out_data[113]", "out_data[114]", "out_data[115]", "out_data[116]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]", "out_data[124]", "out_data[125]", "out_data[126]", "out_data[127]"]
+reason = "bits 127:95 of a record are zero by the record format, so the FIFO stores only bits 94:0"
+
 # Handshakes between the clock domains
 [[crossing]]
 scheme = "synchroniser"

@@ -22,6 +22,7 @@ module fps_engine_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
 
   // Ports
   logic ring_in_valid;
@@ -94,7 +95,7 @@ module fps_engine_tb;
     .out_data(out_data),
     .out_ready(out_ready),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(32'd0),
     .scan_out(scan_out)
   );
@@ -102,6 +103,7 @@ module fps_engine_tb;
   fps_reset_watch core_watch (
     .clock(clk),
     .reset_n(rst_n),
+    .scan_mode(scan_mode),
     .quiet(core_quiet),
     .cleared(core_cleared),
     .checking(core_checking),
@@ -111,6 +113,7 @@ module fps_engine_tb;
   fps_ring_agent ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .scan_mode(scan_mode),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -136,6 +139,15 @@ module fps_engine_tb;
     .out_data(out_data),
     .out_ready(out_ready)
   );
+
+  // Count every flit on ring_out
+  longint ring_out_flits = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      ring_out_flits <= ring_out_flits + 1;
+    end
+  end
 
   // Core clock, from the period that the run gives
   initial begin
@@ -1507,6 +1519,14 @@ module fps_engine_tb;
       say("both resets in each cycle of the command handshake");
       both_handshake_sweep();
       run_job("small64", result);
+
+      // Resets that act directly, then a job in functional mode
+      say("resets with scan_mode high");
+      scan_mode_resets();
+      set_scan_mode(1'b0);
+      say("scan_mode low again");
+      power_on_reset();
+      run_job("n1", result);
     endtask
 
     static task automatic after_both_resets(input string context_text);
@@ -1582,6 +1602,175 @@ module fps_engine_tb;
       end
       say($sformatf("both resets in the command handshake: %0d jobs ran after the resets", ran));
       say($sformatf("outcome by offset from -40 cycles: %s", outcomes));
+    endtask
+
+    // Resets with scan_mode high
+
+    // Change scan_mode with both resets held long enough to flush the synchronizers
+    static task automatic set_scan_mode(input bit value);
+      @(negedge clk);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (6) @(posedge ring_clk);
+      @(negedge ring_clk);
+      scan_mode = value;
+      repeat (6) @(posedge ring_clk);
+    endtask
+
+    // Check that the first run after a ring reset started at edge B + 3
+    static function automatic void check_start_after_b(input int run, input string context_text);
+      realtime expected_time;
+      expected_time = ring_reset_b_time + 3 * RING_PERIOD;
+      if (ring.run_start_time[run] < expected_time - 0.01 || ring.run_start_time[run] > expected_time + 0.01) begin
+        fail($sformatf("bench: %s: run started at %0.3f, edge B + 3 is %0.3f", context_text, ring.run_start_time[run],
+                       expected_time));
+      end
+    endfunction
+
+    // With scan_mode high, reset the ring node at one flit of a packet and
+    // hold the reset past the packet's end. The node is cleared at the edge
+    // that samples that flit, so the flit before it never leaves, and a read
+    // at the first edge that the ring reset rules allow must be answered.
+    static task automatic ring_reset_direct_at_flit(input int flit, input logic [7:0] route, input logic [39:0] data);
+      logic [7:0] flits [16];
+      int run;
+      int read_run;
+      longint flits_before;
+      longint expected_seen;
+      string context_text;
+      context_text = $sformatf("scan_mode: ring reset at flit %0d of a packet with route 0x%02h", flit, route);
+      ring.build_packet(flits, route, 8'h81, ADDRESS_RADIUS_SQ, data);
+      @(negedge ring_clk);
+      flits_before = ring_out_flits;
+      fork
+        ring.send_run(flits, 8, run);
+        begin
+          repeat (flit + 1) @(negedge ring_clk);
+          ring_reset_now(12);
+        end
+      join
+
+      // Flits sampled up to edge A - 2 leave, the rest are cut
+      expected_seen = flit < 1 ? 0 : (flit > 9 ? 8 : flit - 1);
+      if (ring_out_flits - flits_before != expected_seen) begin
+        fail($sformatf("%s: %0d flits forwarded, expected %0d", context_text, ring_out_flits - flits_before,
+                       expected_seen));
+      end
+      if (ring.run_write_acted[run]) begin
+        fail($sformatf("bench: %s: write modelled as acted", context_text));
+      end
+
+      read_run = ring.driver_runs + 1;
+      ring.expect_register(ADDRESS_RADIUS_SQ, shadow_radius, context_text);
+      check_start_after_b(read_run, context_text);
+    endtask
+
+    // Hold rst_n low for exactly edges rising edges of clk, and check in_ready
+    // and out_valid after every one of them
+    static task automatic core_reset_direct(input int edges, input string context_text, output bit ready_before,
+                                            output bit valid_before);
+      @(negedge clk);
+      ready_before = in_ready;
+      valid_before = out_valid;
+      rst_n = 1'b0;
+      for (int index = 0; index < edges; index++) begin
+        @(posedge clk);
+        if (index == 0) begin
+          core_reset_a_time = $realtime;
+        end
+        @(negedge clk);
+        if (in_ready || out_valid) begin
+          fail($sformatf("%s: in_ready %0d, out_valid %0d after edge A + %0d", context_text, in_ready, out_valid,
+                         index));
+        end
+      end
+      rst_n = 1'b1;
+      @(posedge clk);
+      core_reset_b_time = $realtime;
+    endtask
+
+    static task automatic scan_mode_resets();
+      job_result_t result;
+      logic [7:0] flits [16];
+      int run;
+      bit ready_before;
+      bit valid_before;
+      string context_text;
+      sink.set_mode(SINK_ALWAYS);
+      set_scan_mode(1'b1);
+
+      // Release the ring alone, and write and read a register from edge B + 3
+      say("scan_mode: ring reset released with the core held");
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      ring_reset_b_time = $realtime;
+      repeat (2) @(posedge ring_clk);
+      run = ring.driver_runs + 1;
+      ring.write_checked(ADDRESS_RADIUS_SQ, 40'h1_2345_6789);
+      check_start_after_b(run, "scan_mode: write after the ring reset");
+      shadow_radius = 34'h1_2345_6789;
+      ring.expect_register(ADDRESS_RADIUS_SQ, shadow_radius, "scan_mode: read after the ring reset");
+
+      // Packets for the next nodes, forwarded one cycle later
+      ring.build_packet(flits, 8'h03, 8'h81, ADDRESS_RADIUS_SQ, 40'h0F0F);
+      send_raw(flits, 8, run);
+      ring.build_packet(flits, 8'h80, 8'h80, ADDRESS_RADIUS_SQ, 40'h0F0F);
+      send_raw(flits, 8, run);
+
+      // Ring resets at each flit of a packet for the next node, then of a write for this one
+      say("scan_mode: ring reset at each flit of a packet");
+      for (int flit = 0; flit <= 9; flit++) begin
+        ring_reset_direct_at_flit(flit, 8'h01, 40'h1_0000_0000 | flit);
+      end
+      for (int flit = 0; flit <= 8; flit++) begin
+        ring_reset_direct_at_flit(flit, 8'h00, 40'h2_0000_0000 | flit);
+      end
+
+      // Release the core, which must run a job
+      say("scan_mode: core reset released");
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (4) @(posedge clk);
+      run_job("small64", result);
+
+      // Core resets in load, with records held and with records streaming
+      say("scan_mode: core reset in load");
+      context_text = "scan_mode: core reset in load";
+      job_begin("n4095");
+      while (source.taken < 100) begin
+        @(posedge clk);
+      end
+      source.offer_junk = 1'b1;
+      core_reset_direct(4, context_text, ready_before, valid_before);
+      if (!ready_before) begin
+        fail($sformatf("bench: %s: in_ready was low before the reset", context_text));
+      end
+      after_core_reset(context_text);
+
+      say("scan_mode: core reset with records in the FIFO");
+      context_text = "scan_mode: core reset with records waiting";
+      sink.set_mode(SINK_LOW);
+      job_begin("small64");
+      while (sink.stall_cycles < 20) begin
+        @(posedge clk);
+      end
+      core_reset_direct(4, context_text, ready_before, valid_before);
+      if (!valid_before) begin
+        fail($sformatf("bench: %s: out_valid was low before the reset", context_text));
+      end
+      after_core_reset(context_text);
+
+      say("scan_mode: core reset while records stream");
+      job_begin("small64");
+      while (sink.received < 45) begin
+        @(posedge clk);
+      end
+      core_reset_direct(4, "scan_mode: core reset while records stream", ready_before, valid_before);
+      after_core_reset("scan_mode: core reset while records stream");
+
+      // A job after the direct resets
+      run_job("small64", result);
     endtask
 
   endclass

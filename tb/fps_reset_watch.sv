@@ -4,6 +4,7 @@
 module fps_reset_watch (
   input  logic clock,
   input  logic reset_n,
+  input  logic scan_mode,
   output logic quiet,
   output logic cleared,
   output logic checking,
@@ -18,8 +19,10 @@ module fps_reset_watch (
   // The synchronized reset is active at edge e when the pin was low at e - 2,
   // so the registers are cleared at that edge and the ready and valid outputs
   // are low when sampled at e (edges A + 2 to B + 2 of the specification).
-  assign cleared = history[1];
-  assign quiet = history[1] | history[2];
+  // With scan_mode high the pin clears the registers at the edge itself, so
+  // the outputs are low when sampled at edges A + 1 to B.
+  assign cleared = scan_mode ? !reset_n : history[1];
+  assign quiet = scan_mode ? history[0] : history[1] | history[2];
 
   // Judge nothing before the first reset reaches the logic
   assign checking = started | history[1];

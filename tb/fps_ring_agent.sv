@@ -4,6 +4,7 @@
 module fps_ring_agent (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic scan_mode,
   output logic ring_in_valid,
   output logic [7:0] ring_in_data,
   input  logic ring_out_valid,
@@ -91,6 +92,12 @@ module fps_ring_agent (
     counts = started && !low_history[1] && !low_history[0] && !now_low;
     quiet = low_history[1] || low_history[2];
 
+    // With scan_mode high the pin clears the node and its output at the edge
+    // itself, one edge before the output mask of the synchronized reset
+    if (scan_mode) begin
+      quiet = low_history[0];
+    end
+
     // Check the forwarded stream
     expected = pipe[0];
     if (started) begin
@@ -113,6 +120,13 @@ module fps_ring_agent (
     end
     pipe[0] = pipe[1];
     next = NOTHING;
+
+    // With scan_mode high the flit sampled at the last edge never leaves
+    if (scan_mode && now_low && pipe[0].valid) begin
+      run_forwarded[pipe[0].run] = run_forwarded[pipe[0].run] - 1;
+      forwarded_flits = forwarded_flits - 1;
+      pipe[0] = NOTHING;
+    end
 
     // Follow the input runs
     if (!started) begin
@@ -158,7 +172,9 @@ module fps_ring_agent (
     end else begin
       if (previous_valid && current_run > 0) begin
         run_idle_time[current_run] = $realtime;
-        run_write_acted[current_run] = run_ok && taken && header[0] && header[7:4] == 4'd8 && position == 7;
+        // With scan_mode high a reset at the idle edge cuts the last flit
+        run_write_acted[current_run] = run_ok && !(scan_mode && now_low) && taken && header[0]
+                                     && header[7:4] == 4'd8 && position == 7;
         if (run_forwarded[current_run] > 0 && run_forwarded[current_run] < run_length[current_run]) begin
           truncated_runs = truncated_runs + 1;
           if (run_forwarded[current_run] == 8) begin
