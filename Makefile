@@ -129,3 +129,6 @@ doc/images/fps_engine_place.png: $(LAYOUT_DIR)/place.png
 	@mkdir -p doc/images
 	sed 's/-width 3000/-width 2000/; s#$(LAYOUT_DIR)/place.png#$@#' $(LAYOUT_DIR)/place_image.tcl > $(LAYOUT_DIR)/place_image_small.tcl
 	$(call run_picture,$(LAYOUT_DIR)/place_image_small.tcl,$(LOG_DIR)/place_image_small.log)
+
+# Back-end stages, from the placed design to GDS and the own checks
+include flow/backend.mk

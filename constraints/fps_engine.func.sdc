@@ -71,8 +71,15 @@ set_output_delay {*}$ring_edge -max 5000 [get_ports {ring_out_valid ring_out_dat
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chain ports, budgets of the stream ports on the same edges
-set_input_delay {*}$core_edge -max 290 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+# Chain 0 begins with the ring domain's flops, so scan_in[0] counts from the ring clock.
+set core_scan_inputs {}
+for {set chain 1} {$chain < 32} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}$ring_edge -max 290 [get_ports {scan_in[0]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_edge -max 290 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_edge -max 330 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 

@@ -9,8 +9,8 @@ set db [ord::get_db]
 # Cells of the chains and of the enable tree
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set tree_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
-set tree_fanout 24
+
+
 set band_height 1.08
 set first_stage_pattern {(^|[./])first_stage($|[^A-Za-z0-9_])}
 
@@ -200,7 +200,6 @@ proc link_scan_input {inst net} {
 
 # Stitch every chain and write its map
 set map_lines {}
-set ring_clock_net ""
 dict for {k order} $chains {
     set net [head_net $k]
     set position 0
@@ -276,104 +275,7 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer tree on scan_en
-# Sinks are split at the median of their longer extent until a group fits one buffer; each level
-# then drives the buffers below it, up to a root buffer beside the port.
-set enable_port [$block findBTerm scan_en]
-set enable_net [$enable_port getNet]
-
-# Take down buffers and inverters that earlier repair put on the net, keeping their loads as sinks
-proc enable_sinks {net inverted} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master_name]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                set parity [expr {[string match INV* $master_name] ? !$inverted : $inverted}]
-                lappend sinks {*}[enable_sinks $output $parity]
-                odb::dbNet_destroy $output
-            }
-            odb::dbInst_destroy $inst
-        } elseif {$inverted} {
-            error "scan stitch: [$inst getName] reads scan_en inverted"
-        } else {
-            lassign [centre_of $inst] x y
-            lappend sinks [list $iterm $x $y]
-        }
-    }
-    return $sinks
-}
-set sinks [enable_sinks $enable_net 0]
-foreach item $sinks {
-    set iterm [lindex $item 0]
-    if {[$iterm getNet] eq "NULL"} {
-        $iterm connect $enable_net
-    }
-}
-set sink_count [llength $sinks]
-
-proc split_groups {items fanout} {
-    set count [llength $items]
-    if {$count <= $fanout} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$span_x >= $span_y ? 1 : 2}]
-    set sorted [lsort -real -index $index $items]
-    # Split in proportion to the groups on each side, so that groups come out nearly full
-    set groups [expr {($count + $fanout - 1) / $fanout}]
-    set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
-        [split_groups [lrange $sorted $cut end] $fanout]]
-}
-
-set level 0
-set buffer_count 0
-while {[llength $sinks] > $tree_fanout} {
-    set parents {}
-    set group_index 0
-    foreach group [split_groups $sinks $tree_fanout] {
-        set name "scan_enable_tree_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $tree_buffer_master $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        [$buffer findITerm Y] connect $net
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach item $group {
-            lassign $item iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        place_new $buffer $x $y
-        lappend parents [list [$buffer findITerm A] $x $y]
-        incr group_index
-        incr buffer_count
-    }
-    set sinks $parents
-    incr level
-}
-set root [odb::dbInst_create $block $tree_buffer_master scan_enable_root]
-set root_net [odb::dbNet_create $block scan_enable_root_net]
-[$root findITerm A] connect $enable_net
-[$root findITerm Y] connect $root_net
-foreach item $sinks {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $root_net
-}
-lassign [centre_of $enable_port] x y
-place_new $root [expr {$x + 3.0}] $y
-incr buffer_count
-puts "scan stitch: scan_en drives $sink_count pins through $buffer_count buffers in [expr {$level + 1}] levels"
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 # Write the chain map
 if {[info exists ::env(SCAN_CHAIN_MAP)]} {

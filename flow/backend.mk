@@ -1,0 +1,214 @@
+# Back-end stages of fps_engine
+# Included by the top Makefile after its own variables and stamp rule; alone it runs as
+# make -f Makefile -f flow/backend.mk TARGET.
+
+include tools/backend_tools.mk
+
+PLACED_DB = $(LAYOUT_DIR)/3_place.odb
+CTS_DB = $(LAYOUT_DIR)/4_cts.odb
+GRT_DB = $(LAYOUT_DIR)/5_1_grt.odb
+ROUTE_DB = $(LAYOUT_DIR)/5_2_route.odb
+ECO_DB = $(LAYOUT_DIR)/5_4_eco.odb
+FINAL_DB = $(LAYOUT_DIR)/6_final.odb
+FINAL_DEF = $(LAYOUT_DIR)/6_final.def
+FINAL_GDS = $(LAYOUT_DIR)/6_final.gds
+FINAL_NETLIST = $(LAYOUT_DIR)/6_final.v
+FINAL_SPEF = $(LAYOUT_DIR)/6_final.spef
+VIEWS_DIR = $(LAYOUT_DIR)/views
+CHAIN_MAP = $(LAYOUT_DIR)/scan_chains.txt
+REPORT_DIR = $(LAYOUT_DIR)/reports
+
+.PHONY: cts groute droute eco finish route-image
+
+# Clock trees, then timing repair on the built trees
+cts: $(CTS_DB)
+
+$(LAYOUT_DIR)/4_cts.sha256: $(PLACED_DB) $(FUNC_SDC) flow/setup.tcl flow/clock_tree.tcl flow/scan_enable.tcl
+$(CTS_DB): $(LAYOUT_DIR)/4_cts.sha256
+	@echo "layout: clock trees"
+	DESIGN_DB=$(PLACED_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/4_cts.def \
+	    $(call run_backend,flow/clock_tree.tcl,$(LOG_DIR)/4_cts.log) || { tail -30 $(LOG_DIR)/4_cts.log; exit 1; }
+	@grep -E "^(worst slack|tns)|stage run time" $(LOG_DIR)/4_cts.log
+
+# Global routing with repair on the routes
+groute: $(GRT_DB)
+
+$(LAYOUT_DIR)/5_1_grt.sha256: $(CTS_DB) $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl
+$(GRT_DB): $(LAYOUT_DIR)/5_1_grt.sha256
+	@echo "layout: global routing"
+	DESIGN_DB=$(CTS_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_1_grt.def \
+	    $(call run_backend,flow/global_route.tcl,$(LOG_DIR)/5_1_grt.log) || { tail -30 $(LOG_DIR)/5_1_grt.log; exit 1; }
+	@grep -E "^(worst slack|tns)|overflow|stage run time" $(LOG_DIR)/5_1_grt.log | tail -8
+
+# Detailed routing and fill
+droute: $(ROUTE_DB)
+
+$(LAYOUT_DIR)/5_2_route.sha256: $(GRT_DB) $(FUNC_SDC) flow/setup.tcl flow/detailed_route.tcl
+$(ROUTE_DB): $(LAYOUT_DIR)/5_2_route.sha256
+	@echo "layout: detailed routing"
+	DESIGN_DB=$(GRT_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_2_route.def ROUTE_ANYWAY=$(ROUTE_ANYWAY) \
+	    $(call run_backend,flow/detailed_route.tcl,$(LOG_DIR)/5_2_route.log) || { tail -30 $(LOG_DIR)/5_2_route.log; exit 1; }
+	@grep -E "route: |stage run time" $(LOG_DIR)/5_2_route.log | tail -6
+
+# Clock balance, timing and hold repair on the routed design, in two passes
+# The second pass sees the wires that the first one routed.
+eco: $(ECO_DB)
+
+$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl
+$(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_3_eco.sha256
+	@echo "layout: routed repair, first pass"
+	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_3_eco.def \
+	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_3_eco.log) || { tail -30 $(LOG_DIR)/5_3_eco.log; exit 1; }
+	@grep -E "eco: |stage run time" $(LOG_DIR)/5_3_eco.log | tail -8
+
+$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl
+$(ECO_DB): $(LAYOUT_DIR)/5_4_eco.sha256
+	@echo "layout: routed repair, second pass"
+	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
+	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
+	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
+
+# Final database, netlist, parasitics, GDS and hand-off views
+finish: $(FINAL_GDS) timing-views
+
+$(LAYOUT_DIR)/6_final.sha256: $(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/finish.tcl
+$(FINAL_DB): $(LAYOUT_DIR)/6_final.sha256
+	@echo "layout: final database and views"
+	@mkdir -p $(VIEWS_DIR)
+	DESIGN_DB=$(ECO_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(FINAL_DEF) \
+	    FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call run_backend,flow/finish.tcl,$(LOG_DIR)/6_final.log) || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+	@grep -E "finish: |stage run time" $(LOG_DIR)/6_final.log | tail -8
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
+
+# Liberty view of the block, one session a corner, from constraints without the driving cells
+# A session with several corners loaded gives the fast view the slow clock-to-output.
+.PHONY: timing-views
+timing-views: $(foreach corner,SS TT FF,$(VIEWS_DIR)/fps_engine_$(corner).lib)
+
+$(VIEWS_DIR)/fps_engine_%.lib: $(FINAL_DB) flow/timing_view.tcl
+	DESIGN_DEF=$(FINAL_DEF) DESIGN_SPEF=$(FINAL_SPEF) DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
+	    $(call run_backend,flow/timing_view.tcl,$(LOG_DIR)/6_view_$*.log) || { tail -30 $(LOG_DIR)/6_view_$*.log; exit 1; }
+
+# GDS: the routed DEF streamed with the cells' layouts and the platform's layer map
+# The technology file names its LEF relative to the DEF's folder, so a run-time copy of the
+# platform's LEF and layer files is laid out beside the DEF.
+STREAM_DIR = $(LAYOUT_DIR)/platforms/asap7
+$(FINAL_GDS): $(FINAL_DB) scripts/def_to_gds.py
+	@mkdir -p $(STREAM_DIR)/lef $(STREAM_DIR)/KLayout
+	cp $(LEF_FILES) $(STREAM_DIR)/lef/
+	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp $(STREAM_DIR)/KLayout/
+	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ STREAM_TECH=$(STREAM_DIR)/KLayout/asap7.lyt \
+	    STREAM_CELLS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    $(call run_stream,scripts/def_to_gds.py,$(LOG_DIR)/6_gds.log) || { tail -30 $(LOG_DIR)/6_gds.log; exit 1; }
+	@tail -3 $(LOG_DIR)/6_gds.log
+
+# Picture of the routed layout
+route-image: $(LAYOUT_DIR)/route.png
+
+$(LAYOUT_DIR)/route.png: $(FINAL_DEF)
+	@{ $(foreach lef,$(LEF_FILES),echo "read_lef $(lef)";) \
+	   echo "read_def $(FINAL_DEF)"; \
+	   echo "save_image -width 3000 $@"; } > $(LAYOUT_DIR)/route_image.tcl
+	$(call run_picture,$(LAYOUT_DIR)/route_image.tcl,$(LOG_DIR)/route_image.log)
+
+# Checks of the project's own targets
+# Each prints its figure and fails on a miss; own-checks runs them all and counts.
+CHECK_DIR = $(LAYOUT_DIR)/checks
+CELL_MODELS = $(CHECK_DIR)/cells.v
+MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = $(wildcard sim/*.sv)
+LAYOUT_LEFS = $(addprefix --lef ,$(LEF_FILES))
+CHECK_CORNERS = SS TT FF
+SKEW_LIMIT_PS = 60
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/cell_models.py $@ $(wildcard $(MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(MODEL_DIR)/empty.v
+
+# Commands of the checks, one a name
+define check_skew
+CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$(1) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+    $(call run_check_script,scripts/clock_skew.tcl,$(CHECK_DIR)/skew_$(1).log)
+endef
+define check_clock_slew
+CHECK_DEF=$(2) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(3) CHECK_CORNER=$(1) \
+    $(call run_check_script,scripts/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$(1).log)
+endef
+check_utilization = python3 scripts/layout_figures.py utilization --def $(1) --netlist $(2) $(LAYOUT_LEFS)
+check_slvt = python3 scripts/layout_figures.py slvt --def $(1) $(LAYOUT_LEFS)
+check_outline = python3 scripts/layout_figures.py outline --def $(1) $(LAYOUT_LEFS)
+check_chains = python3 scripts/scan_chains.py --def $(1) --map $(2) --testbench-include $(CHECK_DIR)/scan_chains.svh
+define check_paths
+CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) $(call run_check_script,scripts/path_slack.tcl,$(CHECK_DIR)/paths.log)
+endef
+define check_scan_shift
+{ echo "+incdir+$(1)"; echo "$(CELL_MODELS)"; for file in $(MACRO_MODELS) $(FINAL_NETLIST) tests/scan/scan_tb.sv; do echo $$file; done; } \
+    > $(CHECK_DIR)/scan_shift.f; \
+    $(call run_gate_sim,$(CHECK_DIR)/scan_shift.f,scan_tb,$(CHECK_DIR)/scan_shift.log); status=$$?; \
+    grep -E "scan shift|^FIGURE" $(CHECK_DIR)/scan_shift.log; exit $$status
+endef
+define check_reset_x
+{ echo "$(CELL_MODELS)"; for file in $(RTL_FILES) $(MACRO_MODELS) tests/reset_x/reset_x_tb.sv; do echo $$file; done; } \
+    > $(CHECK_DIR)/reset_x.f; \
+    $(call run_four_state,$(CHECK_DIR)/reset_x.f,reset_x_tb $(1),$(CHECK_DIR)/reset_x.log); status=$$?; \
+    grep -E "reset x|^FIGURE" $(CHECK_DIR)/reset_x.log; exit $$status
+endef
+
+CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline chains paths \
+    $(foreach corner,$(CHECK_CORNERS),clock_slew_$(corner)) scan_shift reset_x
+$(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = $$(call check_skew,$(corner),$$(FINAL_DEF),$$(FINAL_SPEF))))
+$(foreach corner,$(CHECK_CORNERS),$(eval check_command_clock_slew_$(corner) = $$(call check_clock_slew,$(corner),$$(FINAL_DEF),$$(FUNC_SDC))))
+check_command_utilization = $(call check_utilization,$(FINAL_DEF),$(NETLIST))
+check_command_slvt = $(call check_slvt,$(FINAL_DEF))
+check_command_outline = $(call check_outline,$(FINAL_DEF))
+check_command_chains = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP))
+check_command_paths = $(call check_paths,$(FINAL_DEF),$(FINAL_SPEF))
+check_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/null; $(call check_scan_shift,$(CHECK_DIR))
+check_command_reset_x = $(call check_reset_x,)
+
+# One target a check
+.PHONY: own-checks own-checks-bad $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
+$(foreach name,$(CHECK_NAMES),$(eval check-$(subst _,-,$(name)): $$(FINAL_DB) $$(CELL_MODELS) ; @$$(check_command_$(name))))
+
+# All checks, one line each and a count
+own-checks: $(FINAL_DB) $(CELL_MODELS)
+	@passed=0; failed=0; \
+	$(foreach name,$(CHECK_NAMES),\
+	    if ( $(check_command_$(name)) ) > $(CHECK_DIR)/$(name).out 2>&1; then verdict=PASS; passed=$$((passed + 1)); \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    figure=$$(grep -h "^FIGURE" $(CHECK_DIR)/$(name).out | sed 's/^FIGURE //' | tr '\n' ' '); \
+	    printf '%-4s %-14s %s\n' $$verdict $(name) "$$figure";) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each check once on a bad input, where it must fail
+# skew and paths: the placed design, which has no clock tree; utilization: the final netlist in
+# place of the synthesized one; slvt: every RVT cell turned SLVT; outline: the die made twice as
+# tall; chains: two flops swapped in the chain map; clock slew: a limit of 1 ps; scan shift: the
+# polarity of chain 0 inverted; reset: a run with both resets held high.
+BAD_DIR = $(CHECK_DIR)/bad
+BAD_DEF = $(LAYOUT_DIR)/3_place.def
+bad_command_skew = $(call check_skew,SS,$(BAD_DEF),)
+bad_command_paths = $(call check_paths,$(BAD_DEF),)
+bad_command_utilization = $(call check_utilization,$(FINAL_DEF),$(FINAL_NETLIST))
+bad_command_slvt = sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BAD_DIR)/slvt.def; $(call check_slvt,$(BAD_DIR)/slvt.def)
+bad_command_outline = awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(FINAL_DEF) > $(BAD_DIR)/outline.def; \
+    $(call check_outline,$(BAD_DIR)/outline.def)
+bad_command_chains = awk '$$1 == 5 && $$2 == 10 { held = $$0; next } { print } $$1 == 5 && $$2 == 11 { print held }' \
+    $(CHAIN_MAP) > $(BAD_DIR)/scan_chains.txt; $(call check_chains,$(FINAL_DEF),$(BAD_DIR)/scan_chains.txt)
+bad_command_clock_slew = { cat $(FUNC_SDC); echo "set_max_transition -clock_path 1 [all_clocks]"; } > $(BAD_DIR)/slew.sdc; \
+    $(call check_clock_slew,SS,$(FINAL_DEF),$(BAD_DIR)/slew.sdc)
+bad_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/null; \
+    sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
+    $(call check_scan_shift,$(BAD_DIR))
+bad_command_reset_x = $(call check_reset_x,+no_reset)
+BAD_NAMES = skew paths utilization slvt outline chains clock_slew scan_shift reset_x
+
+own-checks-bad: $(FINAL_DB) $(CELL_MODELS)
+	@mkdir -p $(BAD_DIR); missed=0; \
+	$(foreach name,$(BAD_NAMES),\
+	    if ( $(bad_command_$(name)) ) > $(BAD_DIR)/$(name).out 2>&1; then missed=$$((missed + 1)); \
+	        echo "MISS $(name): passed a bad input"; else echo "OK   $(name): failed on its bad input"; fi;) \
+	test $$missed -eq 0

@@ -1,0 +1,53 @@
+# Detailed routing and fill
+source [file join [file dirname [info script]] setup.tcl]
+set report_dir [file join [file dirname $::env(STAGE_DB)] reports]
+file mkdir $report_dir
+
+# Built tree
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+
+# Timing at global route
+# Detailed routing starts only near closure: a miss of more than the allowance is repaired before
+# routing, not after it. ROUTE_ANYWAY=1 routes a design that misses, to look at it.
+set period 727.0
+set allowance [expr {0.05 * $period}]
+set summary [open [file rootname $::env(DESIGN_DB)].slack]
+lassign [read $summary] setup_slack hold_slack
+close $summary
+puts "route: setup slack $setup_slack ps and hold slack $hold_slack ps at global route"
+if {$setup_slack < -$allowance || $hold_slack < 0} {
+    if {![info exists ::env(ROUTE_ANYWAY)] || $::env(ROUTE_ANYWAY) ne "1"} {
+        error "route: timing at global route misses by more than [format %.1f $allowance] ps"
+    }
+    puts "route: routing a design that misses timing, as ROUTE_ANYWAY asks"
+}
+
+# Guides of the global route
+set_routing_layers -signal M1-M7 -clock M4-M7
+read_guides [file rootname $::env(DESIGN_DB)].guide
+
+# Route
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    -verbose 1
+
+# Fill every row
+# Plain fillers only: decap cells placed after routing can break the spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+write_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
+
+# Timing on the extracted wires, after saving
+# Extraction drops the router's patches from the session's database, so it comes last.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $::env(STAGE_DB)].spef
+read_spef [file rootname $::env(STAGE_DB)].spef
+foreach corner {slow fast} {
+    puts [format "route: %s corner, setup %.1f ps (TNS %.1f ps), hold %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner]]
+}
+

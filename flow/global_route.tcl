@@ -1,0 +1,61 @@
+# Global routing
+source [file join [file dirname [info script]] setup.tcl]
+set report_dir [file join [file dirname $::env(STAGE_DB)] reports]
+file mkdir $report_dir
+
+# Built tree
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_wire_rc -clock -layer M5
+
+# Layers and their adjustments
+# M1 carries the cells' own pins and the followpin rails, so it is kept for short pin escapes.
+# The congestion map of the first routes showed overflow on the horizontal layers alone, in the
+# south strip under the centre macros and at the load channel, with the vertical layers at a
+# third of their use. The horizontal layers therefore keep nearly all their tracks, and the
+# vertical ones leave a third to the detailed router.
+set_routing_layers -signal M1-M7 -clock M4-M7
+set_global_routing_layer_adjustment M1 0.90
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.30
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.30
+
+# Route
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Timing on the routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Repair on the routes, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -end_incremental
+
+# Antennas
+# The kit's LEF states no antenna rules, so the check is expected to find nothing.
+set antenna_nets [check_antennas]
+puts "global route: antenna violations on $antenna_nets nets"
+
+# Results
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+set summary [open [file rootname $::env(STAGE_DB)].slack w]
+puts $summary [format "%.1f %.1f" [worst_slack -max] [worst_slack -min]]
+close $summary
+
+write_guides [file rootname $::env(STAGE_DB)].guide
+write_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)

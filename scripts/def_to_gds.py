@@ -1,0 +1,62 @@
+# Routed DEF to GDS
+# Environment: STREAM_DEF, STREAM_GDS, STREAM_TECH (the technology file beside the DEF's copy of
+# the platform), STREAM_CELLS (the cell libraries' GDS files, separated by spaces).
+import os
+import sys
+
+import pya
+
+definition = os.environ["STREAM_DEF"]
+output = os.environ["STREAM_GDS"]
+cell_files = os.environ["STREAM_CELLS"].split()
+
+# Layer map and LEF of the platform, with paths from the DEF's folder
+technology = pya.Technology()
+technology.load(os.environ["STREAM_TECH"])
+options = technology.load_layout_options
+options.lefdef_config.macro_resolution_mode = 2
+print(f"stream: technology {os.environ['STREAM_TECH']}, LEF {list(options.lefdef_config.lef_files)}")
+
+# Read the DEF from its own folder
+layout = pya.Layout()
+here = os.getcwd()
+os.chdir(os.path.dirname(os.path.abspath(definition)))
+layout.read(os.path.basename(definition), options)
+os.chdir(here)
+top = layout.top_cell()
+top_name = top.name
+print(f"stream: top cell {top_name}, {layout.cells()} cells")
+
+# Vias come from the LEF, so a missing LEF shows as a layout without via cells
+via_cells = [cell.name for cell in layout.each_cell() if "VIA" in cell.name.upper()]
+if not via_cells:
+    print("stream: FAIL, no via cells were made from the DEF; the LEF was not found")
+    sys.exit(1)
+
+# Fill the cells from the libraries' layouts
+for path in cell_files:
+    layout.read(path)
+    print(f"stream: merged {path}")
+
+# Drop the library cells that the design does not use
+for cell in list(layout.top_cells()):
+    if cell.name != top_name:
+        cell.prune_cell()
+top = layout.cell(top_name)
+if len(layout.top_cells()) != 1:
+    print(f"stream: FAIL, {len(layout.top_cells())} top cells after the merge")
+    sys.exit(1)
+
+# Cells still without a layout
+empty = [cell.name for cell in layout.each_cell()
+         if cell.is_ghost_cell() or (cell.is_empty() and cell.cell_index() != top.cell_index())]
+macros = [name for name in empty if name.startswith("fakeram")]
+others = [name for name in empty if not name.startswith("fakeram")]
+print(f"stream: {len(macros)} macro cells without layout, kept as black boxes: {', '.join(sorted(macros))}")
+if others:
+    print(f"stream: FAIL, cells without layout: {', '.join(sorted(others))}")
+    sys.exit(1)
+
+# Write the merged layout
+layout.write(output)
+print(f"stream: wrote {output}")

@@ -1,0 +1,82 @@
+# Broadcast and stall slack at the slow corner
+# Environment: CHECK_DEF, CHECK_SPEF (optional), CHECK_SDC.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set macro_cells {fakeram7_256x256 fakeram_256x128 fakeram_256x64}
+
+# Slow libraries alone
+foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro $macro_cells {
+    read_liberty $lib_dir/$macro.lib
+}
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_cells {
+    read_lef $lef_dir/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+# Built tree, the constraints' derates, extracted wires where given
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+source $platform_dir/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# Worst path between two sets, or fail when a set is empty
+proc worst_path {label from to} {
+    if {[llength $from] == 0 || [llength $to] == 0} {
+        puts "path slack: FAIL, $label: [llength $from] start and [llength $to] end objects"
+        exit 1
+    }
+    set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        puts "path slack: FAIL, $label: no timed path"
+        exit 1
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    puts [format "  %-30s %8.1f ps  %s -> %s" $label $slack \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    return $slack
+}
+
+# Broadcast: the centroid and squared radius registers to the lanes
+set broadcast_registers [get_cells {u_control.g_broadcast*copy_* u_control.g_radius*copy*}]
+set lane_inputs [get_pins {g_lane*/D}]
+puts "path slack: [llength $broadcast_registers] broadcast registers, [llength $lane_inputs] lane inputs"
+set broadcast [worst_path "broadcast to lanes" $broadcast_registers $lane_inputs]
+
+# Stall: the registered stall to every endpoint, clock gate enables included
+set stall_register [get_cells {u_skid_fifo.stall_register*}]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"]
+set stall [worst_path stall $stall_register [concat [all_registers -data_pins] $gate_enables]]
+worst_path "stall to clock gate enables" $stall_register $gate_enables
+
+puts [format "FIGURE broadcast_slack_ps %.1f" $broadcast]
+puts [format "FIGURE stall_slack_ps %.1f" $stall]
+
+# Judge both
+set failed 0
+foreach {label slack} [list broadcast $broadcast stall $stall] {
+    if {$slack < 0} {
+        puts [format "path slack: FAIL, %s paths miss by %.1f ps" $label [expr {-$slack}]]
+        set failed 1
+    } else {
+        puts [format "path slack: PASS, %s paths meet with %.1f ps" $label $slack]
+    }
+}
+exit $failed
