@@ -15,10 +15,15 @@ P3       first       placement    -244.9    -64,301     --       --       --    
 P4       first       placement    -15.1     -17         --       --       --    38,102       `place-repair-rounds`_
 P5       group copies placement   +1.9      0           --       --       --    38,505       `place-group-copies`_
 P6       group copies placement   +5.6      0           -11.6    --       --    38,441       `place-group-copies`_
+F1       list fix     route+ECO    +6.9      0           +6.7     117      0     40,284       `signoff-1`_
 ======== =========== ============ ========= =========== ======== ======== ===== ============ ===============================
 
-Hold in P6 is before any hold repair, which follows the clock tree.
+Hold in P6 is before any hold repair, which follows the clock tree. F1's
+figures are the flow's own at SS after routing and repair, with hold at FF;
+its overflow is the tracks over the adjusted capacity after global routing
+(all edges still had free tracks) and its DRC count is the router's.
 
 .. _place-radius-broadcast: place-radius-broadcast.rst
 .. _place-repair-rounds: place-repair-rounds.rst
 .. _place-group-copies: place-group-copies.rst
+.. _signoff-1: signoff-1.rst

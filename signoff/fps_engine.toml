@@ -101,8 +101,3 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by the two-flop reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset pins bypass the synchronizers and are timed as inputs; the tester holds them inactive while shifting"
