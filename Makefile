@@ -21,7 +21,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad equiv early image ci-flow function ci FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad equiv equiv-final early image ci-flow function ci FORCE
 FORCE:
 
 # Content stamps
@@ -70,7 +70,7 @@ $(LAYOUT_DIR)/2_3_pdn.odb: $(LAYOUT_DIR)/2_3_pdn.sha256
 # Placement
 place: $(PLACED_DEF)
 
-$(LAYOUT_DIR)/3_place.sha256: $(LAYOUT_DIR)/2_3_pdn.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/3_place.sha256: $(LAYOUT_DIR)/2_3_pdn.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha256
 	@echo "layout: placement"
 	DESIGN_DB=$(LAYOUT_DIR)/2_3_pdn.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(PLACED_DEF) SCAN_CHAIN_MAP=$(LAYOUT_DIR)/scan_chains.txt \
@@ -116,7 +116,7 @@ $(LAYOUT_DIR)/place.png: $(PLACED_DEF)
 ci-flow: synth equiv place check-floorplan check-floorplan-bad early
 
 # Bench, mutants and the locked files
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/fps_engine.toml --only $(FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/function
 
@@ -132,3 +132,16 @@ doc/images/fps_engine_place.png: $(LAYOUT_DIR)/place.png
 
 # Back-end stages, from the placed design to GDS and the own checks
 include flow/backend.mk
+
+# Equivalence of the routed netlist with the RTL
+equiv-final: $(FINAL_NETLIST)
+	$(call run_equivalence,$(LAYOUT_DIR)/equiv,$(FINAL_NETLIST),$(SYNTH_DIR)/hints,$(RTL_FILES),$(LAYOUT_DIR)/equiv.log)
+	@grep -h "Verdict" $(LAYOUT_DIR)/equiv.log | tail -1
+
+# Small picture of the routed design for the README
+doc/images/fps_engine_route.png: $(FINAL_DEF)
+	@mkdir -p doc/images $(LOG_DIR)
+	@{ $(foreach lef,$(LEF_FILES),echo "read_lef $(lef)";) \
+	   echo "read_def $(FINAL_DEF)"; \
+	   echo "save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(LAYOUT_DIR)/route_image_small.tcl
+	$(call run_picture,$(LAYOUT_DIR)/route_image_small.tcl,$(LOG_DIR)/route_image_small.log)

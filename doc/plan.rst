@@ -169,6 +169,30 @@ Registers with an enable are gated through the kit's ICG cell, whose test
 enable is tied to ``scan_en``. Synthesis infers these gates. Each macro's gate
 is instantiated in the macro's wrapper.
 
+Clock tree
+~~~~~~~~~~
+
+The core tree starts at the ``clk`` pin in the middle of the west edge. A
+buffered trunk runs to the die centre, and a three-level H-tree runs from
+there along the long axis to eight taps at equal spacing. The H-tree runs in
+the south strip, because the macro row fills the upper part of the die. The
+tree builder then builds the leaves from the taps, with a skew bound of
+40 ps, and delay buffers ahead of the early taps even them out. Clock gates
+are copied where their registers span two tap columns, so that each gated
+net stays in one column. A gated net with few registers gets one buffer
+behind its gate, because the ICG cell alone gives too slow an edge; wide
+gated nets get a tree of their own. Each macro's clock gate hangs on the
+register tree, so the macros are clocked with the registers and not from a
+separate macro tree. Clock wires are estimated on M5.
+
+The ring tree is small. Delay buffers behind the ``ring_clk`` pin bring the
+ring registers to the core's insertion delay, because in shift mode both
+clocks are driven in phase and the data paths between the domains would
+otherwise miss hold.
+
+The target is a skew within 60 ps across the core domain at every corner,
+and the port registers within 30 ps of the mean arrival.
+
 Resets
 ------
 

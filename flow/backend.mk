@@ -8,7 +8,7 @@ PLACED_DB = $(LAYOUT_DIR)/3_place.odb
 CTS_DB = $(LAYOUT_DIR)/4_cts.odb
 GRT_DB = $(LAYOUT_DIR)/5_1_grt.odb
 ROUTE_DB = $(LAYOUT_DIR)/5_2_route.odb
-ECO_DB = $(LAYOUT_DIR)/5_4_eco.odb
+ECO_DB = $(LAYOUT_DIR)/5_5_eco.odb
 FINAL_DB = $(LAYOUT_DIR)/6_final.odb
 FINAL_DEF = $(LAYOUT_DIR)/6_final.def
 FINAL_GDS = $(LAYOUT_DIR)/6_final.gds
@@ -62,11 +62,22 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_3_eco.sha256
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_3_eco.log | tail -8
 
 $(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl
-$(ECO_DB): $(LAYOUT_DIR)/5_4_eco.sha256
+$(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
 	@echo "layout: routed repair, second pass"
 	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
+
+# Third pass under the shift constraints
+# The functional constraints leave out hold between the two clocks, which are unrelated there.
+# In shift both run in phase from the tester, so the paths between the domains get their hold
+# repair in a pass of their own.
+$(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl
+$(ECO_DB): $(LAYOUT_DIR)/5_5_eco.sha256
+	@echo "layout: routed repair, shift hold"
+	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
+	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_5_eco.log) || { tail -30 $(LOG_DIR)/5_5_eco.log; exit 1; }
+	@grep -E "eco: |stage run time" $(LOG_DIR)/5_5_eco.log | tail -8
 
 # Final database, netlist, parasitics, GDS and hand-off views
 finish: $(FINAL_GDS) timing-views

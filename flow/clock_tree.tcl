@@ -6,10 +6,6 @@ set db [ord::get_db]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
-# Scan enable tree again, on the cells where they now stand
-# Placement moved the flops after the stitching built the tree.
-source [file join [file dirname [info script]] scan_enable.tcl]
-
 # Tree cells and limits
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -190,6 +186,10 @@ foreach iterm $core_sinks {
     }
 }
 puts "clock tree: $gate_copies clock gate copies"
+
+# Scan enable tree again, on the cells where they now stand
+# Placement moved the flops after the stitching built the tree, and the gate copies add loads.
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 # Hang each sink on the tap of its column
 set tap_loads {}

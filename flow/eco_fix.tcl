@@ -245,6 +245,22 @@ puts [format "eco: %d of %d core clock leaves resized, leaf spread %.1f ps befor
 # Derates back for the repair
 read_sdc $::env(DESIGN_SDC)
 
+# Hold between the clocks and from the reset pins alone in the shift pass
+# Paths within one clock and from the other ports had their hold repair under the functional
+# constraints, and buffers on them here would cost functional setup (the out_ready paths first).
+# The reset pins reach the synchronizers' first stages untimed in functional mode.
+if {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "1"} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ring_clk]
+    set other_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {rst_n ring_rst_n}} {
+            lappend other_inputs $port
+        }
+    }
+    set_false_path -hold -from $other_inputs
+}
+
 # Repair with the routed cells held in place
 # Only new and resized cells move, so that the wires of the others stay sound.
 foreach inst [$block getInsts] {
@@ -295,6 +311,10 @@ puts "eco: [dict size $moved] cells new, resized or moved; $touched nets routed 
 
 # Route the touched nets
 global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    -verbose 1
+
+# Route once more from these wires, which closes the few violations a single call can leave
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
     -verbose 1
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

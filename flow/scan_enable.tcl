@@ -1,7 +1,11 @@
 # Scan enable buffer tree
 # Sourced by the stitching and again by the clock tree stage, once the cells stand where they stay.
 set tree_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set tree_fanout 24
+set tree_fanout 12
+
+# Upper levels drive long wires, so they get a stronger cell and fewer loads
+set trunk_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk_fanout 4
 
 # Centre of an instance or a port, in um
 proc enable_centre {object} {
@@ -78,12 +82,14 @@ proc split_groups {items fanout} {
 
 set level 0
 set buffer_count 0
-while {[llength $sinks] > $tree_fanout} {
+set level_fanout $tree_fanout
+set level_master $tree_buffer_master
+while {[llength $sinks] > $level_fanout} {
     set parents {}
     set group_index 0
-    foreach group [split_groups $sinks $tree_fanout] {
+    foreach group [split_groups $sinks $level_fanout] {
         set name "scan_enable_tree_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $tree_buffer_master $name]
+        set buffer [odb::dbInst_create $block $level_master $name]
         set net [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm Y] connect $net
         set sum_x 0.0
@@ -104,8 +110,10 @@ while {[llength $sinks] > $tree_fanout} {
     }
     set sinks $parents
     incr level
+    set level_fanout $trunk_fanout
+    set level_master $trunk_buffer_master
 }
-set root [odb::dbInst_create $block $tree_buffer_master scan_enable_root]
+set root [odb::dbInst_create $block $trunk_buffer_master scan_enable_root]
 set root_net [odb::dbNet_create $block scan_enable_root_net]
 [$root findITerm A] connect $enable_net
 [$root findITerm Y] connect $root_net

@@ -39,7 +39,7 @@ step unit-link bash tests/unit/link/run.sh
 step function make function
 
 # Flow at full size, with its checks
-for target in ${CI_FLOW_TARGETS:-synth equiv place check-floorplan check-floorplan-bad early}; do
+for target in ${CI_FLOW_TARGETS:-synth equiv place check-floorplan check-floorplan-bad early droute finish equiv-final}; do
     step "$target" make "$target"
 done
 

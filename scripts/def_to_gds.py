@@ -1,6 +1,7 @@
 # Routed DEF to GDS
 # Environment: STREAM_DEF, STREAM_GDS, STREAM_TECH (the technology file beside the DEF's copy of
 # the platform), STREAM_CELLS (the cell libraries' GDS files, separated by spaces).
+import glob
 import os
 import sys
 
@@ -15,17 +16,37 @@ technology = pya.Technology()
 technology.load(os.environ["STREAM_TECH"])
 options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 2
+here = os.getcwd()
+os.chdir(os.path.dirname(os.path.abspath(definition)))
+
+# Add the cell and macro LEFs beside the technology LEF
+# The platform's technology file names only the technology LEF. Without the cells' SIZE the DEF
+# reader places every flipped or turned instance one cell height or width away from its place.
+technology_lefs = list(options.lefdef_config.lef_files)
+cell_lefs = sorted(set(glob.glob(os.path.join(os.path.dirname(technology_lefs[0]), "*.lef"))) - set(technology_lefs))
+options.lefdef_config.lef_files = technology_lefs + cell_lefs
 print(f"stream: technology {os.environ['STREAM_TECH']}, LEF {list(options.lefdef_config.lef_files)}")
+
+# Collect the macro names of those LEFs
+lef_macros = set()
+for path in cell_lefs:
+    with open(path) as lef:
+        lef_macros.update(line.split()[1] for line in lef if line.startswith("MACRO "))
+print(f"stream: {len(lef_macros)} macros in {len(cell_lefs)} cell and macro LEF files")
 
 # Read the DEF from its own folder
 layout = pya.Layout()
-here = os.getcwd()
-os.chdir(os.path.dirname(os.path.abspath(definition)))
 layout.read(os.path.basename(definition), options)
 os.chdir(here)
 top = layout.top_cell()
 top_name = top.name
-print(f"stream: top cell {top_name}, {layout.cells()} cells")
+print(f"stream: top cell {top_name}, {layout.cells()} cells, dbu {layout.dbu} um")
+
+# Fail on a placed cell that no LEF describes, since the reader then makes up a macro of no size
+unknown = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell() and cell.name not in lef_macros]
+if unknown:
+    print(f"stream: FAIL, cells in no LEF: {', '.join(sorted(unknown))}")
+    sys.exit(1)
 
 # Vias come from the LEF, so a missing LEF shows as a layout without via cells
 via_cells = [cell.name for cell in layout.each_cell() if "VIA" in cell.name.upper()]
