@@ -24,6 +24,12 @@ module fps_engine_tb;
   logic ring_rst_n = 1'b0;
   logic scan_mode = 1'b0;
 
+  // Reset and mode values that the test sequence asks for
+  logic rst_n_request = 1'b0;
+  logic ring_rst_n_request = 1'b0;
+  logic scan_mode_request = 1'b0;
+  event pins_requested;
+
   // Ports
   logic ring_in_valid;
   logic [7:0] ring_in_data;
@@ -140,6 +146,15 @@ module fps_engine_tb;
     .out_ready(out_ready)
   );
 
+  // Apply the requested reset and mode values. Class methods write only the
+  // requests, because the simulator does not wake logic on a class method's
+  // write to a module variable, and the engine would then sample a stale input.
+  always @(pins_requested) begin
+    rst_n = rst_n_request;
+    ring_rst_n = ring_rst_n_request;
+    scan_mode = scan_mode_request;
+  end
+
   // Count every flit on ring_out
   longint ring_out_flits = 0;
 
@@ -195,6 +210,8 @@ module fps_engine_tb;
     random_seed(longint'(seed));
     say($sformatf("run %s, seed %0d", test_name, seed));
     if (test_name == "both_resets") begin
+      rst_n_request = 1'b1;
+      ring_rst_n_request = 1'b1;
       rst_n = 1'b1;
       ring_rst_n = 1'b1;
     end else begin
@@ -239,14 +256,24 @@ module fps_engine_tb;
 
     // Resets
 
+    static function automatic void set_core_reset(input bit value);
+      rst_n_request = value;
+      -> pins_requested;
+    endfunction
+
+    static function automatic void set_ring_reset(input bit value);
+      ring_rst_n_request = value;
+      -> pins_requested;
+    endfunction
+
     static task automatic power_on_reset();
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      set_core_reset(1'b0);
+      set_ring_reset(1'b0);
       repeat (6) @(posedge ring_clk);
       @(negedge ring_clk);
-      ring_rst_n = 1'b1;
+      set_ring_reset(1'b1);
       @(negedge clk);
-      rst_n = 1'b1;
+      set_core_reset(1'b1);
       ring.idle(4);
       repeat (4) @(posedge clk);
     endtask
@@ -254,12 +281,12 @@ module fps_engine_tb;
     // Hold rst_n low for exactly edges rising edges of clk
     static task automatic core_reset_pulse(input int edges);
       @(negedge clk);
-      rst_n = 1'b0;
+      set_core_reset(1'b0);
       @(posedge clk);
       core_reset_a_time = $realtime;
       repeat (edges - 1) @(posedge clk);
       @(negedge clk);
-      rst_n = 1'b1;
+      set_core_reset(1'b1);
       @(posedge clk);
       core_reset_b_time = $realtime;
     endtask
@@ -272,12 +299,12 @@ module fps_engine_tb;
 
     // Same, from a negative edge of ring_clk already reached
     static task automatic ring_reset_now(input int edges);
-      ring_rst_n = 1'b0;
+      set_ring_reset(1'b0);
       @(posedge ring_clk);
       ring_reset_a_time = $realtime;
       repeat (edges - 1) @(posedge ring_clk);
       @(negedge ring_clk);
-      ring_rst_n = 1'b1;
+      set_ring_reset(1'b1);
       @(posedge ring_clk);
       ring_reset_b_time = $realtime;
 
@@ -288,15 +315,15 @@ module fps_engine_tb;
     // Both resets from one instant, each released after its own count of edges
     static task automatic both_resets_pulse(input int core_edges, input int ring_edges);
       @(negedge clk);
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      set_core_reset(1'b0);
+      set_ring_reset(1'b0);
       fork
         begin
           @(posedge clk);
           core_reset_a_time = $realtime;
           repeat (core_edges - 1) @(posedge clk);
           @(negedge clk);
-          rst_n = 1'b1;
+          set_core_reset(1'b1);
           @(posedge clk);
           core_reset_b_time = $realtime;
         end
@@ -305,7 +332,7 @@ module fps_engine_tb;
           ring_reset_a_time = $realtime;
           repeat (ring_edges - 1) @(posedge ring_clk);
           @(negedge ring_clk);
-          ring_rst_n = 1'b1;
+          set_ring_reset(1'b1);
           @(posedge ring_clk);
           ring_reset_b_time = $realtime;
           repeat (2) @(posedge ring_clk);
@@ -535,10 +562,9 @@ module fps_engine_tb;
         fail($sformatf("job %s: QUERY_CYCLES %0d is shorter than the %0d cycles of records", job_name,
                        result.query_cycles, result.last_record_cycle - result.first_record_cycle + 1));
       end
-      say($sformatf({"job %s: load %0d, sample %0d, query %0d, iteration %0d cycles; ",
-                     "ports saw %0d cycles, %0d of them with a record held"},
-                    job_name, result.load_cycles, result.sample_cycles, result.query_cycles, result.iteration_max, span,
-                    sink.stall_cycles));
+      say({$sformatf("job %s: load %0d, sample %0d, query %0d, iteration %0d cycles; ", job_name, result.load_cycles,
+                     result.sample_cycles, result.query_cycles, result.iteration_max),
+           $sformatf("ports saw %0d cycles, %0d of them with a record held", span, sink.stall_cycles)});
     endfunction
 
     // Wait for the job's end and check status, counters and streams
@@ -1049,7 +1075,7 @@ module fps_engine_tb;
       read_case("n1");
       configure(job_points, job_centroids, job_first, job_radius);
       @(negedge clk);
-      rst_n = 1'b0;
+      set_core_reset(1'b0);
       ring.write_register(ADDRESS_CONTROL, 40'd1, 8'h00, run);
       ring.wait_run(run);
       ring.idle(8);
@@ -1058,7 +1084,7 @@ module fps_engine_tb;
       ring.write_checked(ADDRESS_CONTROL, 40'd1);
       ring.expect_register(ADDRESS_POINT_COUNT, shadow_points, "configuration write while a command is in flight");
       @(negedge clk);
-      rst_n = 1'b1;
+      set_core_reset(1'b1);
       repeat (4) @(posedge clk);
       ring.idle(2 * SNAPSHOT_LATENCY);
       expect_status(8'h5F, 8'h10, "command in flight through a core reset", status);
@@ -1581,9 +1607,9 @@ module fps_engine_tb;
           if (!may_run) begin
             fail($sformatf("both resets at offset %0d: a job ran after the resets", offset));
           end else begin
-            say($sformatf({"both resets at offset %0d: core reset ended at %0.3f, start command acted at %0.3f, ",
-                           "ring reset edge A at %0.3f; the job ran"},
-                          offset, core_reset_b_time, idle_time, ring_reset_a_time));
+            say({$sformatf("both resets at offset %0d: core reset ended at %0.3f, start command acted at %0.3f, ",
+                           offset, core_reset_b_time, idle_time),
+                 $sformatf("ring reset edge A at %0.3f; the job ran", ring_reset_a_time)});
           end
         end else begin
           outcomes = {outcomes, "-"};
@@ -1609,11 +1635,12 @@ module fps_engine_tb;
     // Change scan_mode with both resets held long enough to flush the synchronizers
     static task automatic set_scan_mode(input bit value);
       @(negedge clk);
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      set_core_reset(1'b0);
+      set_ring_reset(1'b0);
       repeat (6) @(posedge ring_clk);
       @(negedge ring_clk);
-      scan_mode = value;
+      scan_mode_request = value;
+      -> pins_requested;
       repeat (6) @(posedge ring_clk);
     endtask
 
@@ -1629,8 +1656,9 @@ module fps_engine_tb;
 
     // With scan_mode high, reset the ring node at one flit of a packet and
     // hold the reset past the packet's end. The node is cleared at the edge
-    // that samples that flit, so the flit before it never leaves, and a read
-    // at the first edge that the ring reset rules allow must be answered.
+    // that samples that flit and its output is masked from the pin's fall, so
+    // the two flits before it never leave, and a read at the first edge that
+    // the ring reset rules allow must be answered.
     static task automatic ring_reset_direct_at_flit(input int flit, input logic [7:0] route, input logic [39:0] data);
       logic [7:0] flits [16];
       int run;
@@ -1650,8 +1678,8 @@ module fps_engine_tb;
         end
       join
 
-      // Flits sampled up to edge A - 2 leave, the rest are cut
-      expected_seen = flit < 1 ? 0 : (flit > 9 ? 8 : flit - 1);
+      // Flits sampled up to edge A - 3 leave, the rest are cut
+      expected_seen = flit < 2 ? 0 : (flit > 9 ? 8 : flit - 2);
       if (ring_out_flits - flits_before != expected_seen) begin
         fail($sformatf("%s: %0d flits forwarded, expected %0d", context_text, ring_out_flits - flits_before,
                        expected_seen));
@@ -1672,7 +1700,7 @@ module fps_engine_tb;
       @(negedge clk);
       ready_before = in_ready;
       valid_before = out_valid;
-      rst_n = 1'b0;
+      set_core_reset(1'b0);
       for (int index = 0; index < edges; index++) begin
         @(posedge clk);
         if (index == 0) begin
@@ -1684,7 +1712,7 @@ module fps_engine_tb;
                          index));
         end
       end
-      rst_n = 1'b1;
+      set_core_reset(1'b1);
       @(posedge clk);
       core_reset_b_time = $realtime;
     endtask
@@ -1702,7 +1730,7 @@ module fps_engine_tb;
       // Release the ring alone, and write and read a register from edge B + 3
       say("scan_mode: ring reset released with the core held");
       @(negedge ring_clk);
-      ring_rst_n = 1'b1;
+      set_ring_reset(1'b1);
       @(posedge ring_clk);
       ring_reset_b_time = $realtime;
       repeat (2) @(posedge ring_clk);
@@ -1730,7 +1758,7 @@ module fps_engine_tb;
       // Release the core, which must run a job
       say("scan_mode: core reset released");
       @(negedge clk);
-      rst_n = 1'b1;
+      set_core_reset(1'b1);
       repeat (4) @(posedge clk);
       run_job("small64", result);
 

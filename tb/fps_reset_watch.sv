@@ -19,10 +19,11 @@ module fps_reset_watch (
   // The synchronized reset is active at edge e when the pin was low at e - 2,
   // so the registers are cleared at that edge and the ready and valid outputs
   // are low when sampled at e (edges A + 2 to B + 2 of the specification).
-  // With scan_mode high the pin clears the registers at the edge itself, so
-  // the outputs are low when sampled at edges A + 1 to B.
+  // With scan_mode high the pin clears the registers at the edge itself and
+  // masks the outputs while it is low, so the outputs are low when sampled at
+  // edges A to B.
   assign cleared = scan_mode ? !reset_n : history[1];
-  assign quiet = scan_mode ? history[0] : history[1] | history[2];
+  assign quiet = scan_mode ? history[0] | !reset_n : history[1] | history[2];
 
   // Judge nothing before the first reset reaches the logic
   assign checking = started | history[1];

@@ -55,9 +55,22 @@ module fps_ring_agent (
   int driver_runs = 0;
   bit sending = 1'b0;
 
+  // Flit that the driver asks for
+  logic valid_request = 1'b0;
+  logic [7:0] data_request = 8'h00;
+  event flit_requested;
+
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
+  end
+
+  // Apply the requested flit. The driver's methods write only the request,
+  // because the simulator does not wake logic on a class method's write to a
+  // module variable, and the node would then sample a stale input.
+  always @(flit_requested) begin
+    ring_in_valid = valid_request;
+    ring_in_data = data_request;
   end
 
   function automatic logic [7:0] forward_flit(int index, logic [7:0] flit);
@@ -92,14 +105,22 @@ module fps_ring_agent (
     counts = started && !low_history[1] && !low_history[0] && !now_low;
     quiet = low_history[1] || low_history[2];
 
-    // With scan_mode high the pin clears the node and its output at the edge
-    // itself, one edge before the output mask of the synchronized reset
+    // With scan_mode high the pin masks the output while it is low and clears
+    // the node at every edge at which it is low
     if (scan_mode) begin
-      quiet = low_history[0];
+      quiet = now_low || low_history[0];
+    end
+
+    // With scan_mode high the output is masked while the pin is low, so the
+    // flit due at this edge never leaves
+    expected = pipe[0];
+    if (scan_mode && now_low && expected.valid) begin
+      run_forwarded[expected.run] = run_forwarded[expected.run] - 1;
+      forwarded_flits = forwarded_flits - 1;
+      expected = NOTHING;
     end
 
     // Check the forwarded stream
-    expected = pipe[0];
     if (started) begin
       if (quiet && ring_out_valid) begin
         fail("ring: ring_out_valid high while the ring node is in reset");
@@ -201,12 +222,14 @@ module fps_ring_agent (
       driver_runs = driver_runs + 1;
       run = driver_runs;
       for (int index = 0; index < count; index++) begin
-        ring_in_valid = 1'b1;
-        ring_in_data = flits[index];
+        valid_request = 1'b1;
+        data_request = flits[index];
+        -> flit_requested;
         @(negedge ring_clk);
       end
-      ring_in_valid = 1'b0;
-      ring_in_data = random_next();
+      valid_request = 1'b0;
+      data_request = random_next();
+      -> flit_requested;
       sending = 1'b0;
     endtask
 
