@@ -21,7 +21,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad equiv equiv-final early image ci-flow function ci FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad equiv equiv-final early image ci-flow function ci signoff handoff FORCE
 FORCE:
 
 # Content stamps
@@ -145,3 +145,20 @@ doc/images/fps_engine_route.png: $(FINAL_DEF)
 	   echo "read_def $(FINAL_DEF)"; \
 	   echo "save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(LAYOUT_DIR)/route_image_small.tcl
 	$(call run_picture,$(LAYOUT_DIR)/route_image_small.tcl,$(LOG_DIR)/route_image_small.log)
+
+# Sign-off of the level: the layout to GDS, the sign-off command and the own checks
+# Both halves run even when the first fails, and either failure fails the target.
+signoff: $(FINAL_GDS) timing-views
+	status=0; \
+	signoff run signoff/fps_engine.toml -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Hand-off views for chip integration
+HANDOFF_DIR = $(BUILD)/handoff
+handoff: $(FINAL_GDS) timing-views
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEWS_DIR)/fps_engine.lef $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/fps_engine_SS.lib $(VIEWS_DIR)/fps_engine_TT.lib $(VIEWS_DIR)/fps_engine_FF.lib $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)

@@ -6,6 +6,12 @@ that the review showed with a concrete case, the change made to the plan, and
 the test or run that covers it. Bench runs are named by their ``+test``
 argument.
 
+Every bench run named below passes on the RTL in sign-off run 2, and R11's
+path classes are reported for placement run P6 and flow run F2. R9 and R10
+rest on the sign-off power and ir checks, which have not run yet because the
+workload does not yet pass on the final netlist in the sign-off's
+simulation; the grid check and the floorplan check pass.
+
 First review
 ------------
 

@@ -19,9 +19,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 
 
 # Vias
 # The cut pitches keep the stacked V6 and the V8 arrays within the spacing rules of the kit.
+# Eight rows at most in the M5 to M8 stack keep its M6 pieces 0.6 um tall, within M6's maximum
+# width of 0.64 um, and let the M7 pieces of V6 enclose the end cuts of V7 by 11 nm.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro pins to the M5 straps

@@ -6,17 +6,18 @@ and 22 ps uncertainty; before the clock tree they use ideal clocks and
 estimated wires. Area is the standard-cell area with macros, as the layout
 tool reports it. A dash is a figure that the stage does not give.
 
-======== =========== ============ ========= =========== ======== ======== ===== ============ ===============================
-Run      RTL         Stage        WNS (ps)  TNS (ps)    Hold     Overflow DRC   Area (um2)   Record
-======== =========== ============ ========= =========== ======== ======== ===== ============ ===============================
-P1       first       placement    -308.2    -42,910     --       --       --    38,003       `place-radius-broadcast`_
-P2       first       placement    -43.2     -1,744      --       --       --    37,970       `place-radius-broadcast`_
-P3       first       placement    -244.9    -64,301     --       --       --    37,969       `place-repair-rounds`_
-P4       first       placement    -15.1     -17         --       --       --    38,102       `place-repair-rounds`_
-P5       group copies placement   +1.9      0           --       --       --    38,505       `place-group-copies`_
-P6       group copies placement   +5.6      0           -11.6    --       --    38,441       `place-group-copies`_
-F1       list fix     route+ECO    +6.9      0           +6.7     117      0     40,284       `signoff-1`_
-======== =========== ============ ========= =========== ======== ======== ===== ============ ===============================
+=== ============ ========= ======== ======== ===== ======== === ========== =========================
+Run RTL          Stage     WNS (ps) TNS (ps) Hold  Overflow DRC Area (um2) Record
+=== ============ ========= ======== ======== ===== ======== === ========== =========================
+P1  first        placement -308.2   -42,910  --    --       --  38,003     `place-radius-broadcast`_
+P2  first        placement -43.2    -1,744   --    --       --  37,970     `place-radius-broadcast`_
+P3  first        placement -244.9   -64,301  --    --       --  37,969     `place-repair-rounds`_
+P4  first        placement -15.1    -17      --    --       --  38,102     `place-repair-rounds`_
+P5  group copies placement +1.9     0        --    --       --  38,505     `place-group-copies`_
+P6  group copies placement +5.6     0        -11.6 --       --  38,441     `place-group-copies`_
+F1  list fix     route+ECO +6.9     0        +6.7  117      0   40,284     `signoff-1`_
+F2  list fix     route+ECO +0.7     0        +10.6 105      0   40,371     `flow-f2`_
+=== ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
 figures are the flow's own at SS after routing and repair, with hold at FF;
@@ -27,3 +28,7 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _place-repair-rounds: place-repair-rounds.rst
 .. _place-group-copies: place-group-copies.rst
 .. _signoff-1: signoff-1.rst
+.. _flow-f2: flow-f2.rst
+.. _signoff-2: signoff-2.rst
+
+Sign-off run 2 (`signoff-2`_) read the database of F2.
