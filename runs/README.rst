@@ -17,6 +17,7 @@ P5  group copies placement +1.9     0        --    --       --  38,505     `plac
 P6  group copies placement +5.6     0        -11.6 --       --  38,441     `place-group-copies`_
 F1  list fix     route+ECO +6.9     0        +6.7  117      0   40,284     `signoff-1`_
 F2  list fix     route+ECO +0.7     0        +10.6 105      0   40,371     `flow-f2`_
+F3  list fix     route+ECO +12.5    0        +3.1  50       0   --         `flow-f3`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -30,5 +31,8 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-1: signoff-1.rst
 .. _flow-f2: flow-f2.rst
 .. _signoff-2: signoff-2.rst
+.. _flow-f3: flow-f3.rst
+.. _signoff-3: signoff-3.rst
 
-Sign-off run 2 (`signoff-2`_) read the database of F2.
+Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
+(`signoff-3`_) that of F3.
