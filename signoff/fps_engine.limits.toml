@@ -73,3 +73,8 @@ load_ff = 5
 figure = "loop_latency_cycles"
 value = "bench_iteration_cycles - 4096 / bench_lanes"
 max = 16
+
+# outline at the frozen RTL, 62% starting utilization, 4:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 60700
