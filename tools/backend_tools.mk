@@ -1,15 +1,15 @@
 # Tool calls of the back-end stages and checks
 
-# Layout stage: laypnr on eight threads, with its run time and peak memory added to the log
+# Layout stage: laypnr on FLOW_THREADS threads (eight by default), with its run time and peak memory added to the log
 # $(call run_backend,script,log)
 define run_backend
-/usr/bin/time -f "stage run time %e s, peak memory %M kB" -a -o $(2) laypnr -threads 8 -exit $(1) > $(2) 2>&1
+/usr/bin/time -f "stage run time %e s, peak memory %M kB" -a -o $(2) laypnr -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
 endef
 
 # Check script in laypnr, its output shown and kept
 # $(call run_check_script,script,log)
 define run_check_script
-laypnr -threads 8 -exit $(1) > $(2) 2>&1; status=$$?; grep -v -E '^(read |\[INFO|\[WARNING|generated-by)' $(2); exit $$status
+laypnr -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1; status=$$?; grep -v -E '^(read |\[INFO|\[WARNING|generated-by)' $(2); exit $$status
 endef
 
 # GDS merge: KLayout in batch mode
