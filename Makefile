@@ -1,6 +1,8 @@
 # fps_engine build
 
 BUILD = build
+FLOW_THREADS = 8
+export FLOW_THREADS
 SYNTH_DIR = $(BUILD)/synth
 LAYOUT_DIR = $(BUILD)/fps_engine
 LOG_DIR = $(LAYOUT_DIR)/logs

@@ -4,7 +4,8 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set corner $::env(VIEW_CORNER)
 set macro_cells {fakeram7_256x256 fakeram_256x128 fakeram_256x64}
-set_thread_count 8
+# Threads, eight unless the make call sets another count
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Libraries of this corner alone
 foreach vt {LVT RVT SLVT} {
