@@ -246,12 +246,13 @@ puts [format "eco: %d of %d core clock leaves resized, leaf spread %.1f ps befor
 read_sdc $::env(DESIGN_SDC)
 
 # Hold between the clocks and from the reset pins alone in the shift pass
-# Paths within one clock and from the other ports had their hold repair under the functional
-# constraints, and buffers on them here would cost functional setup (the out_ready paths first).
-# The reset pins reach the synchronizers' first stages untimed in functional mode.
+# Paths between registers of one clock and from the other ports had their hold repair under the
+# functional constraints, and buffers on them here would cost functional setup (the out_ready
+# paths first). The reset pins reach the synchronizers' first stages untimed in functional mode.
+# The pins' input delays are on their own clock, so register pairs are excluded, not whole clocks.
 if {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "1"} {
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock clk]
+    set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock ring_clk]
     set other_inputs {}
     foreach port [all_inputs] {
         if {[get_full_name $port] ni {rst_n ring_rst_n}} {
