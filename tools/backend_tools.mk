@@ -1,9 +1,11 @@
 # Tool calls of the back-end stages and checks
 
 # Layout stage: laypnr on FLOW_THREADS threads (eight by default), with its run time and peak memory added to the log
+# The routed repair reads its own settings from ROUTED_REPAIR_HOOKS.
 # $(call run_backend,script,log)
+ROUTED_REPAIR_HOOKS = tools/routed_repair_hooks.tcl
 define run_backend
-/usr/bin/time -f "stage run time %e s, peak memory %M kB" -a -o $(2) laypnr -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
+ROUTED_REPAIR_HOOKS=$(ROUTED_REPAIR_HOOKS) /usr/bin/time -f "stage run time %e s, peak memory %M kB" -a -o $(2) laypnr -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
 endef
 
 # Check script in laypnr, its output shown and kept
