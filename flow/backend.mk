@@ -50,32 +50,34 @@ $(ROUTE_DB): $(LAYOUT_DIR)/5_2_route.sha256
 	    $(call run_backend,flow/detailed_route.tcl,$(LOG_DIR)/5_2_route.log) || { tail -30 $(LOG_DIR)/5_2_route.log; exit 1; }
 	@grep -E "route: |stage run time" $(LOG_DIR)/5_2_route.log | tail -6
 
-# Clock balance, timing and hold repair on the routed design, in two passes
-# The second pass sees the wires that the first one routed.
+# Clock balance, timing and hold repair on the routed design, in three passes
+# Each pass sees the wires that the one before it routed.
 eco: $(ECO_DB)
 
-$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl
+# First pass under the shift constraints
+# The functional constraints leave out hold between the two clocks, which are unrelated there,
+# and from the reset pins. In shift both clocks run in phase from the tester and the reset pins
+# reach the logic, so those paths get their hold repair in a pass of their own. It runs first,
+# so that the functional passes after it see and mend what its wires cost functional setup.
+$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_3_eco.sha256
-	@echo "layout: routed repair, first pass"
-	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_3_eco.def \
+	@echo "layout: routed repair, shift hold"
+	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_3_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_3_eco.log) || { tail -30 $(LOG_DIR)/5_3_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_3_eco.log | tail -8
 
-$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl
+# Two functional passes
+$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
-	@echo "layout: routed repair, second pass"
+	@echo "layout: routed repair, first functional pass"
 	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
 
-# Third pass under the shift constraints
-# The functional constraints leave out hold between the two clocks, which are unrelated there.
-# In shift both run in phase from the tester, so the paths between the domains get their hold
-# repair in a pass of their own.
-$(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl
+$(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(ECO_DB): $(LAYOUT_DIR)/5_5_eco.sha256
-	@echo "layout: routed repair, shift hold"
-	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
+	@echo "layout: routed repair, second functional pass"
+	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_5_eco.log) || { tail -30 $(LOG_DIR)/5_5_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_5_eco.log | tail -8
 
@@ -175,7 +177,10 @@ check_command_utilization = $(call check_utilization,$(FINAL_DEF),$(NETLIST))
 check_command_slvt = $(call check_slvt,$(FINAL_DEF))
 check_command_outline = $(call check_outline,$(FINAL_DEF))
 check_command_chains = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP))
-check_command_paths = $(call check_paths,$(FINAL_DEF),$(FINAL_SPEF))
+# Broadcast and stall slack on the sign-off run's slow-corner parasitics
+SIGNOFF_SS_SPEF = $(BUILD)/signoff/fps_engine/parasitics/SS.spef
+check_command_paths = test -s $(SIGNOFF_SS_SPEF) || { echo "path slack: FAIL, no sign-off parasitics at $(SIGNOFF_SS_SPEF)"; exit 1; }; \
+    $(call check_paths,$(FINAL_DEF),$(SIGNOFF_SS_SPEF))
 check_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/null; $(call check_scan_shift,$(CHECK_DIR))
 check_command_reset_x = $(call check_reset_x,)
 

@@ -246,10 +246,11 @@ puts [format "eco: %d of %d core clock leaves resized, leaf spread %.1f ps befor
 read_sdc $::env(DESIGN_SDC)
 
 # Hold between the clocks and from the reset pins alone in the shift pass
-# Paths between registers of one clock and from the other ports had their hold repair under the
-# functional constraints, and buffers on them here would cost functional setup (the out_ready
-# paths first). The reset pins reach the synchronizers' first stages untimed in functional mode.
-# The pins' input delays are on their own clock, so register pairs are excluded, not whole clocks.
+# Paths between registers of one clock and from and to the other ports had their hold repair
+# under the functional constraints, and buffers on them here would cost functional setup (the
+# out_ready and out_data paths first). The reset pins reach the synchronizers' first stages
+# untimed in functional mode. Their input delays are on their own clock, so register pairs are
+# excluded, not whole clocks.
 if {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "1"} {
     set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock clk]
     set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock ring_clk]
@@ -260,7 +261,11 @@ if {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "1"} {
         }
     }
     set_false_path -hold -from $other_inputs
+    set_false_path -hold -to [all_outputs]
 }
+
+# Repair settings of the layout tool
+source $::env(ROUTED_REPAIR_HOOKS)
 
 # Repair with the routed cells held in place
 # Only new and resized cells move, so that the wires of the others stay sound.
