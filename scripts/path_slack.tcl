@@ -1,4 +1,4 @@
-# Broadcast and stall slack at the slow corner
+# Slack of the main path classes at the slow corner
 # Environment: CHECK_DEF, CHECK_SPEF (optional), CHECK_SDC.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -66,12 +66,36 @@ set gate_enables [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -f
 set stall [worst_path stall $stall_register [concat [all_registers -data_pins] $gate_enables]]
 worst_path "stall to clock gate enables" $stall_register $gate_enables
 
+# Macro reads: every macro's outputs to the registers and clock gates they reach
+set macros [get_cells -filter "ref_name=~fakeram*" *]
+set macro_outputs [get_pins -of_objects $macros -filter "direction==output"]
+puts "path slack: [llength $macros] macros, [llength $macro_outputs] macro outputs"
+set macro_read [worst_path "macro read" $macros [concat [all_registers -data_pins] $gate_enables]]
+
+# Argmax tree: any register to the tree's registers
+set argmax_inputs {}
+foreach pin [all_registers -data_pins] {
+    if {[string match {u_argmax_tree.*} [get_full_name $pin]]} {
+        lappend argmax_inputs $pin
+    }
+}
+set argmax [worst_path "argmax tree" [all_registers -cells] $argmax_inputs]
+
+# Ports: inputs to registers and registers to outputs
+set ports_in [worst_path "input ports" [all_inputs] [concat [all_registers -data_pins] $gate_enables]]
+set ports_out [worst_path "output ports" [all_registers -cells] [all_outputs]]
+
 puts [format "FIGURE broadcast_slack_ps %.1f" $broadcast]
 puts [format "FIGURE stall_slack_ps %.1f" $stall]
+puts [format "FIGURE macro_read_slack_ps %.1f" $macro_read]
+puts [format "FIGURE argmax_slack_ps %.1f" $argmax]
+puts [format "FIGURE input_port_slack_ps %.1f" $ports_in]
+puts [format "FIGURE output_port_slack_ps %.1f" $ports_out]
 
-# Judge both
+# Judge each class
 set failed 0
-foreach {label slack} [list broadcast $broadcast stall $stall] {
+foreach {label slack} [list broadcast $broadcast stall $stall "macro read" $macro_read argmax $argmax \
+        "input port" $ports_in "output port" $ports_out] {
     if {$slack < 0} {
         puts [format "path slack: FAIL, %s paths miss by %.1f ps" $label [expr {-$slack}]]
         set failed 1
