@@ -38,6 +38,9 @@ step unit-link bash tests/unit/link/run.sh
 # Bench, mutants and the locked files
 step function make function
 
+# Bench runs with the handshake protocol checkers
+step handshake bash tb/run.sh
+
 # Flow at full size, with its checks
 for target in ${CI_FLOW_TARGETS:-synth equiv place check-floorplan check-floorplan-bad early droute finish equiv-final}; do
     step "$target" make "$target"

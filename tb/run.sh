@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${FPS_TB_BUILD:-/var/cache/fps_engine/tb/obj}
+build=${FPS_TB_BUILD:-$root/build/tb}
 jobs=${FPS_TB_JOBS:-4}
 cd "$root" || exit 2
 
@@ -16,18 +16,18 @@ fi
 models=(sim/*.sv)
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 bench=(tb/fps_tb_pkg.sv tb/fps_reset_watch.sv tb/fps_ring_agent.sv tb/fps_load_source.sv tb/fps_output_sink.sv
-       tb/fps_engine_tb.sv)
+       tb/fps_engine_tb.sv tb/fps_handshake_check.sv tb/fps_handshake_tb.sv)
 if [ ! -f "$cells" ]; then
   echo "missing cell models $cells"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
-# Build once
+# Build once, wrapped with the handshake checkers
 mkdir -p "$build" "$build/logs"
 echo "building the testbench in $build"
 start=$(date +%s)
-if ! verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps --top-module fps_engine_tb \
+if ! verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps --top-module fps_handshake_tb \
      -Mdir "$build" -o fps_engine_tb "${rtl[@]}" "${models[@]}" "$cells" "${bench[@]}" > "$build/logs/build.log" 2>&1
 then
   grep -m 20 '%Error' "$build/logs/build.log"
