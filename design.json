@@ -71,7 +71,8 @@
       "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=extremes +seed=4",
       "+test=ties",
-      "+test=short_load +seed=5"
+      "+test=short_load +seed=5",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/interface.rst",

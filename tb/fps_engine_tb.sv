@@ -68,6 +68,10 @@ module fps_engine_tb;
   longint shadow_first = 0;
   longint shadow_radius = 0;
 
+  // Packets sent back to back, and whether the shadows hold the registers
+  packet_t burst [$];
+  bit shadows_known = 1'b0;
+
   // Outcomes of the handshake sweeps
   int sweep_dropped = 0;
   int sweep_ran = 0;
@@ -229,6 +233,7 @@ module fps_engine_tb;
       "extremes": bench::test_extremes();
       "ties": bench::test_ties();
       "short_load": bench::test_short_load();
+      "back_to_back": bench::test_back_to_back();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     bench::finish_run();
@@ -890,6 +895,386 @@ module fps_engine_tb;
         end
       end
       source.gap_percent = 0;
+    endtask
+
+    // Packets back to back
+
+    static function automatic longint shadow_value(input logic [7:0] address);
+      case (address)
+        ADDRESS_POINT_COUNT: return shadow_points;
+        ADDRESS_CENTROID_COUNT: return shadow_centroids;
+        ADDRESS_FIRST_INDEX: return shadow_first;
+        default: return shadow_radius;
+      endcase
+    endfunction
+
+    static function automatic void shadow_store(input logic [7:0] address, input longint value);
+      case (address)
+        ADDRESS_POINT_COUNT: shadow_points = value;
+        ADDRESS_CENTROID_COUNT: shadow_centroids = value;
+        ADDRESS_FIRST_INDEX: shadow_first = value;
+        default: shadow_radius = value;
+      endcase
+    endfunction
+
+    static function automatic string packet_text(input int index);
+      case (burst[index].kind)
+        PACKET_WRITE: return $sformatf("packet %0d (write of 0x%0h to 0x%02h)", index, burst[index].data,
+                                       burst[index].address);
+        PACKET_START: return $sformatf("packet %0d (start command)", index);
+        PACKET_STATUS: return $sformatf("packet %0d (STATUS read)", index);
+        default: return $sformatf("packet %0d (read of 0x%02h)", index, burst[index].address);
+      endcase
+    endfunction
+
+    static function automatic string outcome_text(input bit taken);
+      if (taken) begin
+        return "taken";
+      end
+      return "ignored";
+    endfunction
+
+    // Queue one packet. A write records the value that its register keeps if it is ignored.
+    static function automatic void burst_add(input packet_kind_t kind, input logic [7:0] address = 8'h00,
+                                             input longint data = 0);
+      packet_t packet;
+      packet.kind = kind;
+      packet.address = kind == PACKET_START ? ADDRESS_CONTROL : kind == PACKET_STATUS ? ADDRESS_STATUS : address;
+      packet.data = kind == PACKET_START ? 1 : data & width_mask(register_width(address));
+      packet.previous = shadow_value(address);
+      packet.previous_known = shadows_known;
+      packet.run = 0;
+      packet.value = 0;
+      packet.taken = 1'b0;
+      foreach (burst[index]) begin
+        if (burst[index].kind == PACKET_WRITE && burst[index].address == address) begin
+          packet.previous = burst[index].data;
+          packet.previous_known = 1'b1;
+        end
+      end
+      burst.push_back(packet);
+    endfunction
+
+    // Send the queued packets with one idle cycle between them
+    static task automatic burst_send();
+      int run;
+      foreach (burst[index]) begin
+        if (burst[index].kind == PACKET_WRITE || burst[index].kind == PACKET_START) begin
+          ring.write_register(burst[index].address, burst[index].data, 8'h00, run);
+        end else begin
+          ring.send_read(burst[index].address, run);
+        end
+        burst[index].run = run;
+      end
+      ring.wait_run(run);
+
+      // Check the spacing and collect the reads
+      foreach (burst[index]) begin
+        run = burst[index].run;
+        if (index > 0) begin
+          realtime gap;
+          gap = ring.run_start_time[run] - ring.run_idle_time[burst[index - 1].run];
+          if (gap < RING_PERIOD - 0.01 || gap > RING_PERIOD + 0.01) begin
+            fail($sformatf("bench: %s began %0.3f ns after the last idle edge, not one ring cycle", packet_text(index),
+                           gap));
+          end
+        end
+        if (burst[index].kind == PACKET_WRITE || burst[index].kind == PACKET_START) begin
+          if (!ring.run_write_acted[run]) begin
+            fail($sformatf("ring: %s was not complete at the node", packet_text(index)));
+          end
+        end else if (ring.run_read_bytes[run] != 5) begin
+          fail($sformatf("ring: %s did not return five data flits", packet_text(index)));
+        end else begin
+          burst[index].value = longint'(ring.run_read_data[run]);
+        end
+      end
+    endtask
+
+    // Find the last read of a register after a packet, unless a later write changes it
+    static function automatic bit final_value(input int from, output longint value);
+      bit found;
+      found = 1'b0;
+      value = 0;
+      for (int index = from + 1; index < burst.size(); index++) begin
+        if (burst[index].kind == PACKET_WRITE && burst[index].address == burst[from].address) begin
+          return 1'b0;
+        end
+        if (burst[index].kind == PACKET_READ && burst[index].address == burst[from].address) begin
+          found = 1'b1;
+          value = burst[index].value;
+        end
+      end
+      return found;
+    endfunction
+
+    // Bit 6 at the next point that shows it, where a taken start ends the search
+    // because the bit may have fallen before that start
+    static function automatic bit next_pending(input int from, output bit pending);
+      pending = 1'b0;
+      for (int index = from + 1; index < burst.size(); index++) begin
+        if (burst[index].kind == PACKET_STATUS) begin
+          pending = burst[index].value[STATUS_PENDING];
+          return 1'b1;
+        end
+        if (burst[index].kind == PACKET_START) begin
+          pending = 1'b1;
+          return !burst[index].taken;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Judge each packet against bit 6, which is high in one interval from a
+    // taken start until its handshake completes on the ring side. The burst
+    // follows a STATUS read with bit 6 low, and its starts are already marked
+    // taken or not from the job and the refused bit.
+    static function automatic void burst_judge(input string context_text);
+      bit pending;
+      bit after;
+      bit bounded;
+      longint value;
+      string verdict;
+      pending = 1'b0;
+      foreach (burst[index]) begin
+        case (burst[index].kind)
+          PACKET_STATUS: begin
+            if (!pending && burst[index].value[STATUS_PENDING]) begin
+              fail($sformatf("%s: %s shows bit 6 high, with no start taken since it read low", context_text,
+                             packet_text(index)));
+            end
+
+            // Two-flop synchronizers at both ends keep the handshake open for
+            // more than the five ring cycles up to this packet's STATUS byte
+            if (index > 0 && burst[index - 1].kind == PACKET_START && burst[index - 1].taken
+                && !burst[index].value[STATUS_PENDING]) begin
+              fail($sformatf("%s: %s, right after a taken start command, shows bit 6 low (STATUS %s)", context_text,
+                             packet_text(index), status_text(burst[index].value[7:0])));
+            end
+            pending = burst[index].value[STATUS_PENDING];
+            say($sformatf("%s: %s: %s", context_text, packet_text(index), status_text(burst[index].value[7:0])));
+          end
+          PACKET_START: begin
+            if (!pending && !burst[index].taken) begin
+              fail($sformatf("%s: %s was ignored, although bit 6 read low before it", context_text,
+                             packet_text(index)));
+            end
+            say($sformatf("%s: %s %s", context_text, packet_text(index), outcome_text(burst[index].taken)));
+            pending = 1'b1;
+          end
+          PACKET_WRITE: begin
+            if (final_value(index, value)) begin
+              if (value == burst[index].data) begin
+                burst[index].taken = 1'b1;
+              end else if (!burst[index].previous_known || value != burst[index].previous) begin
+                fail($sformatf("%s: register 0x%02h reads 0x%0h after %s, neither the new nor the old value",
+                               context_text, burst[index].address, value, packet_text(index)));
+              end
+              bounded = next_pending(index, after);
+              if (!pending && !burst[index].taken) begin
+                fail($sformatf("%s: %s was ignored, although bit 6 read low before it", context_text,
+                               packet_text(index)));
+              end
+              if (pending && bounded && after && burst[index].taken) begin
+                fail($sformatf("%s: %s was taken, although bit 6 was high before and after it", context_text,
+                               packet_text(index)));
+              end
+              if (!pending) begin
+                verdict = "bit 6 low before it";
+              end else if (bounded && after) begin
+                verdict = "bit 6 high before and after it";
+              end else begin
+                verdict = "bit 6 fell in between, so either outcome is allowed";
+              end
+              say($sformatf("%s: %s %s, %s", context_text, packet_text(index), outcome_text(burst[index].taken),
+                            verdict));
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    endfunction
+
+    // Start a job with configuration writes, a start command and the packets
+    // of the layout back to back, holding the load until the packets are done.
+    // The layout's writes use the configuration of the case other.
+    static task automatic back_to_back_round(input string name, input int layout, input string other);
+      job_result_t result;
+      logic [7:0] status;
+      longint other_config [4];
+      longint value;
+      logic [7:0] addresses [4];
+      int starts;
+      string context_text;
+      addresses = '{ADDRESS_POINT_COUNT, ADDRESS_CENTROID_COUNT, ADDRESS_FIRST_INDEX, ADDRESS_RADIUS_SQ};
+      context_text = $sformatf("back to back, %s, layout %0d", name, layout);
+      say(context_text);
+
+      // Values for the layout's writes
+      read_case(other);
+      other_config = '{longint'(job_points), longint'(job_centroids), longint'(job_first), job_radius};
+
+      // Queue the records and allow the load, but hold its beats back
+      source.clear();
+      sink.clear();
+      push_case_records(name);
+      source.arm(beat_count(job_points));
+      sink.arm();
+
+      // Bit 6 must read low before the burst
+      ring.idle(SNAPSHOT_LATENCY);
+      expect_status(8'h41, 8'h00, {context_text, ", before the packets"}, status);
+
+      // Configuration writes where a register differs from the case, then the start
+      burst.delete();
+      for (int index = 0; index < 4; index++) begin
+        value = index == 0 ? job_points : index == 1 ? job_centroids : index == 2 ? job_first : job_radius;
+        if (!shadows_known || shadow_value(addresses[index]) != value) begin
+          burst_add(PACKET_WRITE, addresses[index], value);
+        end
+      end
+      burst_add(PACKET_START);
+      case (layout)
+        0: begin
+          burst_add(PACKET_STATUS);
+          burst_add(PACKET_WRITE, ADDRESS_POINT_COUNT, other_config[0]);
+          burst_add(PACKET_STATUS);
+          burst_add(PACKET_START);
+          burst_add(PACKET_STATUS);
+          burst_add(PACKET_WRITE, ADDRESS_CENTROID_COUNT, other_config[1]);
+          burst_add(PACKET_STATUS);
+        end
+        1: begin
+          burst_add(PACKET_WRITE, ADDRESS_POINT_COUNT, other_config[0]);
+          burst_add(PACKET_STATUS);
+          burst_add(PACKET_WRITE, ADDRESS_FIRST_INDEX, other_config[2]);
+          burst_add(PACKET_STATUS);
+        end
+        2: begin
+          burst_add(PACKET_START);
+          burst_add(PACKET_STATUS);
+          burst_add(PACKET_WRITE, ADDRESS_RADIUS_SQ, other_config[3]);
+          burst_add(PACKET_STATUS);
+        end
+        default: begin
+          burst_add(PACKET_STATUS);
+          burst_add(PACKET_STATUS);
+        end
+      endcase
+      foreach (addresses[index]) begin
+        burst_add(PACKET_READ, addresses[index]);
+      end
+      burst_send();
+
+      // The core reports the job in load and the second start's outcome
+      ring.idle(SNAPSHOT_LATENCY);
+      read_status(status);
+      if (status[6:0] != {1'b0, 1'b0, 1'b0, status[STATUS_REFUSED], 2'd1, 1'b1}) begin
+        fail($sformatf("%s: STATUS after the packets is %s, expected the job in load and nothing pending",
+                       context_text, status_text(status)));
+      end
+
+      // Mark the starts: the first runs the job, a second is refused if taken
+      starts = 0;
+      foreach (burst[index]) begin
+        if (burst[index].kind == PACKET_START) begin
+          burst[index].taken = starts == 0 ? source.first_ready_cycle >= 0 : status[STATUS_REFUSED];
+          starts++;
+        end
+      end
+      if (starts < 2 && status[STATUS_REFUSED]) begin
+        fail($sformatf("%s: refused bit set with a single start command", context_text));
+      end
+      burst_judge(context_text);
+
+      // Keep the registers as read back
+      foreach (burst[index]) begin
+        if (burst[index].kind == PACKET_READ) begin
+          shadow_store(burst[index].address, burst[index].value);
+        end
+      end
+      shadows_known = 1'b1;
+
+      // Let the load run and check the job against the case
+      push_case_beats(name);
+      job_end(result, status[STATUS_REFUSED]);
+    endtask
+
+    // Hold the core in reset so that the request stays high and bit 6 with
+    // it, and send writes and a second start between STATUS reads
+    static task automatic back_to_back_in_reset(input string other);
+      logic [7:0] status;
+      longint other_config [4];
+      int starts;
+      string context_text;
+      context_text = "back to back, core held in reset";
+      say(context_text);
+      read_case(other);
+      other_config = '{longint'(job_points), longint'(job_centroids), longint'(job_first), job_radius};
+      source.clear();
+      sink.clear();
+      ring.idle(SNAPSHOT_LATENCY);
+      expect_status(8'h41, 8'h00, {context_text, ", before the packets"}, status);
+      @(negedge clk);
+      set_core_reset(1'b0);
+      repeat (4) @(posedge clk);
+
+      // Writes and a start while the first start waits for the core
+      burst.delete();
+      burst_add(PACKET_START);
+      burst_add(PACKET_STATUS);
+      burst_add(PACKET_WRITE, ADDRESS_POINT_COUNT, other_config[0]);
+      burst_add(PACKET_STATUS);
+      burst_add(PACKET_START);
+      burst_add(PACKET_STATUS);
+      burst_add(PACKET_WRITE, ADDRESS_FIRST_INDEX, other_config[2]);
+      burst_add(PACKET_STATUS);
+      burst_add(PACKET_READ, ADDRESS_POINT_COUNT);
+      burst_add(PACKET_READ, ADDRESS_FIRST_INDEX);
+      burst_send();
+
+      // The first start raised the request, and bit 6 then stays high
+      starts = 0;
+      foreach (burst[index]) begin
+        if (burst[index].kind == PACKET_START) begin
+          burst[index].taken = starts == 0;
+          starts++;
+        end
+      end
+      burst_judge(context_text);
+
+      // Release the core, which drops the request
+      @(negedge clk);
+      set_core_reset(1'b1);
+      repeat (4) @(posedge clk);
+      ring.idle(2 * SNAPSHOT_LATENCY);
+      expect_status(8'h5F, 8'h10, {context_text, ", after the reset"}, status);
+      foreach (burst[index]) begin
+        if (burst[index].kind == PACKET_READ) begin
+          shadow_store(burst[index].address, burst[index].value);
+        end
+      end
+    endtask
+
+    static task automatic test_back_to_back();
+      set_watchdog(60000.0);
+      sink.set_mode(SINK_ALWAYS);
+
+      // A STATUS read, then writes and a start, with the job held in load
+      back_to_back_round("small64", 0, "n17");
+
+      // A write in the packet after the start
+      back_to_back_round("n17", 1, "small64");
+
+      // A start in the packet after the start
+      back_to_back_round("small64", 2, "ties");
+
+      // Writes between reads of bit 6 high
+      back_to_back_in_reset("n17");
+
+      // The radius written during the last job serves the next one
+      back_to_back_round("ties", 3, "ties");
     endtask
 
     // Refused start commands

@@ -297,6 +297,13 @@ module fps_ring_agent (
       end
     endtask
 
+    // Send a read without waiting for it to leave
+    static task automatic send_read(input logic [7:0] address_flit, output int run);
+      logic [7:0] flits [16];
+      build_packet(flits, 8'h00, 8'h80, address_flit, random_next());
+      send_run(flits, 8, run);
+    endtask
+
     static task automatic read_value(input logic [7:0] address_flit, output longint value);
       logic [39:0] data;
       bit complete;
@@ -350,6 +357,10 @@ module fps_ring_agent (
 
   task automatic read_register(input logic [7:0] address_flit, output logic [39:0] data, output bit complete);
     access::read_register(address_flit, data, complete);
+  endtask
+
+  task automatic send_read(input logic [7:0] address_flit, output int run);
+    access::send_read(address_flit, run);
   endtask
 
   task automatic read_value(input logic [7:0] address_flit, output longint value);

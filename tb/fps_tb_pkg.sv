@@ -93,6 +93,25 @@ package fps_tb_pkg;
                      status[0], status[2:1], status[3], status[4], status[5], status[6], status[7]);
   endfunction
 
+  // Packets of a back-to-back sequence
+  typedef enum int {
+    PACKET_WRITE,
+    PACKET_START,
+    PACKET_STATUS,
+    PACKET_READ
+  } packet_kind_t;
+
+  typedef struct {
+    packet_kind_t kind;
+    logic [7:0] address;
+    longint data;
+    longint previous;
+    bit previous_known;
+    int run;
+    longint value;
+    bit taken;
+  } packet_t;
+
   // Job outcome as seen at the ports and over the ring
   typedef struct {
     longint load_cycles;
