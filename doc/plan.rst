@@ -276,12 +276,22 @@ Pins
 ~~~~
 
 ``clk`` sits at the middle of the west edge, with the resets, the ring ports,
-``scan_en`` and ``scan_mode``. The load stream sits in an 80 um window at the
-north centre, over the load channel, and the output stream in the same window
-at the south centre, under the compaction unit and the FIFO. ``scan_in[k]``
-sits on the north edge and ``scan_out[k]`` on the south edge at
-``(k + 0.5) / 32`` of the width, so that chain ``k`` runs through its own
-column slice.
+``scan_en`` and ``scan_mode``. The load stream sits on the north edge
+exactly over the 16 um load channel between banks Y and Z, and the output
+stream in an 80 um window at the south centre, under the compaction unit and
+the FIFO. ``scan_in[k]`` sits on the north edge and ``scan_out[k]`` on the
+south edge at ``(k + 0.5) / 32`` of the width, so that chain ``k`` runs
+through its own column slice.
+
+Every switching port has a buffer of its own, fixed on the row site nearest
+its pin and kept from later repair. The macro row is flush with the north
+edge, so a load-stream pin above a bank would have its buffer 25 um or more
+away in a channel, with the port wire running along the 2.16 um strip
+between the macros and the die edge. The clocks get their buffers from the
+clock trees, and ``scan_en``, ``scan_mode`` and the zero bits of
+``out_data`` get none, because they are constant in every mode. The
+``scan_in`` pins over the macros have their buffers in the nearest channel,
+up to 34 um away.
 
 Power grid
 ~~~~~~~~~~

@@ -127,11 +127,15 @@ for {set k 0} {$k < 32} {incr k} {
     place_pin -pin_name "scan_out\[$k\]" -layer $pin_layer_vertical -location [list $slice_x 0] -force_to_die_boundary
 }
 
-# Load stream north and output stream south, both centred
+# Load stream north over the load channel, output stream south and centred
+# The load stream's port buffers can stand only in the load channel, since the macro row is flush
+# with the north edge, so its pins are kept above the channel and not above the banks beside it.
+set load_west [expr {double([[[dict get $macros bank_y] getBBox] xMax]) / $dbu}]
+set load_east [expr {double([[[dict get $macros bank_z] getBBox] xMin]) / $dbu}]
+set_io_pin_constraint -region top:$load_west-$load_east -pin_names {in_valid in_data[*] in_ready}
 set stream_half_width 40.0
 set centre [expr {$die_width / 2.0}]
 set stream_region "[expr {$centre - $stream_half_width}]-[expr {$centre + $stream_half_width}]"
-set_io_pin_constraint -region top:$stream_region -pin_names {in_valid in_data[*] in_ready}
 set_io_pin_constraint -region bottom:$stream_region -pin_names {out_valid out_data[*] out_ready}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

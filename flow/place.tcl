@@ -14,6 +14,9 @@ global_connect
 # Global placement, timing driven
 global_placement -timing_driven -density 0.70
 
+# Buffers at the ports
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Electrical repair, the scan enable tree included
 estimate_parasitics -placement
 repair_design
