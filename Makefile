@@ -156,11 +156,5 @@ signoff: $(FINAL_GDS) timing-views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Hand-off views for chip integration
-HANDOFF_DIR = $(BUILD)/handoff
-handoff: $(FINAL_GDS) timing-views
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEWS_DIR)/fps_engine.lef $(HANDOFF_DIR)/
-	cp $(VIEWS_DIR)/fps_engine_SS.lib $(VIEWS_DIR)/fps_engine_TT.lib $(VIEWS_DIR)/fps_engine_FF.lib $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+# Hand-off views for chip integration, their checks and the committed copies
+include flow/handoff.mk
