@@ -4,6 +4,11 @@ set report_dir [file join [file dirname $::env(STAGE_DB)] reports]
 file mkdir $report_dir
 set hold_margin 5
 
+# Setup margin
+# The sign-off extraction gives other parasitics than this flow's, and read a routed trial's
+# worst setup 7.4 ps below the flow's own figure, so the routed repair aims 10 ps above zero.
+set setup_margin 10
+
 # Built tree and the routed design's extracted wires
 # Extraction in this session would drop the router's patches from the database, so the wires
 # come from the file that the routing stage extracted.
@@ -277,7 +282,7 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
