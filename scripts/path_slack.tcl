@@ -85,12 +85,31 @@ set argmax [worst_path "argmax tree" [all_registers -cells] $argmax_inputs]
 set ports_in [worst_path "input ports" [all_inputs] [concat [all_registers -data_pins] $gate_enables]]
 set ports_out [worst_path "output ports" [all_registers -cells] [all_outputs]]
 
+# Each port budget of the functional mode
+# The scan ports are untimed here, since scan_en holds the flops on their data inputs.
+set endpoints [concat [all_registers -data_pins] $gate_enables]
+set port_figures {}
+foreach {group pattern} {load_in {in_valid in_data[*]} load_out in_ready output_in out_ready \
+        output_out {out_valid out_data[*]} ring_in {ring_in_valid ring_in_data[*]} \
+        ring_out {ring_out_valid ring_out_data[*]}} {
+    set ports [get_ports $pattern]
+    if {[get_property [lindex $ports 0] direction] eq "input"} {
+        set slack [worst_path "port group $group" $ports $endpoints]
+    } else {
+        set slack [worst_path "port group $group" [all_registers -cells] $ports]
+    }
+    lappend port_figures $group $slack
+}
+
 puts [format "FIGURE broadcast_slack_ps %.1f" $broadcast]
 puts [format "FIGURE stall_slack_ps %.1f" $stall]
 puts [format "FIGURE macro_read_slack_ps %.1f" $macro_read]
 puts [format "FIGURE argmax_slack_ps %.1f" $argmax]
 puts [format "FIGURE input_port_slack_ps %.1f" $ports_in]
 puts [format "FIGURE output_port_slack_ps %.1f" $ports_out]
+foreach {group slack} $port_figures {
+    puts [format "FIGURE port_%s_slack_ps %.1f" $group $slack]
+}
 
 # Judge each class
 set failed 0
