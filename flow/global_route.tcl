@@ -32,9 +32,12 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # Repair on the routes, then route the changed nets again
+# Setup gets a margin of 10 ps here, where cells can still move: detailed routing took 3.5 ps
+# from an 8-thread trial's setup, and the routed repair could then mend nothing on the argmax
+# path that it left 4.4 ps short.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
