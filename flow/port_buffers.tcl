@@ -94,3 +94,12 @@ foreach port [lsort -integer -index 0 $ports] {
     incr placed
 }
 puts [format "port buffers: %d buffers fixed at their pins, the farthest %.2f um away" $placed $farthest]
+
+# Hold on the load stream
+# Each beat register takes its in_data bit through a gate that it shares with the in_valid enable.
+# Hold buffers for in_data behind that gate would lengthen the enable's setup path, which is the
+# tightest input budget, so the nets from the gates to the registers are held and the buffers go
+# on the in_data side.
+set beat_nets [get_nets -of_objects [get_pins {u_load_unit.beat_data*/D}]]
+set_dont_touch $beat_nets
+puts "port buffers: [llength $beat_nets] beat register data nets held"
