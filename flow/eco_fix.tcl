@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set report_dir [file join [file dirname $::env(STAGE_DB)] reports]
 file mkdir $report_dir
 set hold_margin 5
+set shift_pass [expr {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "1"}]
 
 # Setup margin
 # The sign-off extraction gives other parasitics than this flow's, and read a routed trial's
@@ -49,203 +50,207 @@ lassign [layout_state] cells_before nets_before
 remove_fillers
 global_route -start_incremental
 
-# Clock arrivals on the routed wires
-# The tree was balanced on estimated wires. Routed, the spread within one leaf buffer's registers
-# is a few ps, but the taps and the leaves differ by tens of ps, so both are evened out here:
-# first the taps, by delay buffers ahead of their buffers, then the leaves, by their size. The
-# arrivals are taken without derates, which are margins on paths and not skew.
-set tap_delay_cell BUFx4_ASAP7_75t_L
-set tap_step 26.0
-set leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set leaf_slew_limit 45.0
-set leaf_band 4.0
-unset_timing_derate
+# Clock arrivals on the routed wires, balanced in the functional passes alone
+# The shift pass leaves the tree as it is, because a balance read under the shift constraints
+# moves the functional arrivals without seeing functional setup.
+if {!$shift_pass} {
+    # The tree was balanced on estimated wires. Routed, the spread within one leaf buffer's registers
+    # is a few ps, but the taps and the leaves differ by tens of ps, so both are evened out here:
+    # first the taps, by delay buffers ahead of their buffers, then the leaves, by their size. The
+    # arrivals are taken without derates, which are margins on paths and not skew.
+    set tap_delay_cell BUFx4_ASAP7_75t_L
+    set tap_step 26.0
+    set leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set leaf_slew_limit 45.0
+    set leaf_band 4.0
+    unset_timing_derate
 
-# Register clock pins below a clock net, through buffers and clock gates
-proc registers_below {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-            set output [$inst findITerm Y]
-        }
-        if {$output ne "NULL"} {
-            if {[$output getNet] ne "NULL"} {
-                lappend pins {*}[registers_below [$output getNet]]
+    # Register clock pins below a clock net, through buffers and clock gates
+    proc registers_below {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm GCLK]
+            if {$output eq "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
             }
-        } else {
-            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$output ne "NULL"} {
+                if {[$output getNet] ne "NULL"} {
+                    lappend pins {*}[registers_below [$output getNet]]
+                }
+            } else {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        return $pins
+    }
+
+    # Earliest and latest arrival at a set of pins
+    proc window_of {pins} {
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+
+    # Taps of the H-tree: the buffers of its last level, found by name
+    set tap_buffers {}
+    set tap_level 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_htree_(\d+)_(\d+)$} [$inst getName] -> level index]} {
+            if {$level > $tap_level} {
+                set tap_level $level
+                set tap_buffers {}
+            }
+            if {$level == $tap_level} {
+                dict set tap_buffers $index $inst
+            }
         }
     }
-    return $pins
-}
-
-# Earliest and latest arrival at a set of pins
-proc window_of {pins} {
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-# Taps of the H-tree: the buffers of its last level, found by name
-set tap_buffers {}
-set tap_level 0
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_htree_(\d+)_(\d+)$} [$inst getName] -> level index]} {
-        if {$level > $tap_level} {
-            set tap_level $level
-            set tap_buffers {}
-        }
-        if {$level == $tap_level} {
-            dict set tap_buffers $index $inst
-        }
+    set tap_pins {}
+    dict for {index inst} $tap_buffers {
+        dict set tap_pins $index [registers_below [[$inst findITerm Y] getNet]]
     }
-}
-set tap_pins {}
-dict for {index inst} $tap_buffers {
-    dict set tap_pins $index [registers_below [[$inst findITerm Y] getNet]]
-}
-proc tap_middles {} {
-    global tap_pins
-    set middles {}
-    dict for {index pins} $tap_pins {
-        lassign [window_of $pins] early late
-        dict set middles $index [expr {($early + $late) / 2.0}]
-    }
-    puts "eco: tap middles [lmap {index middle} $middles {format %.1f $middle}] ps"
-    return $middles
-}
-
-# Add a delay buffer ahead of a tap's buffer
-proc delay_tap {index} {
-    global block dbu tap_buffers tap_delay_cell
-    set name "clock_tap_delay_eco_$index"
-    set tap [dict get $tap_buffers $index]
-    set box [$tap getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    unset_dont_touch [get_cells [$tap getName]]
-    set buffer [insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins "[$tap getName]/A"] \
-        -location $location -buffer_name $name -net_name "${name}_net"]
-    set_dont_touch [list $buffer [get_cells [$tap getName]]]
-}
-
-# Bring every tap's middle within three quarters of a delay step of the latest one
-# A second pass of this stage finds the taps even and adds little or nothing.
-set tap_changes 0
-if {[dict size $tap_buffers] > 1} {
-    set middles [tap_middles]
-    set target [tcl::mathfunc::max {*}[dict values $middles]]
-    dict for {index middle} $middles {
-        set count [expr {int(($target - $middle) / $tap_step + 0.25)}]
-        for {set i 0} {$i < $count} {incr i} {
-            delay_tap $index
-            incr tap_changes
+    proc tap_middles {} {
+        global tap_pins
+        set middles {}
+        dict for {index pins} $tap_pins {
+            lassign [window_of $pins] early late
+            dict set middles $index [expr {($early + $late) / 2.0}]
         }
+        puts "eco: tap middles [lmap {index middle} $middles {format %.1f $middle}] ps"
+        return $middles
     }
-    tap_middles
-}
-puts "eco: $tap_changes tap delay buffers added"
 
-# Leaf buffers of the core tree: the lowest buffers below the taps
-set leaves {}
-proc collect_leaves {net} {
-    global leaves
-    set buffers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            lappend buffers [$iterm getInst]
-        }
+    # Add a delay buffer ahead of a tap's buffer
+    proc delay_tap {index} {
+        global block dbu tap_buffers tap_delay_cell
+        set name "clock_tap_delay_eco_$index"
+        set tap [dict get $tap_buffers $index]
+        set box [$tap getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        unset_dont_touch [get_cells [$tap getName]]
+        set buffer [insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins "[$tap getName]/A"] \
+            -location $location -buffer_name $name -net_name "${name}_net"]
+        set_dont_touch [list $buffer [get_cells [$tap getName]]]
     }
-    foreach inst $buffers {
-        set output [[$inst findITerm Y] getNet]
-        set deeper 0
-        foreach iterm [$output getITerms] {
+
+    # Bring every tap's middle within three quarters of a delay step of the latest one
+    # A second pass of this stage finds the taps even and adds little or nothing.
+    set tap_changes 0
+    if {[dict size $tap_buffers] > 1} {
+        set middles [tap_middles]
+        set target [tcl::mathfunc::max {*}[dict values $middles]]
+        dict for {index middle} $middles {
+            set count [expr {int(($target - $middle) / $tap_step + 0.25)}]
+            for {set i 0} {$i < $count} {incr i} {
+                delay_tap $index
+                incr tap_changes
+            }
+        }
+        tap_middles
+    }
+    puts "eco: $tap_changes tap delay buffers added"
+
+    # Leaf buffers of the core tree: the lowest buffers below the taps
+    set leaves {}
+    proc collect_leaves {net} {
+        global leaves
+        set buffers {}
+        foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                set deeper 1
+                lappend buffers [$iterm getInst]
             }
         }
-        if {$deeper} {
-            collect_leaves $output
-        } else {
-            set pins [registers_below $output]
-            if {[llength $pins] > 0} {
-                dict set leaves $inst $pins
+        foreach inst $buffers {
+            set output [[$inst findITerm Y] getNet]
+            set deeper 0
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    set deeper 1
+                }
+            }
+            if {$deeper} {
+                collect_leaves $output
+            } else {
+                set pins [registers_below $output]
+                if {[llength $pins] > 0} {
+                    dict set leaves $inst $pins
+                }
             }
         }
     }
-}
-dict for {index inst} $tap_buffers {
-    collect_leaves [[$inst findITerm Y] getNet]
-}
-proc leaf_windows {} {
-    global leaves
-    set windows {}
-    dict for {inst pins} $leaves {
-        dict set windows $inst [window_of $pins]
+    dict for {index inst} $tap_buffers {
+        collect_leaves [[$inst findITerm Y] getNet]
     }
-    return $windows
-}
-proc spread_of {windows} {
-    return [expr {[tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]] \
-        - [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]}]
-}
+    proc leaf_windows {} {
+        global leaves
+        set windows {}
+        dict for {inst pins} $leaves {
+            dict set windows $inst [window_of $pins]
+        }
+        return $windows
+    }
+    proc spread_of {windows} {
+        return [expr {[tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]] \
+            - [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]}]
+    }
 
-# Squeeze the spread from both ends, keeping the best sizes seen
-# The earliest leaves get one size smaller and the latest one size larger in each round.
-set windows [leaf_windows]
-set spread_before [spread_of $windows]
-set best_spread $spread_before
-set best_sizes [lmap {inst window} $windows {list $inst [$inst getMaster]}]
-for {set round 0} {$round < 16} {incr round} {
-    set low [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]
-    set high [tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]]
-    set moves 0
-    dict for {inst window} $windows {
-        lassign $window early late
-        set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
-        if {$size < 0} continue
-        if {$early < $low + $leaf_band && $size > 0} {
-            set step -1
-        } elseif {$late > $high - $leaf_band && $size < [llength $leaf_sizes] - 1} {
-            set step 1
-        } else {
-            continue
-        }
-        set old_master [$inst getMaster]
-        $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + $step}]]]
-        if {$step < 0 && [get_property [get_pins "[$inst getName]/Y"] slew_max_rise] > $leaf_slew_limit} {
-            $inst swapMaster $old_master
-            continue
-        }
-        incr moves
-    }
+    # Squeeze the spread from both ends, keeping the best sizes seen
+    # The earliest leaves get one size smaller and the latest one size larger in each round.
     set windows [leaf_windows]
-    set spread [spread_of $windows]
-    puts [format "eco: clock leaves, round %d, %d resized, spread %.1f ps" $round $moves $spread]
-    if {$spread < $best_spread} {
-        set best_spread $spread
-        set best_sizes [lmap {inst window} $windows {list $inst [$inst getMaster]}]
+    set spread_before [spread_of $windows]
+    set best_spread $spread_before
+    set best_sizes [lmap {inst window} $windows {list $inst [$inst getMaster]}]
+    for {set round 0} {$round < 16} {incr round} {
+        set low [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]
+        set high [tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]]
+        set moves 0
+        dict for {inst window} $windows {
+            lassign $window early late
+            set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+            if {$size < 0} continue
+            if {$early < $low + $leaf_band && $size > 0} {
+                set step -1
+            } elseif {$late > $high - $leaf_band && $size < [llength $leaf_sizes] - 1} {
+                set step 1
+            } else {
+                continue
+            }
+            set old_master [$inst getMaster]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + $step}]]]
+            if {$step < 0 && [get_property [get_pins "[$inst getName]/Y"] slew_max_rise] > $leaf_slew_limit} {
+                $inst swapMaster $old_master
+                continue
+            }
+            incr moves
+        }
+        set windows [leaf_windows]
+        set spread [spread_of $windows]
+        puts [format "eco: clock leaves, round %d, %d resized, spread %.1f ps" $round $moves $spread]
+        if {$spread < $best_spread} {
+            set best_spread $spread
+            set best_sizes [lmap {inst window} $windows {list $inst [$inst getMaster]}]
+        }
+        if {$moves == 0} break
     }
-    if {$moves == 0} break
-}
-set resized 0
-foreach item $best_sizes {
-    lassign $item inst master
-    if {[$inst getMaster] ne $master} {
-        $inst swapMaster $master
+    set resized 0
+    foreach item $best_sizes {
+        lassign $item inst master
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+        }
     }
-}
-foreach item $best_sizes {
-    lassign $item inst master
-    if {[dict get $cells_before [$inst getName]] ne [list [$master getName] [$inst getLocation]]} {
-        incr resized
+    foreach item $best_sizes {
+        lassign $item inst master
+        if {[dict get $cells_before [$inst getName]] ne [list [$master getName] [$inst getLocation]]} {
+            incr resized
+        }
     }
+    set spread [spread_of [leaf_windows]]
+    puts [format "eco: %d of %d core clock leaves resized, leaf spread %.1f ps before, %.1f ps after" \
+        $resized [dict size $leaves] $spread_before $spread]
 }
-set spread [spread_of [leaf_windows]]
-puts [format "eco: %d of %d core clock leaves resized, leaf spread %.1f ps before, %.1f ps after" \
-    $resized [dict size $leaves] $spread_before $spread]
 
 # Derates back for the repair
 read_sdc $::env(DESIGN_SDC)
@@ -256,7 +261,7 @@ read_sdc $::env(DESIGN_SDC)
 # out_ready and out_data paths first). The reset pins reach the synchronizers' first stages
 # untimed in functional mode. Their input delays are on their own clock, so register pairs are
 # excluded, not whole clocks.
-if {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "1"} {
+if {$shift_pass} {
     set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock clk]
     set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock ring_clk]
     set other_inputs {}
