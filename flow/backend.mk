@@ -70,7 +70,7 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_3_eco.sha256
 $(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
 	@echo "layout: routed repair, first functional pass"
-	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
+	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
 

@@ -27,6 +27,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FINAL_SPEF)
 read_spef $::env(FINAL_SPEF)
 
+# Constraints again, so that the port delays count from the mean arrival on these wires
+read_sdc $::env(DESIGN_SDC)
+
 # Timing at both corners on the extracted wires
 foreach corner {slow fast} {
     puts [format "finish: %s corner, setup %.1f ps (TNS %.1f ps), hold %.1f ps" $corner \
