@@ -150,9 +150,10 @@ doc/images/fps_engine_route.png: $(FINAL_DEF)
 
 # Sign-off of the level: the layout to GDS, the sign-off command and the own checks
 # Both halves run even when the first fails, and either failure fails the target.
+# SIGNOFF_FLAGS passes options such as --record or --release to the sign-off command.
 signoff: $(FINAL_GDS) timing-views
 	status=0; \
-	signoff run signoff/fps_engine.toml -j 8 || status=1; \
+	signoff run signoff/fps_engine.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
