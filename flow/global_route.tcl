@@ -2,6 +2,25 @@
 source [file join [file dirname [info script]] setup.tcl]
 set report_dir [file join [file dirname $::env(STAGE_DB)] reports]
 file mkdir $report_dir
+file delete -force $report_dir/congestion.rpt $report_dir/congestion_first.rpt
+
+# Overflow of the last route
+# A route without overflow keeps the congestion markers and report of the route before, so both
+# are cleared ahead of each route after the first.
+proc clear_overflow {report_dir} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete -force $report_dir/congestion.rpt
+}
+proc overflow_edges {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers eq "NULL"} {
+        return 0
+    }
+    return [$markers getMarkerCount]
+}
 
 # Built tree
 set ::clock_tree_built 1
@@ -26,6 +45,11 @@ set_global_routing_layer_adjustment M7 0.30
 # Route
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 
+# Keep the first route's congestion report
+if {[file exists $report_dir/congestion.rpt]} {
+    file rename -force $report_dir/congestion.rpt $report_dir/congestion_first.rpt
+}
+
 # Timing on the routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -42,7 +66,18 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 check_placement -verbose
+clear_overflow $report_dir
 global_route -end_incremental
+
+# Route again around what overflow the update left
+# The update reroutes the changed nets with their neighbours. Up to three more passes, with
+# nothing changed, reroute the nets at the edges that it left over capacity.
+for {set pass 1} {$pass <= 3 && [overflow_edges] > 0} {incr pass} {
+    clear_overflow $report_dir
+    global_route -start_incremental
+    global_route -end_incremental
+}
+puts "global route: overflow on [overflow_edges] gcell edges"
 
 # Antennas
 # The kit's LEF states no antenna rules, so the check is expected to find nothing.
