@@ -296,18 +296,80 @@ up to 34 um away.
 Power grid
 ~~~~~~~~~~
 
-================== ============================================================
-Layer              Use
-================== ============================================================
-M1, M2             followpin rails of every row
-M5                 straps 0.12 um wide at a 4.32 um pitch across the whole core,
-                   over the macros too, crossing every row and every macro's M4
-                   supply pins
-M8, M9             mesh of 1.6 um straps at a 20 um pitch, the block's supply pins
-vias               stacks from M5 to M8 at a 0.078 um cut pitch, M8 to M9 at 0.114 um
-================== ============================================================
+The grid takes the supply from the block's M9 pins down to the rails of the
+cells. Signals stop at M7, so M8 and M9 carry power alone.
 
-Signals use M1 to M7. The grid is sized for about 140 mW: 79 mW of macros
-(the stated 3, 2 and 1 mW per macro plus about 3.7 mW each of clock energy at
-full rate) and about 60 mW of logic, so about 200 mA a rail and a drop
-within 14 mV at 0.7 V.
+========== ====================================================================
+Layer      Use
+========== ====================================================================
+M1, M2     followpin rails of every row
+M5         pairs of 0.12 um straps (VSS, then VDD 0.192 um further) every
+           2.28 um across the whole core, over the macros too, crossing every
+           row and every macro's M4 supply pins; a row end beside a macro with
+           no pair in its last three gcells gets a pair of its own
+M8         pairs of 1.6 um straps 1.2 um apart, three across the south strip at
+           a 14.72 um pitch and seven across the macro row at 11.92 um, the
+           first 8.6 um above the row's lower edge and the last just inside the
+           north core edge
+M9         1.6 um straps, a VSS and a VDD strap every 10 um, the block's pins
+vias       single cuts from the rails to M5, stacks of two cuts at a 0.078 um
+           pitch from M5 to M8, arrays at 0.114 um from M8 to M9
+========== ====================================================================
+
+The workload of sign-off run 3 draws 121.6 mW, so each rail carries 174 mA.
+The cells draw 98 mA of it through the rails and the macros 76 mA through their
+M4 pins. The specification allows 2% of 0.7 V, which is 14 mV. The grid is
+designed for 8.4 mV (1.2%), which leaves room for the estimated macro powers
+and for a placement that gathers clock gates elsewhere. The table splits that
+budget between the levels. A level's drop is the fall of the worst drop when
+that level and every level above it are made ideal, with the placement and the
+instance powers of sign-off run 3. The old grid is the one that sign-off run 3
+checked.
+
+============================== ============ ============ ============
+Level                          Old grid, mV Budget, mV   New grid, mV
+============================== ============ ============ ============
+rails and their vias to M5     4.3          3.0          2.6
+M5 straps                      8.6          2.5          1.4
+stacks from M5 to M8           2.8          2.5          2.5
+M8, M9 and their vias          0.8          0.4          0.1
+worst cell on VSS              16.5         8.4          6.5
+============================== ============ ============ ============
+
+The old grid fed each M5 strap from M8 pairs 20 um apart, and its top pair
+stood 14 um below the north core edge, so the cells at the north ends of the
+channels hung on up to 14 um of M5 fed from one end. M5 made 8.6 mV of the 16.5 mV
+at the worst cell, between bank A and the list. The new grid keeps an M8 pair
+near each core edge, so that no M5 span exceeds 14.7 um, and halves the M5
+pitch, so that a strap carries at most 0.15 mA where the old ones carried
+0.42 mA. A stack now carries 0.080 mA on average and 0.22 mA at most, against
+0.26 and 0.62 mA, which pays for its two cuts in place of eight. The clock
+gates and leaf buffers beside the macros sit at the ends of rows, and there
+the rails alone lost 4.8 mV in sign-off run 3, about 4 um from the nearest
+pair. The M5 pitch and the pairs at the row ends bring every rail end within
+2 um of a pair.
+
+The grid also takes horizontal routing tracks. The rail vias block M3 and M4
+where a pair crosses a rail, and the stacks block M6 where an M8 strap crosses
+a pair. Over the macros M6 is the only horizontal layer. Flow run F3 started
+detailed routing with 50 gcell edges over capacity, nearly all in the bands of
+the M8 straps and beside the M5 pairs, and the same flow without the grid's
+vias left 2. The new grid uses single cuts from the rails, stacks whose
+M6 pieces are 0.13 um tall (about three tracks, where eight rows took eleven),
+M5 pairs in the middle of the router's 0.57 um gcells, since an edge between
+the two straps of a pair loses the tracks of both, and no M8 strap in the
+channel mouths. You should keep these when you change the grid.
+
+========= ================= ======================= ======================
+Rail      Sign-off run 3    New grid, run 3's cells Flow run G1, routed
+========= ================= ======================= ======================
+VSS       2.35% (16.5 mV)   0.93% (6.5 mV)          0.75% (5.3 mV)
+VDD       1.96% (13.7 mV)   0.89% (6.2 mV)          0.82% (5.8 mV)
+========= ================= ======================= ======================
+
+Flow run G1 ended global routing with no gcell edge over capacity and 10.9 ps
+of setup slack, and detailed routing with no violation. Its drops take sign-off
+run 3's power of each instance by name, the mean of its cell type for the
+instances that run 3 does not have, and a scale to the same 121.6 mW. All of
+these figures rest on the stated macro powers and the typical-only SRAM models,
+so they are estimates until the sign-off ir check runs on the routed layout.
