@@ -12,7 +12,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
 # Global placement, timing driven
-global_placement -timing_driven -density 0.70
+# The south strip uses about nine tenths of its horizontal tracks. Spread to a density of 0.60,
+# its cells left global routing without overflow, where 0.70 left four gcell edges over capacity.
+global_placement -timing_driven -density 0.60
 
 # Buffers at the ports
 source [file join [file dirname [info script]] port_buffers.tcl]
