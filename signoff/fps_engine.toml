@@ -101,3 +101,16 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by the two-flop reset synchronizer of its own domain"
 
+
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/fps_engine.lef"
+built = "build/handoff/fps_engine.lef"
+
+[[rebuilt]]
+committed = "views/fps_engine_*.lib"
+built = "build/handoff/fps_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/fps_engine.*.sdc"
+built = "build/handoff/fps_engine.*.sdc"
