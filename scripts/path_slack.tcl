@@ -31,6 +31,9 @@ read_sdc $::env(CHECK_SDC)
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
+
+    # Constraints again, so that the port delays count from the mean arrival on these wires
+    read_sdc $::env(CHECK_SDC)
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
