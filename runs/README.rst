@@ -18,6 +18,10 @@ P6  group copies placement +5.6     0        -11.6 --       --  38,441     `plac
 F1  list fix     route+ECO +6.9     0        +6.7  117      0   40,284     `signoff-1`_
 F2  list fix     route+ECO +0.7     0        +10.6 105      0   40,371     `flow-f2`_
 F3  list fix     route+ECO +12.5    0        +3.1  50       0   --         `flow-f3`_
+F4  list fix     route+ECO +5.4     0        +7.1  --       0   --         `closure`_
+F5  list fix     route+ECO +0.3     0        +5.1  9        0   --         `closure`_
+F6  list fix     route+ECO +1.3     0        +5.2  4        0   --         `signoff-4`_
+F7  list fix     route+ECO +5.6     0        +10.3 0        0   17,741     `signoff-5`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -33,6 +37,14 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-2: signoff-2.rst
 .. _flow-f3: flow-f3.rst
 .. _signoff-3: signoff-3.rst
+.. _closure: closure.rst
+.. _signoff-4: signoff-4.rst
+.. _signoff-5: signoff-5.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
+
+Runs F4 to F7 and the trials T1 and G1 are described in `closure`_. Sign-off
+run 4 (`signoff-4`_) read F6, and sign-off run 5 (`signoff-5`_) read F7. F7's
+area is the sign-off run's cell area, without macros; its overflow is that
+of the last global route.
