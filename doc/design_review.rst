@@ -6,11 +6,11 @@ that the review showed with a concrete case, the change made to the plan, and
 the test or run that covers it. Bench runs are named by their ``+test``
 argument.
 
-Every bench run named below passes on the RTL in sign-off run 2, and R11's
-path classes are reported for placement run P6 and flow run F2. R9 and R10
-rest on the sign-off power and ir checks, which have not run yet because the
-workload does not yet pass on the final netlist in the sign-off's
-simulation; the grid check and the floorplan check pass.
+Every bench run named below passes on the RTL in sign-off run 5. R9 and
+R10 rest on that run's power and ir checks, and R11's path classes are
+reported by the project's path check on that run's parasitics (flow run
+F7). The bench's handshake checkers, which reach inside the engine, run in
+``tb/run.sh`` and in CI, not in the sign-off bench.
 
 First review
 ------------
@@ -32,8 +32,8 @@ R4    high     ring reset of one engine corrupted the other packets are framed r
 R5    medium   reset rule contradicted the synchronized     the domain is in reset from the edge at which  ``core_reset``, ``ring_reset``,
                resets                                       its synchronized reset reaches the logic;      ``both_resets``
                                                             handshake outputs are gated one edge earlier
-R6    medium   N = 1 or 4,095 left the last word unwritten; last partial word written with the last beat; ``limits``
-               out-of-range N, M or first index broke the   out-of-range commands refused
+R6    medium   N = 1 or 4,095 left the last word unwritten; last partial word written with the last        ``limits``
+               out-of-range N, M or first index broke the   beat; out-of-range commands refused
                loop
 R7    medium   the loop latency could not be measured at    phase and longest-iteration counters on the    ``workload`` (FIGURE
                the ports                                    ring                                           iteration_cycles)
@@ -56,8 +56,9 @@ R12   high     with 16 lanes and N = M = 64 a query group   a group's sweep star
                send, so the third group overwrote a buffer  record enters the FIFO
                still being sent
 R13   high     with ``in_valid`` registered, ``in_ready``   ``in_valid`` drives the beat count and the     ``short_load``
-               fell a cycle late and took the first beat of next ``in_ready`` directly
-               the next cloud
-R14   medium   a ring reset could discard the only snapshot the core repeats snapshots continuously; the  ``ring_reset`` (reset in each
-               that reports the end of a job                ring side holds its copy during a read         cycle of a snapshot handshake)
+               fell a cycle late and took the first beat    next ``in_ready`` directly
+               of the next cloud
+R14   medium   a ring reset could discard the only          the core repeats snapshots continuously; the   ``ring_reset`` (reset in each
+               snapshot that reports the end of a job       ring side holds its copy during a read         cycle of a snapshot handshake)
 ===== ======== ============================================ ============================================== ==============================
+
