@@ -1,24 +1,56 @@
 Integration notes
 =================
 
-This page is for the team that places two ``fps_engine`` blocks in the 3D
-perception accelerator. The ports and registers are specified in *Interface
-of fps_engine*, and the structure in *fps_engine plan*.
+These notes are for the team that places two ``fps_engine`` blocks in the
+3D perception accelerator. The block is one flat level in ASAP7 with 13
+SRAM macros, closed at 1.375 GHz (727 ps) on ``clk`` and 100 MHz on
+``ring_clk``. The ports and registers are specified in *Interface of
+fps_engine*, and the structure in *fps_engine plan*. Figures below name the
+run that made them; ``runs/README.rst`` lists the runs.
 
-Placement in the chip
----------------------
+Outline and pins
+----------------
 
-The block is a 4:1 rectangle of 492.48 x 123.12 um with its long edges north
-and south. Put the point DMA against the north edge, where the load stream
-sits in an 80 um window at the centre, and the MLP engine against the south
-edge, where the output stream sits in the same window. Clock, resets, the
-ring and the scan controls enter from the west edge. The scan inputs are
-spread along the north edge and the scan outputs along the south edge, one a
-column slice.
+The die is 492.48 x 123.12 um (60,634 um2), a 4:1 rectangle with its long
+edges north and south, and its core is 488.16 x 118.80 um, 2.16 um inside
+the die on every side. The macro row stands flush with the north core edge.
 
-Signals use M1 to M7. M8 and M9 carry the block's supply mesh, 1.6 um straps
-at a 20 um pitch, which are the supply pins. Route nothing of the chip's over
-the block on M1 to M7.
+========= ======= ================================================================
+Edge      Layer   Pins
+========= ======= ================================================================
+west      M4      ``clk`` at the middle, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
+                  ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
+                  ``ring_out_data[7:0]``, ``scan_en``, ``scan_mode``
+north     M5      ``in_valid``, ``in_data[127:0]`` and ``in_ready`` over the load
+                  channel (x = 229.86 to 245.86 um), ``scan_in[k]`` at
+                  ``(k + 0.5) / 32`` of the width
+south     M5      ``out_valid``, ``out_data[127:0]`` and ``out_ready`` in an 80 um
+                  window at the centre, ``scan_out[k]`` at ``(k + 0.5) / 32`` of
+                  the width
+========= ======= ================================================================
+
+Put the point DMA against the north edge and the MLP engine against the
+south edge. Every switching port has a buffer of its own within 6 um of its
+pin (the ``scan_in`` pins over the macros within 34 um). Bits 127:95 of
+``out_data`` are tied to zero and have no buffer.
+
+Signals use M1 to M7, and the abstract obstructs M1 to M7 over the whole
+core, so route nothing of the chip's over the block below M8.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the straps of the block's M8 and M9 mesh, which are
+its supply pins. M9 carries a 1.6 um ``VSS`` and a 1.6 um ``VDD`` strap every
+10 um across the whole height, ``VSS`` from x = 5.36 um and ``VDD`` from
+x = 8.96 um; join the chip's mesh to them on M9.
+
+On the sign-off workload the block draws 121.0 mW at TT, of which 53.2 mW
+are the macros' stated power and Liberty's clock energy (sign-off run 5).
+The static drop, fed at every M9 strap, is 0.96% (6.7 mV) on ``VDD`` and
+0.85% (6.0 mV) on ``VSS`` (sign-off run 5), against a limit of 2% per rail. The chip's own drop to
+the M9 straps comes on top, so keep it within what is left of the 2%. The
+macros' power figures are estimates.
 
 Timing budgets
 --------------
@@ -32,51 +64,201 @@ Interface                         Input     Output    Note
 load stream ``in_*``              290 ps    290 ps    ``in_ready`` is the output
 output stream ``out_*``           400 ps    330 ps    ``out_ready`` is the input
 ring ``ring_*``                   5 ns      5 ns      on ``ring_clk``
-scan ports, shift mode            2 ns      2 ns      on the 10 ns shift clock
+scan ports, functional mode       290 ps    330 ps    untimed while ``scan_en`` is 0
+all ports, shift mode             2 ns      2 ns      on the 10 ns shift clock
 ================================= ========= ========= =============================
 
 Each port is specified with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
-The clock uncertainty is 22 ps for setup and 8 ps for hold. ``rst_n`` and
-``ring_rst_n`` are asynchronous. ``clk`` and ``ring_clk`` are asynchronous to
-each other, and the block needs no relation between them.
-
-Register ring
--------------
-
-The two engines sit on one ring and need no strap: the ring's head addresses
-the first engine with hop count 0 and the second with hop count 1. Each
-engine adds one ``ring_clk`` cycle of latency. A packet that an engine takes
-returns to the head with the taken bit set, and a read returns with the
-register's bytes in its data flits.
+The clock uncertainty is 22 ps for setup and 8 ps for hold. ``clk`` and
+``ring_clk`` are asynchronous to each other, and the block needs no relation
+between them in the functional mode.
 
 Resets
 ------
 
-Each reset must be held low for at least four cycles of its clock. The
-engines' resets may be applied separately. A ring reset of one engine drops
-the packets that pass through it at that moment and nothing else. Both clocks
-must run while a reset is applied, because the resets act synchronously.
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is
+asynchronous at the pin, sampled by two flip-flops of its own domain, and
+then acts synchronously, so the clock of the domain must run while its reset
+is low. Hold each reset low for at least four cycles of its own clock: two
+for the synchronizer to assert from any start state, and two for the
+handshake synchronizers to settle. The engines' resets may be applied
+separately, and the two resets of one engine in either order. A ring reset
+of one engine drops the packets that pass through it at that moment and
+nothing else. A core reset during a job ends the job. The behaviour of each
+reset in mid-handshake is given in *Interface of fps_engine*.
 
-Power
------
+Register ring
+-------------
 
-The grid is sized for about 140 mW. That allows 79 mW for the macros, which
-is the stated 3 mW per 256x256, 2 mW per 256x128 and 1 mW per 256x64 macro
-plus the Liberty's clock energy of about 3.7 mW a macro at full rate, and
-about 60 mW for the logic. The static IR drop limit is 2% per rail, which the
-chip shares out with the block's own drop. These figures rest on the abstract
-SRAM models and are estimates.
+Two engines sit on one ring and need no strap. The ring's head addresses the
+first engine with hop count 0 and the second with hop count 1, because each
+engine decrements the hop count of a packet that it forwards and takes the
+packet whose hop count is 0. Each engine adds one ``ring_clk`` cycle of
+latency. A packet that an engine took returns to the head with the taken bit
+set, and a read returns with the register's bytes in its data flits. A packet
+that comes back with the taken bit clear addressed no engine.
 
 Test
 ----
 
-In shift mode, drive ``scan_en`` and ``scan_mode`` high and both clocks in
-phase at 100 MHz. There are 32 chains. The scan flip-flops invert, so use the
-chain map that the build writes for the polarity of each position. The ring
-domain heads chain 0 behind a lockup latch.
+In the shift mode, drive ``scan_en`` and ``scan_mode`` high and both clocks
+in phase at 100 MHz. ``scan_mode`` bypasses the reset synchronizers, so the
+reset pins reach the flip-flops directly. There are 32 chains from
+``scan_in[k]`` to ``scan_out[k]``, each one column slice of the die, with
+662 or 663 flip-flops (flow run F7). The scan flip-flops invert, so take the
+polarity of each position from the chain map that the build writes
+(``scan_chains.txt``). Chain 0 begins with the ring domain's flip-flops and
+passes to the core domain through the lockup latch ``scan_lockup``, which is
+open while ``ring_clk`` is low.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, a Liberty timing view, the
-final netlist, SPEF and the SDC of each mode under ``build/handoff``.
+``make handoff`` builds the views of the block from the final layout into
+``build/handoff`` and ends with the size and SHA-256 of each file. The
+abstract, the three timing views and the two constraint files are also
+committed in ``views/``, and sign-off compares the committed copies with the
+ones that it rebuilds. ``make views`` copies newly built views there. The
+layout, the netlist and the parasitics are built only, and the release notes
+list their sums.
+
+=========================== =================================================== ===========
+File                        Content                                             Committed
+=========================== =================================================== ===========
+``fps_engine.gds``          layout, top cell ``fps_engine``                     no
+``fps_engine.lef``          abstract: outline, pins, obstructions               ``views/``
+``fps_engine.v``            final netlist, without fill, tap and decap cells    no
+``fps_engine_SS.spef``,     parasitics of the final layout, one extraction      no
+``_TT``, ``_FF``            for all three corners
+``fps_engine_SS.lib``,      timing view of each corner                          ``views/``
+``_TT``, ``_FF``
+``fps_engine.func.sdc``,    constraints of each mode                            ``views/``
+``fps_engine.shift.sdc``
+=========================== =================================================== ===========
+
+The netlist is the one that sign-off's equivalence check and gate-level
+bench read. The parasitics come from the same extraction as sign-off's, with
+the kit's one set of rules and its cut resistances. The kit has no separate
+rules for the corners, so the three SPEF files are equal.
+
+Abstract
+~~~~~~~~
+
+The abstract has the outline and every pin of the final layout on its own
+layer and track. ``VDD`` and ``VSS`` are the M8 and M9 straps of the mesh. M1
+to M7 are obstructed over the whole die except a window around each pin, one
+minimum spacing wider than the pin on every side, so that you reach a pin on
+its own layer from outside the block. M8 and M9 carry no obstruction.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written from the final layout and its parasitics in a
+session of its own corner, under the functional constraints without the
+driving cells, which would otherwise be counted into every arc. The views
+have setup and hold arcs from every input to ``clk`` or ``ring_clk`` as its
+port budget counts (setup alone for ``rst_n`` and ``ring_rst_n``, which have
+no hold check), a clock-to-output arc on every output except the zero bits
+of ``out_data``, the insertion delay of each clock tree, and the minimum
+period and pulse width of both clocks.
+
+``scan_en`` is free in the views, so it has arcs to the scan flip-flops and
+the clock gates' test enables. ``scan_mode`` takes its arcs from a second
+model of the same session in which it is free, because with it free
+throughout, every arc of the resets would run through the bypass. Hold both
+low at the chip in the functional mode.
+
+The setup and hold arcs already hold the block's own on-chip variation, and
+the clock-to-output arcs are nominal, so derate the block's instances at the
+chip as you derate its cells (5% early and late).
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints are the committed constraints of each mode with the
+mean clock arrival written out, so they read in a plain OpenROAD session
+with no other file. Each file holds the early and late arrival of ``clk``
+and ``ring_clk`` at the register nearest the mean arrival, at SS, TT and FF.
+Read one corner a session and name it first::
+
+    set timing_corner SS
+    read_sdc fps_engine.func.sdc
+
+In the kit's Liberty the clock gate passes no clock edge once ``scan_en``
+holds its test enable at 1, which leaves the registers behind the gates
+untimed in the shift mode. Time the shift mode with the ``when`` condition
+removed from the clock gates' arcs, as the build does for its own checks.
+
+On the layout of flow run F7 the mean arrival of ``clk`` at the registers
+is 519 ps at SS, 390 ps at TT and 317 ps at FF (sign-off run 5).
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs each check once and prints one line for each with
+its figure, and a count. ``make check-views-bad`` damages each view and must
+see its check fail.
+
+==================== ============================================================== =========
+Check                Compares                                                       Tolerance
+==================== ============================================================== =========
+``lef``              the abstract against the final DEF and GDS: outline and top    exact
+                     cell, the shapes of every pin, every signal pin on a track of
+                     its layer, ``VDD`` and ``VSS`` over every strap of their net,
+                     M1 to M7 obstructed over the core, no obstruction on a pin
+``read_SS``,         a fresh OpenROAD session with the kit's libraries, the view,   8 ps
+``read_TT``,         the abstract and a wrapper from the netlist's ports: link,
+``read_FF``          pins and directions, no warning about the views, arcs on every
+                     port; then each budgeted port's slack through the view under
+                     the hand-off constraints against the block's own slack
+``sdc_MODE_CORNER``  the netlist and parasitics under the hand-off constraints      0.1 ps
+                     against the same under the committed constraints: worst setup
+                     and hold, each port's slack and clocks; the file may source
+                     nothing. With ``SIGNOFF_REPORT``, also against that sign-off
+                     run's worst slack, which must be of the same DEF
+==================== ============================================================== =========
+
+On the layout of flow run F7 every check passes, and each check fails on
+its damaged view (``check-views-bad``: the abstract with ``in_valid``
+moved by 12 nm and the M3 obstruction halved, the SS view with
+``out_ready`` renamed and with ``in_valid``'s setup figures 50 ps larger,
+and the functional constraints with a later ``clk`` arrival and the
+sign-off helper sourced):
+
+=================== ========================================================================
+Check               Result on flow run F7
+=================== ========================================================================
+``lef``             350 pins as in the layout, none off its track, M1 to M7 obstructed
+``read_SS/TT/FF``   342 ports with budgets, each within 1.18 ps of the block
+``sdc_func_SS``     setup 2.83 ps, hold 24.86 ps, as in sign-off run 5
+``sdc_func_TT``     setup 86.27 ps, hold 15.27 ps, as in sign-off run 5
+``sdc_func_FF``     setup 131.44 ps, hold 10.20 ps, as in sign-off run 5
+``sdc_shift_SS``    setup 4768.40 ps, hold 24.86 ps, as in sign-off run 5
+``sdc_shift_TT``    setup 4867.65 ps, hold 15.27 ps, as in sign-off run 5
+``sdc_shift_FF``    setup 4890.17 ps, hold 10.20 ps, as in sign-off run 5
+=================== ========================================================================
+
+Limits of the timing models
+---------------------------
+
+* The SRAM macros have typical Liberty views only, and the kit's macro
+  models are abstract. Every figure on a path through a macro, at any corner,
+  and the macros' share of the power are estimates.
+* An input pin's capacitance stands in a timing view as one load, where the
+  block's own driver also sees the resistance of the port's wire up to the
+  port buffer, so a view's input setup and hold figures can differ from
+  the block's own by a few ps. The view check allows 8 ps.
+* The views hold no signal integrity figures: crosstalk is not analysed.
+* The shift mode has no timing view. Its port budgets are the 2 ns of a
+  10 ns period, with ample slack in sign-off.
+
+Known weaknesses
+----------------
+
+The README lists the block's known weaknesses. Those that concern the chip:
+
+* The block is not signed off: sign-off run 5 finds two markers of DRC rule
+  V0.M1.AUX.3 on cell pins that the router's M1 overlaps.
+* Setup at SS is met by 2.8 ps (``out_ready``), so the ``out_ready`` budget
+  of 400 ps has next to no reserve at the block.
+* The static drop figures rest on the macros' stated power.
