@@ -34,8 +34,9 @@ south edge. Every switching port has a buffer of its own within 6 um of its
 pin (the ``scan_in`` pins over the macros within 34 um). Bits 127:95 of
 ``out_data`` are tied to zero and have no buffer.
 
-Signals use M1 to M7, and the abstract obstructs M1 to M7 over the whole
-core, so route nothing of the chip's over the block below M8.
+Signal wires use M2 to M7, and the cells' own pins and rails use M1. The
+abstract obstructs M1 to M7 over the whole core, so route nothing of the
+chip's over the block below M8.
 
 Supply
 ------

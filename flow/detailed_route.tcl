@@ -24,11 +24,11 @@ if {$setup_slack < -$allowance || $hold_slack < 0} {
 }
 
 # Guides of the global route
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides [file rootname $::env(DESIGN_DB)].guide
 
 # Route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
 
 # Fill every row

@@ -15,7 +15,7 @@ set setup_margin 10
 # come from the file that the routing stage extracted.
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 read_spef [file rootname $::env(DESIGN_DB)].spef
 
 # Slack at both corners
@@ -329,11 +329,11 @@ puts "eco: [dict size $moved] cells new, resized or moved; $touched nets routed 
 
 # Route the touched nets
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
 
 # Route once more from these wires, which closes the few violations a single call can leave
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect

@@ -28,14 +28,17 @@ read_sdc $::env(DESIGN_SDC)
 set_wire_rc -clock -layer M5
 
 # Layers and their adjustments
-# M1 carries the cells' own pins and the followpin rails, so it is kept for short pin escapes.
+# Signals start at M2, as the cells' pins are reached by V1 vias. An M1 segment that the router
+# laid over a pin where a V0 cut sits widened the pin across the cut, which the design rule
+# V0.M1.AUX.3 forbids (the cut must be flush with its M1 on two opposite sides).
 # The congestion map of the first routes showed overflow on the horizontal layers alone, in the
 # south strip under the centre macros and at the load channel, with the vertical layers at a
 # third of their use. The horizontal layers therefore keep nearly all their tracks, and the
-# vertical ones leave a third to the detailed router.
-set_routing_layers -signal M1-M7 -clock M4-M7
-set_global_routing_layer_adjustment M1 0.90
-set_global_routing_layer_adjustment M2 0.25
+# vertical ones leave a third to the detailed router. Without M1, one horizontal edge in the south
+# strip (x 403.6 um, y 22.8 um) stayed a track over after repair, while M2 carried 28% of its
+# tracks over the die; M2 now reserves a fifth in place of a quarter, one more track a gcell.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.30
