@@ -279,6 +279,36 @@ if {$shift_pass} {
 # Repair settings of the layout tool
 source $::env(ROUTED_REPAIR_HOOKS)
 
+# Hold buffers that setup can no longer afford
+# Hold repair at global routing pads paths against the clock arrivals and wires of that time.
+# After routing and the later setup repair some of its buffers sit on the worst setup paths
+# (F8: one ahead of the FIFO's stall register costs 38 ps at SS on the out_ready path, where
+# sign-off read +1.0 ps, and hold there was 35 ps at FF with it). A hold buffer whose output
+# misses the setup margin goes, where the hold slack through it, less its own delay at the
+# slow corner (the larger), still keeps twice the hold margin. Setup repair cannot remove them.
+if {!$shift_pass} {
+    set surplus {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold\d+$} $name]} continue
+        set output [get_pins $name/Y]
+        set input [get_pins $name/A]
+        if {[get_property $output slack_max] >= $setup_margin} continue
+        set delay 0.0
+        foreach edge {rise fall} {
+            set through [expr {[get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
+            set delay [expr {max($delay, $through)}]
+        }
+        if {[get_property $output slack_min] - $delay >= 2 * $hold_margin} {
+            lappend surplus $name
+        }
+    }
+    puts "eco: [llength $surplus] hold buffers on setup-critical paths removed"
+    if {[llength $surplus] > 0} {
+        remove_buffers {*}$surplus
+    }
+}
+
 # Repair with the routed cells held in place
 # Only new and resized cells move, so that the wires of the others stay sound.
 foreach inst [$block getInsts] {
