@@ -44,12 +44,12 @@ set_load 5 [all_outputs]
 # Arrival of the rising clock edge at the register nearest the mean clock arrival of the final
 # layout, early and late, in ps. Set timing_corner to SS, TT or FF before reading this file.
 array set clock_arrival {
-    SS,clk {478.916 559.497}
-    SS,ring_clk {441.217 500.166}
-    TT,clk {360.642 419.678}
-    TT,ring_clk {327.313 370.416}
-    FF,clk {294.059 339.314}
-    FF,ring_clk {259.792 293.179}
+    SS,clk {483.986 563.874}
+    SS,ring_clk {442.409 501.393}
+    TT,clk {365.045 422.374}
+    TT,ring_clk {328.124 371.500}
+    FF,clk {297.044 342.058}
+    FF,ring_clk {260.430 293.928}
 }
 if {![info exists ::timing_corner] || ![info exists clock_arrival($::timing_corner,clk)]} {
     error "fps_engine constraints: set timing_corner to SS, TT or FF before reading them"
