@@ -6,10 +6,10 @@ that the review showed with a concrete case, the change made to the plan, and
 the test or run that covers it. Bench runs are named by their ``+test``
 argument.
 
-Every bench run named below passes on the RTL in sign-off run 5. R9 and
+Every bench run named below passes on the RTL in sign-off run 6. R9 and
 R10 rest on that run's power and ir checks, and R11's path classes are
 reported by the project's path check on that run's parasitics (flow run
-F7). The bench's handshake checkers, which reach inside the engine, run in
+F9). The bench's handshake checkers, which reach inside the engine, run in
 ``tb/run.sh`` and in CI, not in the sign-off bench.
 
 First review

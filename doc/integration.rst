@@ -46,10 +46,10 @@ its supply pins. M9 carries a 1.6 um ``VSS`` and a 1.6 um ``VDD`` strap every
 10 um across the whole height, ``VSS`` from x = 5.36 um and ``VDD`` from
 x = 8.96 um; join the chip's mesh to them on M9.
 
-On the sign-off workload the block draws 121.0 mW at TT, of which 53.2 mW
-are the macros' stated power and Liberty's clock energy (sign-off run 5).
-The static drop, fed at every M9 strap, is 0.96% (6.7 mV) on ``VDD`` and
-0.85% (6.0 mV) on ``VSS`` (sign-off run 5), against a limit of 2% per rail. The chip's own drop to
+On the sign-off workload the block draws 121.1 mW at TT, of which 53.2 mW
+are the macros' stated power and Liberty's clock energy (sign-off run 6).
+The static drop, fed at every M9 strap, is 0.96% (6.75 mV) on ``VDD`` and
+0.87% (6.07 mV) on ``VSS`` (sign-off run 6), against a limit of 2% per rail. The chip's own drop to
 the M9 straps comes on top, so keep it within what is left of the 2%. The
 macros' power figures are estimates.
 
@@ -106,7 +106,7 @@ In the shift mode, drive ``scan_en`` and ``scan_mode`` high and both clocks
 in phase at 100 MHz. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins reach the flip-flops directly. There are 32 chains from
 ``scan_in[k]`` to ``scan_out[k]``, each one column slice of the die, with
-662 or 663 flip-flops (flow run F7). The scan flip-flops invert, so take the
+662 or 663 flip-flops (flow run F9). The scan flip-flops invert, so take the
 polarity of each position from the chain map that the build writes
 (``scan_chains.txt``). Chain 0 begins with the ring domain's flip-flops and
 passes to the core domain through the lockup latch ``scan_lockup``, which is
@@ -190,8 +190,8 @@ holds its test enable at 1, which leaves the registers behind the gates
 untimed in the shift mode. Time the shift mode with the ``when`` condition
 removed from the clock gates' arcs, as the build does for its own checks.
 
-On the layout of flow run F7 the mean arrival of ``clk`` at the registers
-is 519 ps at SS, 390 ps at TT and 317 ps at FF (sign-off run 5).
+On the layout of flow run F9 the mean arrival of ``clk`` at the registers
+is 524 ps at SS, 394 ps at TT and 320 ps at FF (sign-off run 6).
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -219,24 +219,24 @@ Check                Compares                                                   
                      run's worst slack, which must be of the same DEF
 ==================== ============================================================== =========
 
-On the layout of flow run F7 every check passes, and each check fails on
-its damaged view (``check-views-bad``: the abstract with ``in_valid``
+On the layout of flow run F9 (release 1.0) every check passes. On flow run
+F7 each check failed on its damaged view (``check-views-bad``: the abstract with ``in_valid``
 moved by 12 nm and the M3 obstruction halved, the SS view with
 ``out_ready`` renamed and with ``in_valid``'s setup figures 50 ps larger,
 and the functional constraints with a later ``clk`` arrival and the
 sign-off helper sourced):
 
 =================== ========================================================================
-Check               Result on flow run F7
+Check               Result on flow run F9
 =================== ========================================================================
 ``lef``             350 pins as in the layout, none off its track, M1 to M7 obstructed
-``read_SS/TT/FF``   342 ports with budgets, each within 1.18 ps of the block
-``sdc_func_SS``     setup 2.83 ps, hold 24.86 ps, as in sign-off run 5
-``sdc_func_TT``     setup 86.27 ps, hold 15.27 ps, as in sign-off run 5
-``sdc_func_FF``     setup 131.44 ps, hold 10.20 ps, as in sign-off run 5
-``sdc_shift_SS``    setup 4768.40 ps, hold 24.86 ps, as in sign-off run 5
-``sdc_shift_TT``    setup 4867.65 ps, hold 15.27 ps, as in sign-off run 5
-``sdc_shift_FF``    setup 4890.17 ps, hold 10.20 ps, as in sign-off run 5
+``read_SS/TT/FF``   342 ports with budgets, each within 2.62 ps of the block
+``sdc_func_SS``     setup 16.81 ps, hold 25.45 ps, as in sign-off run 6
+``sdc_func_TT``     setup 94.85 ps, hold 16.65 ps, as in sign-off run 6
+``sdc_func_FF``     setup 133.79 ps, hold 9.72 ps, as in sign-off run 6
+``sdc_shift_SS``    setup 4776.07 ps, hold 25.45 ps, as in sign-off run 6
+``sdc_shift_TT``    setup 4873.10 ps, hold 16.65 ps, as in sign-off run 6
+``sdc_shift_FF``    setup 4901.48 ps, hold 9.72 ps, as in sign-off run 6
 =================== ========================================================================
 
 Limits of the timing models
@@ -258,8 +258,8 @@ Known weaknesses
 
 The README lists the block's known weaknesses. Those that concern the chip:
 
-* The block is not signed off: sign-off run 5 finds two markers of DRC rule
-  V0.M1.AUX.3 on cell pins that the router's M1 overlaps.
-* Setup at SS is met by 2.8 ps (``out_ready``), so the ``out_ready`` budget
-  of 400 ps has next to no reserve at the block.
+* Setup at SS is met by 16.8 ps (``out_ready``, sign-off run 6), so the
+  ``out_ready`` budget of 400 ps has little reserve at the block.
+* Hold at FF is met by 9.7 ps inside the block (sign-off run 6); flat timing
+  at the top may read a few ps less.
 * The static drop figures rest on the macros' stated power.

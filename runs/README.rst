@@ -22,6 +22,8 @@ F4  list fix     route+ECO +5.4     0        +7.1  --       0   --         `clos
 F5  list fix     route+ECO +0.3     0        +5.1  9        0   --         `closure`_
 F6  list fix     route+ECO +1.3     0        +5.2  4        0   --         `signoff-4`_
 F7  list fix     route+ECO +5.6     0        +10.3 0        0   17,741     `signoff-5`_
+F8  list fix     route+ECO +1.9     0        +9.8  0        0   --         `closure`_
+F9  list fix     route+ECO +6.9     0        +9.8  0        0   17,738     `signoff-6`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -40,11 +42,15 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _closure: closure.rst
 .. _signoff-4: signoff-4.rst
 .. _signoff-5: signoff-5.rst
+.. _signoff-6: signoff-6.rst
+.. _release-1.0: release-1.0.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
 
-Runs F4 to F7 and the trials T1 and G1 are described in `closure`_. Sign-off
-run 4 (`signoff-4`_) read F6, and sign-off run 5 (`signoff-5`_) read F7. F7's
-area is the sign-off run's cell area, without macros; its overflow is that
-of the last global route.
+Runs F4 to F9 and the trials T1 and G1 are described in `closure`_. Sign-off
+run 4 (`signoff-4`_) read F6, and sign-off run 5 (`signoff-5`_) read F7.
+Sign-off run 6 (`signoff-6`_) rebuilt F9 from a clean checkout of commit
+212eaf1 and passed; the release run of 1.0 (`release-1.0`_) read the same
+build. The area of F7 and F9 is the sign-off run's cell area, without
+macros; their overflow is that of the last global route.

@@ -1,4 +1,4 @@
-Closure runs: T1, G1, F4 to F7
+Closure runs: T1, G1, F4 to F9
 ==============================
 
 These runs took the frozen RTL from sign-off run 3 (flow run F3) to the
@@ -49,6 +49,41 @@ density of 0.70 it still left four edges in the south strip centre (x 259 to
 tracks; at 0.60 none, and global routing now routes again until no edge is
 over.
 
+DRC rule V0.M1.AUX.3
+--------------------
+
+Sign-off runs 4 and 5 each found two markers of V0.M1.AUX.3 ("V0 must
+exactly be the same width as M1 along the direction perpendicular to the M1
+length"). At both markers of run 5 (an ``AO22x1`` at (212.95, 19.30) um and
+an ``OR2x2`` at (373.19, 52.24) um) the cut sits on a horizontal part of an
+input pin, 18 nm tall and flush with the cut, and the router had drawn
+vertical M1 segments from the pin to V1 vias 36 nm above and below it. The
+merged M1 then runs on past the cut on all four sides. The router drew
+50,281 such M1 segments in F7, as signals could use M1 (at a tenth of its
+tracks in global routing). The stock flow routes signals from M2 up, and
+stock blocks break no V0.M1.AUX.3.
+
+Flow run F8 routes signals on M2 to M7 in global routing, detailed routing
+and the routed repair; the cells' pins are reached by V1 vias from M2. Its
+routed database holds no signal wire on M1. Without M1's tracks one
+horizontal edge in the south strip (x 403.6 um, y 22.8 um) stayed a track
+over after the repair at global route, while M2 carried 28% of its tracks
+over the die, so M2 now reserves a fifth of its tracks in place of a
+quarter, and global routing ended with no overflow. The drc check
+(``--only drc``) passed on F8 on the default draw of 130 windows and on a
+second draw (``--seed 1``), with no marker of the rule.
+
+Setup in sign-off's slack check on F8 was +1.0 ps at SS, on ``out_ready``
+into the FIFO's stall register. A hold buffer from the repair at global
+route stood ahead of that register (38 ps at SS), with 35 ps of hold slack
+through it at FF, and 26 of those buffers stood on the ``out_data`` paths.
+Setup repair on the routed design does not remove hold buffers, so the
+functional routed passes now remove a hold buffer whose output misses the
+setup margin when the hold slack through it, less its delay at the slow
+corner, keeps twice the hold margin. F9 removed 24 and read +16.8 ps at SS
+in sign-off's slack check, with hold unchanged at +9.7 ps at FF; drc passed
+on it.
+
 Runs
 ----
 
@@ -67,12 +102,16 @@ F4    bcd3094 beat nets held, old grid              --       +14.3     +5.4     
 F5    6f8cd78 new grid, density 0.70                9        -2.1      +0.3     +3.8       +3.3
 F6    12d047e as F5, global route again             4        -2.1      +1.3     +3.4       +3.4
 F7    dad9018 density 0.60                          0        +10.9     +5.6     +2.8       +10.2
+F8    0e3b384 signals on M2 to M7, M2 at 0.20       0        +11.9     +1.9     +1.0       +9.7
+F9    64e9a65 hold buffers off setup-critical paths 0        +11.9     +6.9     +16.8      +9.7
 ===== ======= ===================================== ======== ========= ======== ========== ===========
 
 T1 ran the working files between commits 5daf4d5 and 60a795c, and G1 the
 grid of 6f8cd78 with the global-route passes of 12d047e. Sign-off figures
 for T1, F4 and F5 come from ``--only slack,electrical`` (and routing for
-F5); F6 is sign-off run 4 and F7 sign-off run 5. Hold is the worst of both
+F5, and ``--only slack`` with ``--only drc`` for F8 and F9); F6 is sign-off
+run 4 and F7 sign-off run 5. F8 ran the working files of commit 0e3b384
+before it was made. Hold is the worst of both
 modes at every corner, which is FF in each run.
 
 Classes in F7, at SS on the sign-off run's parasitics (path check):
@@ -103,7 +142,8 @@ global-route overflow    50 edges           0 edges
 
 What failed or went unchecked: drc in sign-off runs 4 and 5 found two
 markers of V0.M1.AUX.3 each, on cell pins where the router's M1 overlaps a
-V0 cut; the deck ran on 130 of 650 windows, so the rest of the die is
-unchecked for it. No repair was run in this session. The grid's drop before
+V0 cut. From F8 on no signal wire lies on M1 anywhere on the die; the deck
+itself still runs on 130 of the 650 windows a draw, so the windows outside
+the two draws are not checked by it. The grid's drop before
 routing comes from the project's own analysis with run 3's instance powers
 and is an estimate; the figures in the table are sign-off's.
