@@ -219,8 +219,8 @@ Check                Compares                                                   
                      run's worst slack, which must be of the same DEF
 ==================== ============================================================== =========
 
-On the layout of flow run F9 (release 1.0) every check passes. On flow run
-F7 each check failed on its damaged view (``check-views-bad``: the abstract with ``in_valid``
+On the layout of flow run F9 (release 1.0) every check passes, and each
+check fails on its damaged view, as it did on flow run F7 (``check-views-bad``: the abstract with ``in_valid``
 moved by 12 nm and the M3 obstruction halved, the SS view with
 ``out_ready`` renamed and with ``in_valid``'s setup figures 50 ps larger,
 and the functional constraints with a later ``clk`` arrival and the
