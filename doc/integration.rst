@@ -220,11 +220,11 @@ Check                Compares                                                   
 ==================== ============================================================== =========
 
 On the layout of flow run F9 (release 1.0) every check passes, and each
-check fails on its damaged view, as it did on flow run F7 (``check-views-bad``: the abstract with ``in_valid``
-moved by 12 nm and the M3 obstruction halved, the SS view with
-``out_ready`` renamed and with ``in_valid``'s setup figures 50 ps larger,
-and the functional constraints with a later ``clk`` arrival and the
-sign-off helper sourced):
+check fails on its damaged view, as it did on flow run F7
+(``check-views-bad``: the abstract with ``in_valid`` moved by 12 nm and the
+M3 obstruction halved, the SS view with ``out_ready`` renamed and with
+``in_valid``'s setup figures 50 ps larger, and the functional constraints
+with a later ``clk`` arrival and the sign-off helper sourced):
 
 =================== ========================================================================
 Check               Result on flow run F9
