@@ -20,6 +20,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Slew limit on both clock trees, in ps
+set_max_transition -clock_path 80 [all_clocks]
+
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

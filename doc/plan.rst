@@ -193,6 +193,47 @@ otherwise miss hold.
 The target is a skew within 60 ps across the core domain at every corner,
 and the port registers within 30 ps of the mean arrival.
 
+Clock slew limit
+^^^^^^^^^^^^^^^^
+
+Both modes limit the slew at every pin of both trees to 80 ps
+(``set_max_transition -clock_path``), at every corner. The kit's flip-flops,
+lockup latch and ICG cells are characterized for clock slews from 5 to
+320 ps, and the macros from 9 to 227 ps with timing that does not depend on
+the slew. The table gives the cost in ps of a clock edge slower than 20 ps,
+read from the kit's Liberty at SS (and FF for hold) with 20 ps of data slew
+and 2.88 fF of load. Each entry is the worst of SDFHx1 to SDFHx4 and
+DFFHQNx1 in L, R and SL, and the last column the worst ICG size.
+
+=============== =========== ================== =============== =============== ===========
+Clock slew (ps) Clock-to-Q  Setup + clock-to-Q Hold, capturing Hold, both ends ICG enable
+                            (both ends)        end (SS / FF)   (SS / FF)       setup
+=============== =========== ================== =============== =============== ===========
+40              +7.1        +5.5               +9.2 / +7.0     +3.5 / +3.0     +8.4
+60              +12.6       +8.3               +13.8 / +7.6    +2.7 / +1.6     +13.8
+80              +18.3       +11.0              +19.8 / +11.0   +2.7 / +2.6     +20.5
+100             +22.3       +13.0              +23.3 / +12.1   +2.1 / +2.3     +25.1
+120             +26.2       +15.2              +26.9 / +13.4   +1.9 / +1.9     +29.8
+=============== =========== ================== =============== =============== ===========
+
+When the launching and the capturing register see the same slower edge, as
+they do under a slower tree, 80 ps (a grid point of every table) costs the
+worst flip-flop 11.0 ps of the 16.8 ps setup margin of sign-off run 6 and
+moves hold by 2.7 ps against its 9.7 ps at FF. An edge that slows at one end
+alone costs more than either margin, so when you change the tree, keep the
+register clock pins near their slew on flow run F9 (32.1 ps at most at SS) and
+let the limit bound the buffers and gates above them. The lockup latch (DLLx1)
+moves its hold by less than the flip-flops at 80 ps.
+
+The project's clock slew check (``make check-clock-slew-func-SS`` and the same
+for TT, FF and the shift mode) reads the slew at all 38,345 pins of both trees
+with the sign-off run's parasitics of its corner. On flow run F9 with the
+parasitics of sign-off run 6, the input of ``clkbuf_leaf_0__023531_`` at the
+end of a 135 um clock wire reads 82.9, 79.3 and 78.4 ps at SS, TT and FF in
+both modes. It is the only pin over the limit, by 2.9 ps at SS, and the next
+is a clock gate input at 74.8 ps. The flow's own extraction reads that wire at
+57.1 ps, which is why the check takes the sign-off run's parasitics.
+
 Resets
 ------
 

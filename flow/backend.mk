@@ -134,6 +134,9 @@ MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(wildcard sim/*.sv)
 LAYOUT_LEFS = $(addprefix --lef ,$(LEF_FILES))
 CHECK_CORNERS = SS TT FF
+CHECK_MODES = func shift
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 SKEW_LIMIT_PS = 60
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -145,9 +148,11 @@ define check_skew
 CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$(1) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
     $(call run_check_script,scripts/clock_skew.tcl,$(CHECK_DIR)/skew_$(1).log)
 endef
+# Clock slew reads the sign-off run's parasitics of its corner, because the flow's own extraction
+# reads less slew on long clock wires (26 ps less on the worst pin of flow run F9).
 define check_clock_slew
-CHECK_DEF=$(2) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(3) CHECK_CORNER=$(1) \
-    $(call run_check_script,scripts/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$(1).log)
+CHECK_DEF=$(3) CHECK_SPEF=$(BUILD)/signoff/fps_engine/parasitics/$(1).spef CHECK_SDC=$(4) CHECK_CORNER=$(1) CHECK_MODE=$(2) \
+    $(call run_check_script,scripts/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$(2)_$(1).log)
 endef
 check_utilization = python3 scripts/layout_figures.py utilization --def $(1) --netlist $(2) $(LAYOUT_LEFS)
 check_slvt = python3 scripts/layout_figures.py slvt --def $(1) $(LAYOUT_LEFS)
@@ -170,9 +175,10 @@ define check_reset_x
 endef
 
 CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline chains paths \
-    $(foreach corner,$(CHECK_CORNERS),clock_slew_$(corner)) scan_shift reset_x
+    $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner))) scan_shift reset_x
 $(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = $$(call check_skew,$(corner),$$(FINAL_DEF),$$(FINAL_SPEF))))
-$(foreach corner,$(CHECK_CORNERS),$(eval check_command_clock_slew_$(corner) = $$(call check_clock_slew,$(corner),$$(FINAL_DEF),$$(FUNC_SDC))))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+    $(eval check_command_clock_slew_$(mode)_$(corner) = $$(call check_clock_slew,$(corner),$(mode),$$(FINAL_DEF),$$(MODE_SDC_$(mode))))))
 check_command_utilization = $(call check_utilization,$(FINAL_DEF),$(NETLIST))
 check_command_slvt = $(call check_slvt,$(FINAL_DEF))
 check_command_outline = $(call check_outline,$(FINAL_DEF))
@@ -202,8 +208,9 @@ own-checks: $(FINAL_DB) $(CELL_MODELS)
 # Each check once on a bad input, where it must fail
 # skew and paths: the placed design, which has no clock tree; utilization: the final netlist in
 # place of the synthesized one; slvt: every RVT cell turned SLVT; outline: the die made twice as
-# tall; chains: two flops swapped in the chain map; clock slew: a limit of 1 ps; scan shift: the
-# polarity of chain 0 inverted; reset: a run with both resets held high.
+# tall; chains: two flops swapped in the chain map; clock slew: a limit of 1 ps, and the shift
+# constraints without their limit; scan shift: the polarity of chain 0 inverted; reset: a run with
+# both resets held high.
 BAD_DIR = $(CHECK_DIR)/bad
 BAD_DEF = $(LAYOUT_DIR)/3_place.def
 bad_command_skew = $(call check_skew,SS,$(BAD_DEF),)
@@ -215,12 +222,14 @@ bad_command_outline = awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(FINAL_DEF) 
 bad_command_chains = awk '$$1 == 5 && $$2 == 10 { held = $$0; next } { print } $$1 == 5 && $$2 == 11 { print held }' \
     $(CHAIN_MAP) > $(BAD_DIR)/scan_chains.txt; $(call check_chains,$(FINAL_DEF),$(BAD_DIR)/scan_chains.txt)
 bad_command_clock_slew = { cat $(FUNC_SDC); echo "set_max_transition -clock_path 1 [all_clocks]"; } > $(BAD_DIR)/slew.sdc; \
-    $(call check_clock_slew,SS,$(FINAL_DEF),$(BAD_DIR)/slew.sdc)
+    $(call check_clock_slew,SS,func,$(FINAL_DEF),$(BAD_DIR)/slew.sdc)
+bad_command_clock_slew_unset = grep -v "set_max_transition -clock_path" $(SHIFT_SDC) > $(BAD_DIR)/slew_unset.sdc; \
+    $(call check_clock_slew,SS,shift,$(FINAL_DEF),$(BAD_DIR)/slew_unset.sdc)
 bad_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/null; \
     sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
     $(call check_scan_shift,$(BAD_DIR))
 bad_command_reset_x = $(call check_reset_x,+no_reset)
-BAD_NAMES = skew paths utilization slvt outline chains clock_slew scan_shift reset_x
+BAD_NAMES = skew paths utilization slvt outline chains clock_slew clock_slew_unset scan_shift reset_x
 
 own-checks-bad: $(FINAL_DB) $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR); missed=0; \
