@@ -79,5 +79,11 @@ if others:
     sys.exit(1)
 
 # Write the merged layout
-layout.write(output)
+# Timestamps are written as zero and the library is named after the top cell, so that the same DEF
+# gives the same bytes on every run. Left alone, the library takes the name of the last cell GDS read.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+save.gds2_libname = top_name
+layout.write(output, save)
 print(f"stream: wrote {output}")
