@@ -25,19 +25,76 @@ foreach macro $macro_cells {
 }
 read_def $::env(CHECK_DEF)
 
-# Built tree, the constraints' derates, extracted wires where given
+# Clock arrival at a reference pin, late for max and early for min
+proc reference_arrival {pin clock side} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+            || ![string is double -strict $early] || ![string is double -strict $late]} {
+        puts "path slack: FAIL, no arrival of $clock at [get_full_name $pin]: $text"
+        exit 1
+    }
+    return [expr {$side eq "max" ? $late : $early}]
+}
+
+# Port delays from the reference register's arrival on the side of the check
+# Timers differ on a port delay with a reference pin. For setup at an output, the router's timer
+# takes the pin's early arrival with reconvergence credit, and sign-off's timer its late arrival,
+# which gave out_data 55 ps more slack in sign-off run 6. Each such delay is therefore set against
+# the clock edge, moved by the arrival that sign-off takes, which is the late one for -max and the
+# early one for -min at inputs and outputs alike.
+proc port_delay {command direction args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+        return [$command {*}$args]
+    }
+    set pin [lindex $args $at+1]
+    set args [lreplace $args $at $at+1]
+    set at [lsearch -exact $args -clock]
+    if {$at < 0} {
+        puts "path slack: FAIL, a port delay on [get_full_name $pin] names no clock"
+        exit 1
+    }
+    set clock [get_name [get_clocks [lindex $args $at+1]]]
+    set sides {}
+    foreach side {max min} {
+        if {"-$side" in $args} {
+            lappend sides $side
+        }
+    }
+    if {$sides eq ""} {
+        set sides {max min}
+    }
+    set flags [lsearch -all -inline -not -regexp [lrange $args 0 end-2] {^-(max|min)$}]
+    lassign [lrange $args end-1 end] delay ports
+    foreach side $sides {
+        set arrival [reference_arrival $pin $clock $side]
+        set shifted [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+        $command {*}$flags -$side $shifted $ports
+        if {"-add_delay" ni $flags} {
+            lappend flags -add_delay
+        }
+    }
+}
+rename set_input_delay sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_input_delay {args} { port_delay sdc_set_input_delay input {*}$args }
+proc set_output_delay {args} { port_delay sdc_set_output_delay output {*}$args }
+
+# Built tree, extracted wires where given
+# The wires are read before the constraints ask for clock arrivals, in the order that sign-off
+# uses. Without them the clocks must be known before the estimate, which sets their own wire values.
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
-
-    # Constraints again, so that the port delays count from the mean arrival on these wires
-    read_sdc $::env(CHECK_SDC)
 } else {
+    read_sdc $::env(CHECK_SDC)
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
+
+# Constraints and derates on these wires, so that the port delays count from the mean arrival on them
+read_sdc $::env(CHECK_SDC)
 
 # Worst path between two sets, or fail when a set is empty
 proc worst_path {label from to} {
