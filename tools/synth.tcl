@@ -39,7 +39,10 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Gates of up to 32 registers
+# Left to itself, synthesis cut each enable into gates of six registers, and the 3,447 gates' clock
+# pins and latches ran every cycle. The layout regroups the registers by place anyway.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 32
 
 # Design
 read_rtl -top fps_engine {*}$rtl_files
