@@ -166,8 +166,11 @@ Clock gating
 ~~~~~~~~~~~~
 
 Registers with an enable are gated through the kit's ICG cell, whose test
-enable is tied to ``scan_en``. Synthesis infers these gates. Each macro's gate
-is instantiated in the macro's wrapper.
+enable is tied to ``scan_en``. Synthesis infers these gates, with at most 32
+registers behind one gate, and each macro's gate is instantiated in the
+macro's wrapper. Of the 21,190 registers, 20,180 are behind gates. The
+macros are clocked only in cycles with their chip enable high, so a macro's
+clock edges equal its enable duty on the workload (``runs/power-1.0.rst``).
 
 Clock tree
 ~~~~~~~~~~
@@ -177,13 +180,24 @@ buffered trunk runs to the die centre, and a three-level H-tree runs from
 there along the long axis to eight taps at equal spacing. The H-tree runs in
 the south strip, because the macro row fills the upper part of the die. The
 tree builder then builds the leaves from the taps, with a skew bound of
-40 ps, and delay buffers ahead of the early taps even them out. Clock gates
-are copied where their registers span two tap columns, so that each gated
-net stays in one column. A gated net with few registers gets one buffer
-behind its gate, because the ICG cell alone gives too slow an edge; wide
-gated nets get a tree of their own. Each macro's clock gate hangs on the
-register tree, so the macros are clocked with the registers and not from a
-separate macro tree. Clock wires are estimated on M5.
+40 ps, and delay buffers ahead of the early taps even them out. Each macro's
+clock gate hangs on the register tree, so the macros are clocked with the
+registers and not from a separate macro tree. Clock wires are estimated on
+M5.
+
+Before the leaves are built, the registers of each enable are regrouped by
+place. Synthesis cuts an enable's registers into gates in netlist order, so
+one gate's registers can lie far apart. The clock tree stage cuts them again,
+at the median of the longer extent, into groups of at most 32 registers that
+span at most 100 um, and puts one gate at the centre of each group (the
+synthesized gates, with copies where an enable needs more). A group of up to
+16 registers within 40 um is driven by its gate (ICGx2 to ICGx5). A larger
+group gets one buffer at its centre (BUFx4 to BUFx16f) behind an ICGx2.
+Each driver is sized up until the slew at its registers is at most 55 ps at
+SS, timed on a clock of its own at the gates' clock pins before the taps are
+built, so that the builder balances the taps with the final drivers. The
+estimated wires read 0.7 to 0.8 times the routed slew at TT, which sign-off
+holds to 60 ps at a register's clock pin.
 
 The ring tree is small. Delay buffers behind the ``ring_clk`` pin bring the
 ring registers to the core's insertion delay, because in shift mode both
@@ -220,10 +234,10 @@ When the launching and the capturing register see the same slower edge, as
 they do under a slower tree, 80 ps (a grid point of every table) costs the
 worst flip-flop 11.0 ps of the 16.8 ps setup margin of sign-off run 6 and
 moves hold by 2.7 ps against its 9.7 ps at FF. An edge that slows at one end
-alone costs more than either margin, so when you change the tree, keep the
-register clock pins near their slew on flow run F9 (32.1 ps at most at SS) and
-let the limit bound the buffers and gates above them. The lockup latch (DLLx1)
-moves its hold by less than the flip-flops at 80 ps.
+alone costs more than either margin, so the register clock pins are held
+well below the limit (the 55 ps aim of the gated drivers at SS) and the limit
+bounds the buffers and gates above them. The lockup latch (DLLx1) moves its
+hold by less than the flip-flops at 80 ps.
 
 The project's clock slew check (``make check-clock-slew-func-SS`` and the same
 for TT, FF and the shift mode) reads the slew at all 38,345 pins of both trees
@@ -233,6 +247,43 @@ end of a 135 um clock wire reads 82.9, 79.3 and 78.4 ps at SS, TT and FF in
 both modes. It is the only pin over the limit, by 2.9 ps at SS, and the next
 is a clock gate input at 74.8 ps. The flow's own extraction reads that wire at
 57.1 ps, which is why the check takes the sign-off run's parasitics.
+
+Clock power
+^^^^^^^^^^^
+
+The clock network is the part of the power that the layout decides. The
+figures below are the kit's Liberty at TT, per clock cycle at 0.7 V; at
+1.375 GHz, 1 fJ a cycle in each of 1,000 cells is 1.375 mW.
+
+=============================== ========================================
+Cell or pin                     Energy per cycle
+=============================== ========================================
+ICG clock pin (2.27 fF)         1.1 fJ on the tap tree, every cycle
+ICG latch                       0.4 fJ closed, 0.9 fJ open
+Flip-flop clock pin (0.49 fF)   0.24 fJ on its net, 1.0 to 1.2 fJ inside
+BUFx4, x6f, x8, x12f, x16f      2.0, 3.0, 3.9, 5.9, 7.8 fJ inside
+=============================== ========================================
+
+A gate costs its clock pin and latch in every cycle, and the buffer behind it
+only while it is open, so one gate with one buffer for 32 registers costs
+less than several gates for the same registers at any enable duty. Release
+1.0 had 3,760 gates (313 copies), about six registers and a BUFx6f behind
+each: 8.5 pF of gate clock pins on the tap trees, against 0.4 pF of ungated
+register pins. The regrouped tree has about 900 gates (2.0 pF). By the
+table, the gates' pins and latches fall from about 9 mW to 2 mW, the leaf
+buffers that drive them in proportion to their load, and the buffers behind
+the gates from 9.4 mW (3,577 BUFx6f, open 40% to 80% of the cycles) to about
+5 mW (about 800 buffers sized to 32 registers). The expected clock network,
+from the trunk to the gated nets and without the registers' own clock pins,
+is about 12 mW against 29.2 mW in release 1.0.
+
+The insertion delay is set by the floorplan. From the pin, the trunk has six
+BUFx12f (the pin buffer, the turn, three repeaters 60 um apart over the 238 um
+run to the centre, and the root), and the H-tree six more to each tap (two
+repeaters and the node at level 1, one and the node at level 2, the node at
+level 3). At about 27 ps a stage at SS that is 320 ps to the taps, then
+about 110 ps in the leaf trees and 80 ps in a gate and its buffer, so about
+510 ps at SS before the tap delay buffers, which only even out the taps.
 
 Resets
 ------

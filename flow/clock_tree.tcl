@@ -14,9 +14,12 @@ set tap_levels 3
 set tree_skew 40
 set tap_delay_cell BUFx4_ASAP7_75t_L
 set tap_step 25.0
-set gate_fanout 8
+set gate_group 32
+set group_reach 100.0
+set gate_fanout 16
 set gate_reach 40.0
-set gate_buffer_cell BUFx6f_ASAP7_75t_L
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_slew_aim 55.0
 set hold_margin 10
 
 # Centre of an instance or a port, in um
@@ -141,51 +144,137 @@ proc column_of {inst} {
     return [expr {min([llength $tap_nets] - 1, max(0, int(floor(($x - $core_x0) / $tap_width))))}]
 }
 
-# Split clock gates by tap column
-# Synthesis gives one gate to each enable, and its registers may lie across the die. A copy of the
-# gate in each column, on the same enables, keeps every gated net local to one tap.
-set gate_copies 0
+# Span of the loads on a net, in um, and their centre
+proc load_extent {net} {
+    set x_min 1e9
+    set x_max -1e9
+    set y_min 1e9
+    set y_max -1e9
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre_of [$iterm getInst]] x y
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        return {0.0 0.0 0.0}
+    }
+    return [list [expr {$x_max - $x_min + $y_max - $y_min}] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Net ahead of any buffers that repair put on an enable
+proc enable_source {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+    }
+    return [$net getName]
+}
+
+# Cut a set of register clock pins by place into groups that one gate can drive
+proc split_loads {loads} {
+    global gate_group group_reach
+    set x_min 1e9
+    set x_max -1e9
+    set y_min 1e9
+    set y_max -1e9
+    set places {}
+    foreach load $loads {
+        lassign [centre_of [$load getInst]] x y
+        lappend places [list $load $x $y]
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+    }
+    set count [llength $loads]
+    if {$count <= $gate_group && $x_max - $x_min + $y_max - $y_min <= $group_reach} {
+        return [list $loads]
+    }
+    set groups [expr {max(2, int(ceil(double($count) / $gate_group)))}]
+    set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 1 : 2}]
+    set sorted [lmap place [lsort -real -index $axis $places] {lindex $place 0}]
+    set first [expr {max(1, min($count - 1, int(round($count * floor($groups / 2.0) / $groups))))}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]]] [split_loads [lrange $sorted $first end]]]
+}
+
+# Regroup the registers of each enable by place
+# Synthesis cuts the registers of one enable into gates of at most 32 in netlist order, so the
+# registers of one gate can lie far apart. The gates of one enable are equal, so their registers
+# are cut again by place, into groups of at most 32 that span at most 100 um. Each group takes one
+# of the gates, or a copy where there are more groups than gates, and spare gates go. Every gate
+# costs a clock pin of 2.3 fF on the tap tree and a latch that runs every cycle.
+set enables {}
 foreach iterm $core_sinks {
     set gate [$iterm getInst]
-    if {[$gate findITerm GCLK] eq "NULL"} continue
-    set gated [[$gate findITerm GCLK] getNet]
-    set columns {}
-    foreach load [$gated getITerms] {
-        if {[$load isInputSignal]} {
-            dict lappend columns [column_of [$load getInst]] $load
+    if {[$gate findITerm GCLK] eq "NULL" || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+    set drives_macro 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set drives_macro 1
         }
     }
-    if {[dict size $columns] < 2} continue
-    set keep [column_of $gate]
-    if {![dict exists $columns $keep]} {
-        set keep [lindex [dict keys $columns] 0]
-    }
-    dict for {column loads} $columns {
-        if {$column == $keep} continue
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column$column"]
-        foreach pin {ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$gated getName]_column$column"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $loads {
-            $load disconnect
-            $load connect $net
-            lassign [centre_of [$load getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        $copy setLocation [expr {int(round($sum_x / [llength $loads] * $dbu))}] \
-            [expr {int(round($sum_y / [llength $loads] * $dbu))}]
-        $copy setPlacementStatus PLACED
-        lappend core_sinks [$copy findITerm CLK]
-        incr gate_copies
-    }
+    if {$drives_macro} continue
+    dict lappend enables [enable_source [[$gate findITerm ENA] getNet]] $gate
 }
-puts "clock tree: $gate_copies clock gate copies"
+set gates_before 0
+set gate_copies 0
+set spare_gates {}
+dict for {enable gates} $enables {
+    incr gates_before [llength $gates]
+    set loads {}
+    foreach gate $gates {
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+    }
+    set model [lindex $gates 0]
+    set index 0
+    foreach group [split_loads $loads] {
+        if {$index < [llength $gates]} {
+            set gate [lindex $gates $index]
+            set net [[$gate findITerm GCLK] getNet]
+        } else {
+            set gate [odb::dbInst_create $block [$model getMaster] "[$model getName]_part$index"]
+            [$gate findITerm ENA] connect [[$model findITerm ENA] getNet]
+            [$gate findITerm SE] connect [[$block findBTerm scan_en] getNet]
+            set net [odb::dbNet_create $block "[[[$model findITerm GCLK] getNet] getName]_part$index"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            lappend core_sinks [$gate findITerm CLK]
+            incr gate_copies
+        }
+        foreach load $group {
+            if {[$load getNet] ne $net} {
+                $load disconnect
+                $load connect $net
+            }
+        }
+        lassign [load_extent $net] reach x y
+        $gate setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+    lappend spare_gates {*}[lrange $gates $index end]
+}
+foreach gate $spare_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set core_sinks [lsearch -all -inline -not -exact $core_sinks [$gate findITerm CLK]]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $net
+}
+puts "clock tree: [dict size $enables] enables, $gates_before gates regrouped into [expr {$gates_before + $gate_copies - [llength $spare_gates]}] ($gate_copies copies, [llength $spare_gates] removed)"
 
 # Scan enable tree again, on the cells where they now stand
 # Placement moved the flops after the stitching built the tree, and the gate copies add loads.
@@ -210,43 +299,105 @@ foreach inst $trunk_cells {
 }
 
 # Gated clocks of both domains
-# Most gates drive a handful of nearby registers. The kit's ICGx1 alone gives them 60 to 120 ps of
-# slew at typical, over the clock pin limit of 60 ps, so each such gate drives its registers
-# through one buffer beside it. Wide or widespread gated nets, and those of the macros, whose
-# clock pins take 25 fF, get a tree of their own from the builder.
+# A gate with up to 16 registers close together drives them itself. A larger or wider group gets
+# one buffer at its centre behind a small gate, because the gate's clock pin and latch run every
+# cycle while the buffer runs only when the gate is open. Each driver is sized to its load once
+# the tree stands. The macros' gated nets, whose clock pins take 25 fF, get a tree of their own
+# from the builder.
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set gated_nets {}
-set gated_buffered 0
+set drivers {}
+set buffered 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] eq "NULL"} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
     set loads [expr {[llength [$net getITerms]] - 1}]
     set drives_macro 0
-    set x_min 1e9
-    set x_max -1e9
-    set y_min 1e9
-    set y_max -1e9
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set drives_macro 1
         }
-        lassign [centre_of [$iterm getInst]] x y
-        set x_min [expr {min($x_min, $x)}]
-        set x_max [expr {max($x_max, $x)}]
-        set y_min [expr {min($y_min, $y)}]
-        set y_max [expr {max($y_max, $y)}]
     }
-    if {$drives_macro || $loads > $gate_fanout || $x_max - $x_min + $y_max - $y_min > $gate_reach} {
+    lassign [load_extent $net] reach x y
+    if {$drives_macro || $loads > $gate_group} {
         lappend gated_nets [$net getName]
+        continue
+    }
+    $inst swapMaster [$db findMaster [lindex $gate_sizes 0]]
+    $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+    $inst setPlacementStatus PLACED
+    if {$loads <= $gate_fanout && $reach <= $gate_reach} {
+        lappend drivers [list $inst GCLK $gate_sizes]
     } else {
-        lassign [centre_of $inst] x y
         set name "[$inst getName]_drive"
-        insert_buffer -buffer_cell $gate_buffer_cell -net [$net getName] -location [list $x $y] \
-            -buffer_name $name -net_name "${name}_net"
-        incr gated_buffered
+        set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 0] -net [$net getName] \
+            -location [list $x $y] -buffer_name $name -net_name "${name}_net"]
+        lappend drivers [list [$block findInst [get_full_name $buffer]] Y $buffer_sizes]
+        incr buffered
     }
 }
-puts "clock tree: [llength $gated_nets] gated clock nets get a tree, $gated_buffered a buffer behind the gate"
+detailed_placement
+
+# Worst slew on a driver's net, at its output and at every register it drives, in ps
+proc driver_slew {inst pin} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    return $worst
+}
+
+puts "clock tree: $buffered gated nets with a buffer behind the gate"
+puts "clock tree: [llength $gated_nets] gated clock nets get a tree"
+
+# Size the gated drivers up until each meets the slew aim at its registers
+# With ideal clocks the timer gives the clock network no slew of its own, so flow run F10, sized
+# that way, kept most buffers at the smallest size, and 2,937 register clock pins read over the
+# 60 ps at TT that sign-off allows. A clock of its own at every gate's clock pin, with the slew
+# of a tap tree's leaf, times each gated net alone before the taps are built, so that the builder
+# balances the taps with the final drivers. Estimated wires read 0.7 to 0.8 times the routed slew
+# at TT, so the aim at SS is 55 ps.
+set gate_pins {}
+foreach driver $drivers {
+    lassign $driver inst pin
+    if {$pin ne "GCLK"} {
+        set inst [[[$inst findITerm A] getNet] getFirstOutput]
+        set inst [$inst getInst]
+    }
+    lappend gate_pins "[$inst getName]/CLK"
+}
+create_clock -name gate_sizing -period 727 [get_pins $gate_pins]
+set_clock_transition 40 [get_clocks gate_sizing]
+set_propagated_clock [get_clocks gate_sizing]
+estimate_parasitics -placement
+for {set round 0} {$round < [llength $buffer_sizes]} {incr round} {
+    set resized 0
+    foreach driver $drivers {
+        lassign $driver inst pin sizes
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size < [llength $sizes] - 1 && [driver_slew $inst $pin] > $gate_slew_aim} {
+            $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+            incr resized
+        }
+    }
+    if {$resized == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+set sizes {}
+set over_aim 0
+foreach driver $drivers {
+    lassign $driver inst pin
+    if {[driver_slew $inst $pin] > $gate_slew_aim} {
+        incr over_aim
+    }
+    dict incr sizes [[$inst getMaster] getName]
+}
+puts "clock tree: drivers of gated nets: $sizes; $over_aim over the slew aim"
+delete_clock [get_clocks gate_sizing]
+read_sdc $::env(DESIGN_SDC)
 
 # Gated trees first, then the leaves from the taps and the ring clock
 # The second build sees the delay behind each gate and balances the gated branches against the
@@ -294,6 +445,16 @@ proc tap_window {pins} {
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement
+
+set over_aim 0
+foreach driver $drivers {
+    lassign $driver inst pin
+    if {[driver_slew $inst $pin] > $gate_slew_aim} {
+        incr over_aim
+    }
+}
+puts "clock tree: $over_aim gated drivers over the slew aim on the built tree"
+
 set tap_pins {}
 foreach net $tap_nets {
     lappend tap_pins [registers_below $net]

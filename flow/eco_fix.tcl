@@ -2,8 +2,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 set report_dir [file join [file dirname $::env(STAGE_DB)] reports]
 file mkdir $report_dir
-set hold_margin 5
 set shift_pass [expr {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "1"}]
+
+# Hold margin
+# Sign-off read flow run F10's worst hold at FF 2.1 ps below the flow's own figure of 5.4 ps. The
+# shift pass keeps more, because the functional passes after it move the taps of the core tree:
+# on flow run F12 a path from the ring to the core left the shift pass at +16.3 ps at FF and
+# sign-off read it at -1.9 ps. Its paths run at the shift period, so buffers cost them nothing.
+set hold_margin [expr {$shift_pass ? 25 : 8}]
 
 # Setup margin
 # The sign-off extraction gives other parasitics than this flow's, and read a routed trial's

@@ -26,6 +26,17 @@ proc enable_place {inst x y} {
 set enable_port [$block findBTerm scan_en]
 set enable_net [$enable_port getNet]
 
+# Free the tree of an earlier build
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
+    }
+}
+
 # Take down buffers and inverters that earlier repair put on the net, keeping their loads as sinks
 proc enable_sinks {net inverted} {
     set sinks {}
@@ -125,4 +136,15 @@ foreach item $sinks {
 lassign [enable_centre $enable_port] x y
 enable_place $root [expr {$x + 3.0}] $y
 incr buffer_count
+
+# Keep the tree's buffers at their size
+# Both modes hold scan_en by case analysis, so repair sees no slew on the tree and shrank its
+# buffers, while sign-off's slew check reads the tree too (358 ps at SS on flow run F10). The
+# nets stay free, because the long upper nets need the buffers that repair puts on them (458 ps
+# at SS on flow run F12 with the nets held as well). The next build of the tree frees them again.
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 puts "scan enable: scan_en drives $sink_count pins through $buffer_count buffers in [expr {$level + 1}] levels"
