@@ -15,6 +15,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Slew limit on both clock trees, in ps
+set_max_transition -clock_path 80 [all_clocks]
+
 set_propagated_clock [all_clocks]
 
 # Test pins
@@ -44,12 +47,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Arrival of the rising clock edge at the register nearest the mean clock arrival of the final
 # layout, early and late, in ps. Set timing_corner to SS, TT or FF before reading this file.
 array set clock_arrival {
-    SS,clk {483.986 563.874}
-    SS,ring_clk {442.409 501.393}
-    TT,clk {365.045 422.374}
-    TT,ring_clk {328.124 371.500}
-    FF,clk {297.044 342.058}
-    FF,ring_clk {260.430 293.928}
+    SS,clk {520.050 600.011}
+    SS,ring_clk {474.081 538.791}
+    TT,clk {393.478 453.280}
+    TT,ring_clk {350.401 397.000}
+    FF,clk {322.678 369.774}
+    FF,ring_clk {276.724 312.536}
 }
 if {![info exists ::timing_corner] || ![info exists clock_arrival($::timing_corner,clk)]} {
     error "fps_engine constraints: set timing_corner to SS, TT or FF before reading them"
