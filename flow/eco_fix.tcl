@@ -258,6 +258,68 @@ if {$balance_clocks} {
     set spread [spread_of [leaf_windows]]
     puts [format "eco: %d of %d core clock leaves resized, leaf spread %.1f ps before, %.1f ps after" \
         $resized [dict size $leaves] $spread_before $spread]
+
+    # Gated drivers whose registers see too slow an edge on the routed wires
+    # The clock tree stage sized them on estimated wires. On flow run F14 one BUFx16f at the
+    # centre of a wide group left five register clock pins over the 60 ps at TT that sign-off
+    # allows (61.3 ps at worst, 71.5 ps at SS on these wires). Such a driver is sized up, or at
+    # the largest size gets a second buffer on the same gate for the far half of its registers,
+    # and the gate becomes an ICGx8DC. With two buffers behind an ICGx2 the registers came 16 ps
+    # later than before and the skew at SS rose to 71.4 ps, and behind an ICGx5 to 59.9 ps; the
+    # ICGx8DC gave 54.4 ps, as without the split. 68 ps at SS here is about 58 ps at TT.
+    set driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+        BUFx16f_ASAP7_75t_L}
+    set driver_slew_limit 68.0
+    set upsized 0
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![regexp {_drive\d*$} [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set worst 0.0
+        set places {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set box [[$iterm getInst] getBBox]
+            lappend places [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+        if {$worst <= $driver_slew_limit} continue
+        set size [lsearch -exact $driver_sizes [[$inst getMaster] getName]]
+        if {$size >= 0 && $size < [llength $driver_sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $driver_sizes [expr {$size + 1}]]]
+            incr upsized
+            continue
+        }
+        set xs [lmap place $places {lindex $place 1}]
+        set ys [lmap place $places {lindex $place 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set far [lrange [lsort -real -index $axis $places] [expr {[llength $places] / 2}] end]
+        set gate [[[$inst findITerm A] getNet] getFirstOutput]
+        [$gate getInst] swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+        set name "[$inst getName]_split"
+        set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+        [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach place $far {
+            lassign $place iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $buffer setLocation [expr {int(round($sum_x / [llength $far]))}] \
+            [expr {int(round($sum_y / [llength $far]))}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    puts "eco: $upsized gated clock drivers sized up and $split split in two, over $driver_slew_limit ps at SS"
 }
 
 # Derates back for the repair
