@@ -46,10 +46,11 @@ its supply pins. M9 carries a 1.6 um ``VSS`` and a 1.6 um ``VDD`` strap every
 10 um across the whole height, ``VSS`` from x = 5.36 um and ``VDD`` from
 x = 8.96 um; join the chip's mesh to them on M9.
 
-On the sign-off workload the block draws 121.1 mW at TT, of which 53.2 mW
-are the macros' stated power and Liberty's clock energy (sign-off run 6).
-The static drop, fed at every M9 strap, is 0.96% (6.75 mV) on ``VDD`` and
-0.87% (6.07 mV) on ``VSS`` (sign-off run 6), against a limit of 2% per rail. The chip's own drop to
+On the sign-off workload the block draws 104.6 mW at TT, of which 53.1 mW
+are the macros' stated power and Liberty's clock energy, and 11.9 mW the
+clock network (sign-off run 8; release 1.0 drew 121.1 mW). The static drop,
+fed at every M9 strap, is 0.81% (5.68 mV) on ``VDD`` and 0.81% (5.68 mV) on ``VSS`` (sign-off
+run 8), against a limit of 2% per rail. The chip's own drop to
 the M9 straps comes on top, so keep it within what is left of the 2%. The
 macros' power figures are estimates.
 
@@ -190,8 +191,12 @@ holds its test enable at 1, which leaves the registers behind the gates
 untimed in the shift mode. Time the shift mode with the ``when`` condition
 removed from the clock gates' arcs, as the build does for its own checks.
 
-On the layout of flow run F9 the mean arrival of ``clk`` at the registers
-is 524 ps at SS, 394 ps at TT and 320 ps at FF (sign-off run 6).
+On the layout of flow run F20 (release 1.1) the mean arrival of ``clk`` at
+the registers is 560 ps at SS, 423 ps at TT and 346 ps at FF
+(sign-off run 8), against 524, 394 and 320 ps in release 1.0. The clock gates
+now drive groups of up to 32 registers through one buffer each, so a top
+level that balances its own tree against the block's should take these
+figures and the hand-off constraints of release 1.1.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -219,24 +224,24 @@ Check                Compares                                                   
                      run's worst slack, which must be of the same DEF
 ==================== ============================================================== =========
 
-On the layout of flow run F9 (release 1.0) every check passes, and each
-check fails on its damaged view, as it did on flow run F7
-(``check-views-bad``: the abstract with ``in_valid`` moved by 12 nm and the
-M3 obstruction halved, the SS view with ``out_ready`` renamed and with
-``in_valid``'s setup figures 50 ps larger, and the functional constraints
-with a later ``clk`` arrival and the sign-off helper sourced):
+On the layout of flow run F20 (release 1.1) every check passes, and each
+check fails on its damaged view (``check-views-bad``: the abstract with
+``in_valid`` moved by 12 nm and the M3 obstruction halved, the SS view with
+``out_ready`` renamed and with ``in_valid``'s setup figures 50 ps larger, and
+the functional constraints with a later ``clk`` arrival and the sign-off
+helper sourced):
 
 =================== ========================================================================
-Check               Result on flow run F9
+Check               Result on flow run F20
 =================== ========================================================================
 ``lef``             350 pins as in the layout, none off its track, M1 to M7 obstructed
-``read_SS/TT/FF``   342 ports with budgets, each within 2.62 ps of the block
-``sdc_func_SS``     setup 16.81 ps, hold 25.45 ps, as in sign-off run 6
-``sdc_func_TT``     setup 94.85 ps, hold 16.65 ps, as in sign-off run 6
-``sdc_func_FF``     setup 133.79 ps, hold 9.72 ps, as in sign-off run 6
-``sdc_shift_SS``    setup 4776.07 ps, hold 25.45 ps, as in sign-off run 6
-``sdc_shift_TT``    setup 4873.10 ps, hold 16.65 ps, as in sign-off run 6
-``sdc_shift_FF``    setup 4901.48 ps, hold 9.72 ps, as in sign-off run 6
+``read_SS/TT/FF``   342 ports with budgets, each within 5.80 ps of the block
+``sdc_func_SS``     setup 10.76 ps, hold 28.82 ps
+``sdc_func_TT``     setup 90.66 ps, hold 17.81 ps
+``sdc_func_FF``     setup 132.77 ps, hold 11.10 ps
+``sdc_shift_SS``    setup 4741.00 ps, hold 28.82 ps
+``sdc_shift_TT``    setup 4854.47 ps, hold 17.81 ps
+``sdc_shift_FF``    setup 4910.46 ps, hold 11.10 ps
 =================== ========================================================================
 
 Limits of the timing models
@@ -258,8 +263,10 @@ Known weaknesses
 
 The README lists the block's known weaknesses. Those that concern the chip:
 
-* Setup at SS is met by 16.8 ps (``out_ready``, sign-off run 6), so the
-  ``out_ready`` budget of 400 ps has little reserve at the block.
-* Hold at FF is met by 9.7 ps inside the block (sign-off run 6); flat timing
-  at the top may read a few ps less.
+* Setup at SS is met by 10.8 ps (sign-off run 8), so the input budgets
+  have little reserve at the block.
+* Hold at FF is met by 11.1 ps inside the block (sign-off run 8); flat
+  timing at the top may read a few ps less.
+* Release 1.1's die is 483.84 x 120.96 um, smaller than release 1.0's
+  492.48 x 123.12 um, so its LEF replaces release 1.0's in the floorplan.
 * The static drop figures rest on the macros' stated power.

@@ -197,7 +197,11 @@ Each driver is sized up until the slew at its registers is at most 55 ps at
 SS, timed on a clock of its own at the gates' clock pins before the taps are
 built, so that the builder balances the taps with the final drivers. The
 estimated wires read 0.7 to 0.8 times the routed slew at TT, which sign-off
-holds to 60 ps at a register's clock pin.
+holds to 60 ps at a register's clock pin. The first functional routed pass
+reads the drivers again on the routed wires, and a driver whose registers
+read over 68 ps at SS is sized up, or at the largest size gets a second
+buffer for the far half of its registers and an ICGx8DC as its gate (one
+group of the compaction unit's slots on flow run F20).
 
 The ring tree is small. Delay buffers behind the ``ring_clk`` pin bring the
 ring registers to the core's insertion delay, because in shift mode both
@@ -284,6 +288,13 @@ repeaters and the node at level 1, one and the node at level 2, the node at
 level 3). At about 27 ps a stage at SS that is 320 ps to the taps, then
 about 110 ps in the leaf trees and 80 ps in a gate and its buffer, so about
 510 ps at SS before the tap delay buffers, which only even out the taps.
+
+On flow run F20 (sign-off run 8) the clock network draws 11.9 mW and
+the whole block 104.6 mW, against 29.2 and 121.1 mW in release 1.0, and the
+mean arrival of ``clk`` at the registers is 560 ps at SS, 423 ps at
+TT and 346 ps at FF (524, 394 and 320 ps in release 1.0). The arrival
+lies above the estimate by the delay buffers that even out the taps (15 at the
+clock tree stage and one in the first routed pass).
 
 Resets
 ------

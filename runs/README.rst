@@ -24,6 +24,11 @@ F6  list fix     route+ECO +1.3     0        +5.2  4        0   --         `sign
 F7  list fix     route+ECO +5.6     0        +10.3 0        0   17,741     `signoff-5`_
 F8  list fix     route+ECO +1.9     0        +9.8  0        0   --         `closure`_
 F9  list fix     route+ECO +6.9     0        +9.8  0        0   17,738     `signoff-6`_
+F10 list fix     route+ECO +6.7     0        +5.4  1        0   --         `power-1.1`_
+F12 list fix     route+ECO +12.7    0        +8.0  3        0   --         `power-1.1`_
+F13 list fix     route+ECO +11.9    0        +10.1 5        0   --         `power-1.1`_
+F14 list fix     route+ECO +12.2    0        +11.6 4        0   16,845     `signoff-7`_
+F20 list fix     route+ECO +11.9    0        +11.6 4        0   16,849     `signoff-8`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -44,6 +49,11 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-5: signoff-5.rst
 .. _signoff-6: signoff-6.rst
 .. _release-1.0: release-1.0.rst
+.. _power-1.0: power-1.0.rst
+.. _power-1.1: power-1.1.rst
+.. _signoff-7: signoff-7.rst
+.. _signoff-8: signoff-8.rst
+.. _release-1.1: release-1.1.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -54,3 +64,12 @@ Sign-off run 6 (`signoff-6`_) rebuilt F9 from a clean checkout of commit
 212eaf1 and passed; the release run of 1.0 (`release-1.0`_) read the same
 build. The area of F7 and F9 is the sign-off run's cell area, without
 macros; their overflow is that of the last global route.
+
+`power-1.0`_ splits the power of release 1.0 by clock-tree group. Runs F10
+to F20 and the trials E1 to E4 rebuilt the clock gating for release 1.1
+(`power-1.1`_, which also holds F15 to F19); their overflow is that of the
+last global route, which detailed routing cleared in each. Sign-off run 7
+(`signoff-7`_) rebuilt F14 from a clean checkout and failed on five register
+clock pins. Sign-off run 8 (`signoff-8`_) rebuilt F20 and passed; the release
+run of 1.1 (`release-1.1`_) read the same build. The area of F14 and F20 is
+the sign-off run's cell area.
