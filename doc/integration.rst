@@ -107,7 +107,7 @@ In the shift mode, drive ``scan_en`` and ``scan_mode`` high and both clocks
 in phase at 100 MHz. ``scan_mode`` bypasses the reset synchronizers, so the
 reset pins reach the flip-flops directly. There are 32 chains from
 ``scan_in[k]`` to ``scan_out[k]``, each one column slice of the die, with
-662 or 663 flip-flops (flow run F9). The scan flip-flops invert, so take the
+662 or 663 flip-flops (flow run F20). The scan flip-flops invert, so take the
 polarity of each position from the chain map that the build writes
 (``scan_chains.txt``). Chain 0 begins with the ring domain's flip-flops and
 passes to the core domain through the lockup latch ``scan_lockup``, which is
