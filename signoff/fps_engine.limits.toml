@@ -78,3 +78,19 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 60700
+
+# footprint fixed from release 1.1 on: die 483.84 x 120.96 um
+[[goal]]
+figure = "die_width_um"
+min = 483.83
+max = 483.85
+
+[[goal]]
+figure = "die_height_um"
+min = 120.95
+max = 120.97
+
+# workload power as recovered in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 109
