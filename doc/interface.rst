@@ -271,7 +271,10 @@ A write of 1 to CONTROL bit 0 raises a request to the core, unless one is
 already in flight, in which case the write is ignored. The core captures the
 configuration registers when it acknowledges, decides whether to accept or
 refuse the command and then completes a four-phase handshake. STATUS bit 6 is
-high from the write until the handshake has completed on the ring side.
+high from the write until the handshake has completed on the ring side. The
+core holds its acknowledge until a snapshot taken after its decision has
+reached the ring side, so when bit 6 reads 0, bits 5:0 already show the
+command's outcome.
 
 The core sends a snapshot of its status bits and counters to the ring side
 continuously: it starts a new snapshot handshake whenever the previous one
@@ -282,6 +285,41 @@ change in the core reaches the STATUS and counter registers within 16
 snapshot in place. After power-up, STATUS bits 5:0 and the counters are
 unknown until the first snapshot, which arrives within 16 ``ring_clk`` cycles
 after both resets have ended.
+
+Let edge ``L`` be the ``ring_clk`` edge at which the last flit of a start
+command that raises the request is sampled on ``ring_in_*``. Bit 6 is set at
+edge ``L + 2``. A STATUS read reports bit 6 as it stands at the edge at which
+its flit 3 is sampled, and a write is checked against bit 6 at the edge at
+which the idle cycle that ends it is sampled. The start packet holds off the
+snapshot that falls due during it, so the ring side takes one at edge
+``L + 2``, which the core sent before it saw the request. The snapshot after
+it carries the outcome and can be taken from edge ``L + 8``. If
+``ring_in_valid`` is low at edge ``L + 7``, the ring side takes it at edge
+``L + 8`` and bit 6 clears at edge ``L + 10``, after exactly 8 ``ring_clk``
+cycles. A run that holds ``ring_in_valid`` high at edge ``L + 7`` delays that
+snapshot to the edge after the run's closing idle cycle, and bit 6 clears two
+edges later. For a packet whose first flit is sampled at edge ``F``, from
+``L + 2`` (one idle cycle after the start) to ``L + 7``, bit 6 therefore
+clears at edge ``F + 11``, after 11 to 16 cycles. The packet right after a
+start sees the following.
+
+============================ ========== ========= ====================================
+First flit of the next       Bit 6      A write   A STATUS read
+packet                       clears at
+============================ ========== ========= ====================================
+``L + 2`` to ``L + 7``       ``F + 11`` ignored   bit 6 high, bits 5:0 as before the
+                                                  command
+``L + 8`` or later           ``L + 10`` acts      bit 6 low, bits 5:0 show the outcome
+============================ ========== ========= ====================================
+
+An ignored write, a second start command included, is forwarded unchanged and
+is not kept for later, so you must send it again once bit 6 reads 0. For
+example, after a start sent while a job is in its load phase, STATUS reads
+0x43 in the next packet and 0x0B once the command has been refused. The counts
+are exact, not bounds, because the core answers every handshake step within a
+few ``clk`` cycles, well inside one ``ring_clk`` cycle, so the ring side never
+samples a handshake signal close to its change. They hold when the start
+packet begins at least 16 ``ring_clk`` cycles after both resets have ended.
 
 Resets
 ------
@@ -367,6 +405,8 @@ Case                                                 Outcome
 Start command while a job runs                       refused (bit 3), the job continues
 Start command while a request is in flight           ignored
 Configuration write while a request is in flight     ignored
+Write in the packet right after a start command      ignored when it begins 1 to 6 idle cycles after
+                                                     the start, since bit 6 is still high
 Configuration write while a job runs                 takes effect, used by the next command only
 Ring read of a counter that is changing              one consistent snapshot for the whole packet
 Core reset during the command handshake              handshake completes, command dropped (bit 4)
