@@ -15,11 +15,11 @@ set tree_skew 40
 set tap_delay_cell BUFx4_ASAP7_75t_L
 set tap_step 25.0
 set gate_group 32
-set group_reach 100.0
+set group_reach 60.0
 set gate_fanout 16
 set gate_reach 40.0
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set gate_slew_aim 55.0
+set gate_slew_aim 45.0
 set hold_margin 10
 
 # Centre of an instance or a port, in um
@@ -210,7 +210,9 @@ proc split_loads {loads} {
 # Regroup the registers of each enable by place
 # Synthesis cuts the registers of one enable into gates of at most 32 in netlist order, so the
 # registers of one gate can lie far apart. The gates of one enable are equal, so their registers
-# are cut again by place, into groups of at most 32 that span at most 100 um. Each group takes one
+# are cut again by place, into groups of at most 32 that span at most 60 um. On flow run F20,
+# with groups of up to 100 um, every gated driver whose registers read over 50 ps of clock slew at
+# TT spanned 78 to 98 um, however large its buffer. Each group takes one
 # of the gates, or a copy where there are more groups than gates, and spare gates go. Every gate
 # costs a clock pin of 2.3 fF on the tap tree and a latch that runs every cycle.
 set enables {}
@@ -358,7 +360,8 @@ puts "clock tree: [llength $gated_nets] gated clock nets get a tree"
 # 60 ps at TT that sign-off allows. A clock of its own at every gate's clock pin, with the slew
 # of a tap tree's leaf, times each gated net alone before the taps are built, so that the builder
 # balances the taps with the final drivers. Estimated wires read 0.7 to 0.8 times the routed slew
-# at TT, so the aim at SS is 55 ps.
+# at TT, and TT reads about 0.71 times SS, so the aim of 45 ps at SS gives about 40 to 46 ps
+# routed at TT, under the 50 ps that the register clock pins are held to.
 set gate_pins {}
 foreach driver $drivers {
     lassign $driver inst pin
