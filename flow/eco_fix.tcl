@@ -56,22 +56,33 @@ lassign [layout_state] cells_before nets_before
 remove_fillers
 global_route -start_incremental
 
-# Clock arrivals on the routed wires, balanced in the first functional pass alone
+# Clock arrivals on the routed wires, balanced in the first pass alone
 # A balance read under the shift constraints moves the functional arrivals without seeing
 # functional setup, and a second balance after the first one's repair undid that repair in
 # trials (+3.9 ps to -8.5 ps at SS), so the other passes leave the tree as it is.
 set balance_clocks [expr {[info exists ::env(BALANCE_CLOCKS)] && $::env(BALANCE_CLOCKS) eq "1"}]
 if {$balance_clocks} {
-    # The tree was balanced on estimated wires. Routed, the spread within one leaf buffer's registers
-    # is a few ps, but the taps and the leaves differ by tens of ps, so both are evened out here:
-    # first the taps, by delay buffers ahead of their buffers, then the leaves, by their size. The
+    read_spef $::env(BALANCE_SPEF)
+
+    # The tree was balanced on estimated wires. Routed, release 1.1 (flow run F20) read the middles
+    # of the eight taps' windows 29 ps apart at SS, and a few gated drivers 10 to 15 ps away from
+    # the rest of their tap. Four steps follow: gated drivers whose registers see a slow edge are
+    # sized up or split, the taps are aligned by delay buffers and by the size of their buffers,
+    # then the leaf buffers and the gated drivers at either end of the spread are sized. The
     # arrivals are taken without derates, which are margins on paths and not skew.
     set tap_delay_cell BUFx4_ASAP7_75t_L
     set tap_step 26.0
+    set tap_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+    set tap_slew_limit 45.0
     set leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
         BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set leaf_slew_limit 45.0
     set leaf_band 4.0
+    set driver_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    set register_slew_limit 58.0
     unset_timing_derate
 
     # Register clock pins below a clock net, through buffers and clock gates
@@ -101,191 +112,44 @@ if {$balance_clocks} {
         return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
 
-    # Taps of the H-tree: the buffers of its last level, found by name
-    set tap_buffers {}
-    set tap_level 0
-    foreach inst [$block getInsts] {
-        if {[regexp {^clock_htree_(\d+)_(\d+)$} [$inst getName] -> level index]} {
-            if {$level > $tap_level} {
-                set tap_level $level
-                set tap_buffers {}
-            }
-            if {$level == $tap_level} {
-                dict set tap_buffers $index $inst
-            }
-        }
-    }
-    set tap_pins {}
-    dict for {index inst} $tap_buffers {
-        dict set tap_pins $index [registers_below [[$inst findITerm Y] getNet]]
-    }
-    proc tap_middles {} {
-        global tap_pins
-        set middles {}
-        dict for {index pins} $tap_pins {
-            lassign [window_of $pins] early late
-            dict set middles $index [expr {($early + $late) / 2.0}]
-        }
-        puts "eco: tap middles [lmap {index middle} $middles {format %.1f $middle}] ps"
-        return $middles
+    # Middle of a tap's window, with the outer half percent of its registers left out
+    # The last two steps size the drivers of those few registers.
+    proc trimmed_middle {pins} {
+        set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+        set cut [expr {int([llength $arrivals] * 0.005)}]
+        return [expr {([lindex $arrivals $cut] + [lindex $arrivals end-$cut]) / 2.0}]
     }
 
-    # Add a delay buffer ahead of a tap's buffer
-    proc delay_tap {index} {
-        global block dbu tap_buffers tap_delay_cell
-        set name "clock_tap_delay_eco_$index"
-        set tap [dict get $tap_buffers $index]
-        set box [$tap getBBox]
-        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        unset_dont_touch [get_cells [$tap getName]]
-        set buffer [insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins "[$tap getName]/A"] \
-            -location $location -buffer_name $name -net_name "${name}_net"]
-        set_dont_touch [list $buffer [get_cells [$tap getName]]]
-    }
-
-    # Bring every tap's middle within three quarters of a delay step of the latest one
-    # A second pass of this stage finds the taps even and adds little or nothing.
-    set tap_changes 0
-    if {[dict size $tap_buffers] > 1} {
-        set middles [tap_middles]
-        set target [tcl::mathfunc::max {*}[dict values $middles]]
-        dict for {index middle} $middles {
-            set count [expr {int(($target - $middle) / $tap_step + 0.25)}]
-            for {set i 0} {$i < $count} {incr i} {
-                delay_tap $index
-                incr tap_changes
-            }
+    # Worst slew at a driver's register clock pins
+    proc load_slew {inst pin} {
+        set worst 0.0
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
         }
-        tap_middles
+        return $worst
     }
-    puts "eco: $tap_changes tap delay buffers added"
-
-    # Leaf buffers of the core tree: the lowest buffers below the taps
-    set leaves {}
-    proc collect_leaves {net} {
-        global leaves
-        set buffers {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                lappend buffers [$iterm getInst]
-            }
-        }
-        foreach inst $buffers {
-            set output [[$inst findITerm Y] getNet]
-            set deeper 0
-            foreach iterm [$output getITerms] {
-                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                    set deeper 1
-                }
-            }
-            if {$deeper} {
-                collect_leaves $output
-            } else {
-                set pins [registers_below $output]
-                if {[llength $pins] > 0} {
-                    dict set leaves $inst $pins
-                }
-            }
-        }
-    }
-    dict for {index inst} $tap_buffers {
-        collect_leaves [[$inst findITerm Y] getNet]
-    }
-    proc leaf_windows {} {
-        global leaves
-        set windows {}
-        dict for {inst pins} $leaves {
-            dict set windows $inst [window_of $pins]
-        }
-        return $windows
-    }
-    proc spread_of {windows} {
-        return [expr {[tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]] \
-            - [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]}]
-    }
-
-    # Squeeze the spread from both ends, keeping the best sizes seen
-    # The earliest leaves get one size smaller and the latest one size larger in each round.
-    set windows [leaf_windows]
-    set spread_before [spread_of $windows]
-    set best_spread $spread_before
-    set best_sizes [lmap {inst window} $windows {list $inst [$inst getMaster]}]
-    for {set round 0} {$round < 16} {incr round} {
-        set low [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]
-        set high [tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]]
-        set moves 0
-        dict for {inst window} $windows {
-            lassign $window early late
-            set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
-            if {$size < 0} continue
-            if {$early < $low + $leaf_band && $size > 0} {
-                set step -1
-            } elseif {$late > $high - $leaf_band && $size < [llength $leaf_sizes] - 1} {
-                set step 1
-            } else {
-                continue
-            }
-            set old_master [$inst getMaster]
-            $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + $step}]]]
-            if {$step < 0 && [get_property [get_pins "[$inst getName]/Y"] slew_max_rise] > $leaf_slew_limit} {
-                $inst swapMaster $old_master
-                continue
-            }
-            incr moves
-        }
-        set windows [leaf_windows]
-        set spread [spread_of $windows]
-        puts [format "eco: clock leaves, round %d, %d resized, spread %.1f ps" $round $moves $spread]
-        if {$spread < $best_spread} {
-            set best_spread $spread
-            set best_sizes [lmap {inst window} $windows {list $inst [$inst getMaster]}]
-        }
-        if {$moves == 0} break
-    }
-    set resized 0
-    foreach item $best_sizes {
-        lassign $item inst master
-        if {[$inst getMaster] ne $master} {
-            $inst swapMaster $master
-        }
-    }
-    foreach item $best_sizes {
-        lassign $item inst master
-        if {[dict get $cells_before [$inst getName]] ne [list [$master getName] [$inst getLocation]]} {
-            incr resized
-        }
-    }
-    set spread [spread_of [leaf_windows]]
-    puts [format "eco: %d of %d core clock leaves resized, leaf spread %.1f ps before, %.1f ps after" \
-        $resized [dict size $leaves] $spread_before $spread]
 
     # Gated drivers whose registers see too slow an edge on the routed wires
-    # The clock tree stage sized them on estimated wires. On flow run F14 one BUFx16f at the
-    # centre of a wide group left five register clock pins over the 60 ps at TT that sign-off
-    # allows (61.3 ps at worst, 71.5 ps at SS on these wires). Such a driver is sized up, or at
-    # the largest size gets a second buffer on the same gate for the far half of its registers,
-    # and the gate becomes an ICGx8DC. With two buffers behind an ICGx2 the registers came 16 ps
-    # later than before and the skew at SS rose to 71.4 ps, and behind an ICGx5 to 59.9 ps; the
-    # ICGx8DC gave 54.4 ps, as without the split. 68 ps at SS here is about 58 ps at TT.
-    set driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-        BUFx16f_ASAP7_75t_L}
-    set driver_slew_limit 68.0
+    # The clock tree stage sized them on estimated wires. Such a driver is sized up, or at the
+    # largest size gets a second buffer on the same gate for the far half of its registers, and
+    # the gate becomes an ICGx8DC. With two buffers behind an ICGx2 the registers came 16 ps later
+    # than before (flow run F18), and the ICGx8DC kept them where they were. 58 ps at SS on these
+    # wires is about 45 ps at TT, where the register clock pins are held to 50 ps.
     set upsized 0
     set split 0
     foreach inst [$block getInsts] {
         if {![regexp {_drive\d*$} [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
-        set worst 0.0
         set places {}
         foreach iterm [$output getITerms] {
             if {![$iterm isInputSignal]} continue
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
             set box [[$iterm getInst] getBBox]
             lappend places [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] \
                 [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         }
-        if {$worst <= $driver_slew_limit} continue
+        if {[load_slew $inst Y] <= $register_slew_limit} continue
         set size [lsearch -exact $driver_sizes [[$inst getMaster] getName]]
         if {$size >= 0 && $size < [llength $driver_sizes] - 1} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $driver_sizes [expr {$size + 1}]]]
@@ -319,7 +183,328 @@ if {$balance_clocks} {
         $buffer setPlacementStatus PLACED
         incr split
     }
-    puts "eco: $upsized gated clock drivers sized up and $split split in two, over $driver_slew_limit ps at SS"
+    puts "eco: $upsized gated clock drivers sized up and $split split in two, over $register_slew_limit ps at SS"
+
+    # Taps of the H-tree: the buffers of its last level, found by name
+    set tap_buffers {}
+    set tap_level 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_htree_(\d+)_(\d+)$} [$inst getName] -> level index]} {
+            if {$level > $tap_level} {
+                set tap_level $level
+                set tap_buffers {}
+            }
+            if {$level == $tap_level} {
+                dict set tap_buffers $index $inst
+            }
+        }
+    }
+    set tap_pins {}
+    dict for {index inst} $tap_buffers {
+        dict set tap_pins $index [registers_below [[$inst findITerm Y] getNet]]
+    }
+    proc tap_middles {} {
+        global tap_pins
+        set middles {}
+        dict for {index pins} $tap_pins {
+            dict set middles $index [trimmed_middle $pins]
+        }
+        puts "eco: tap middles [lmap {index middle} $middles {format %.1f $middle}] ps"
+        return $middles
+    }
+
+    # Add a delay buffer ahead of a tap's buffer
+    proc delay_tap {index} {
+        global block dbu tap_buffers tap_delay_cell tap_delay_count
+        dict incr tap_delay_count $index
+        set name "clock_tap_delay_eco_${index}_[dict get $tap_delay_count $index]"
+        set tap [dict get $tap_buffers $index]
+        set box [$tap getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        set buffer [insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins "[$tap getName]/A"] \
+            -location $location -buffer_name $name -net_name "${name}_net"]
+        set_dont_touch $buffer
+    }
+
+    # Middle of every tap at every size of its buffer, with the buffer's output slew
+    proc tap_size_table {} {
+        global tap_buffers tap_pins tap_sizes
+        set table {}
+        set masters [lmap {index inst} $tap_buffers {$inst getMaster}]
+        foreach size $tap_sizes {
+            dict for {index inst} $tap_buffers {
+                $inst swapMaster [[ord::get_db] findMaster $size]
+            }
+            dict for {index inst} $tap_buffers {
+                set output [get_pins "[$inst getName]/Y"]
+                dict set table $index $size [list [trimmed_middle [dict get $tap_pins $index]] \
+                    [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]]
+            }
+        }
+        foreach {index inst} $tap_buffers master $masters {
+            $inst swapMaster $master
+        }
+        return $table
+    }
+
+    # Align the taps
+    # A delay buffer moves a tap by about 26 ps, and the size of the tap's buffer by 0 to 20 ps in
+    # uneven steps that differ from tap to tap, so every size is measured on every tap. The target
+    # is the arrival, at or after the latest tap at its fastest size, that the taps can all reach
+    # most closely with added delay buffers and a size each.
+    set tap_delay_count {}
+    set tap_changes 0
+    if {[dict size $tap_buffers] > 1} {
+        unset_dont_touch [lmap {index inst} $tap_buffers {get_cells [$inst getName]}]
+        tap_middles
+        set table [tap_size_table]
+        set fastest {}
+        dict for {index sizes} $table {
+            set best 1e9
+            dict for {size figures} $sizes {
+                lassign $figures middle slew
+                if {$slew <= $tap_slew_limit} {
+                    set best [expr {min($best, $middle)}]
+                }
+            }
+            dict set fastest $index $best
+        }
+        set start [tcl::mathfunc::max {*}[dict values $fastest]]
+        set best_target $start
+        set best_error 1e9
+        set best_plan {}
+        for {set step 0} {$step <= 2 * int($tap_step)} {incr step} {
+            set target [expr {$start + 0.5 * $step}]
+            set worst 0.0
+            set plan {}
+            dict for {index sizes} $table {
+                set choice {}
+                set choice_error 1e9
+                dict for {size figures} $sizes {
+                    lassign $figures middle slew
+                    if {$slew > $tap_slew_limit} continue
+                    set count [expr {max(0, int(round(($target - $middle) / $tap_step)))}]
+                    set error [expr {abs($middle + $count * $tap_step - $target)}]
+                    if {$error < $choice_error} {
+                        set choice_error $error
+                        set choice [list $count $size]
+                    }
+                }
+                dict set plan $index $choice
+                set worst [expr {max($worst, $choice_error)}]
+            }
+            if {$worst < $best_error - 0.1} {
+                set best_error $worst
+                set best_target $target
+                set best_plan $plan
+            }
+        }
+        puts [format "eco: tap target %.1f ps, expected within %.1f ps" $best_target $best_error]
+        dict for {index choice} $best_plan {
+            lassign $choice count size
+            set tap [dict get $tap_buffers $index]
+            if {[[$tap getMaster] getName] ne $size} {
+                $tap swapMaster [[ord::get_db] findMaster $size]
+                incr tap_changes
+            }
+            for {set i 0} {$i < $count} {incr i} {
+                delay_tap $index
+                incr tap_changes
+            }
+        }
+
+        # Correct the sizes once on the measured delays
+        set table [tap_size_table]
+        dict for {index sizes} $table {
+            set tap [dict get $tap_buffers $index]
+            set choice [[$tap getMaster] getName]
+            set choice_error [expr {abs([lindex [dict get $sizes $choice] 0] - $best_target)}]
+            dict for {size figures} $sizes {
+                lassign $figures middle slew
+                if {$slew <= $tap_slew_limit && abs($middle - $best_target) < $choice_error - 0.5} {
+                    set choice $size
+                    set choice_error [expr {abs($middle - $best_target)}]
+                }
+            }
+            if {[[$tap getMaster] getName] ne $choice} {
+                $tap swapMaster [[ord::get_db] findMaster $choice]
+                incr tap_changes
+            }
+        }
+        set_dont_touch [lmap {index inst} $tap_buffers {get_cells [$inst getName]}]
+        tap_middles
+    }
+    puts "eco: $tap_changes tap delay buffers and sizes changed"
+
+    # Leaf buffers of the core tree: the lowest buffers below the taps
+    set leaves {}
+    proc collect_leaves {net} {
+        global leaves
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        foreach inst $buffers {
+            set output [[$inst findITerm Y] getNet]
+            set deeper 0
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    set deeper 1
+                }
+            }
+            if {$deeper} {
+                collect_leaves $output
+            } else {
+                set pins [registers_below $output]
+                if {[llength $pins] > 0} {
+                    dict set leaves $inst $pins
+                }
+            }
+        }
+    }
+    dict for {index inst} $tap_buffers {
+        collect_leaves [[$inst findITerm Y] getNet]
+    }
+
+    # Gated drivers of the core tree: the buffer behind a gate, or the gate where it drives its
+    # registers itself
+    set core_pins {}
+    dict for {index pins} $tap_pins {
+        foreach pin $pins {
+            dict set core_pins [get_full_name $pin] 1
+        }
+    }
+    set gated {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL"} {
+            if {![regexp {_drive\d*(_split)?$} [$inst getName]]} continue
+            set output [$inst findITerm Y]
+        }
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set pins {}
+        set direct 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^BUF} [$master getName]]} {
+                set direct 0
+                break
+            }
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {$direct && [llength $pins] > 0 && [dict exists $core_pins [get_full_name [lindex $pins 0]]]} {
+            dict set gated $inst $pins
+        }
+    }
+
+    proc windows_of {drivers} {
+        set windows {}
+        dict for {inst pins} $drivers {
+            dict set windows $inst [window_of $pins]
+        }
+        return $windows
+    }
+    proc spread_of {windows} {
+        return [expr {[tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]] \
+            - [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]}]
+    }
+
+    # Squeeze the spread from both ends, keeping the best sizes seen
+    # A driver of the earliest registers gets one size smaller, and one of the latest one size
+    # larger, where its own registers then move inwards without passing the other end, and a
+    # smaller size keeps its edge fast enough. Each move is timed on its own, because moving every
+    # driver at the ends at once made the spread wider in trials (flow run F21, 35.4 to 37.2 ps).
+    proc squeeze {drivers all name size_of limit_of} {
+        set windows [windows_of $all]
+        set spread_before [spread_of $windows]
+        set best_spread $spread_before
+        set best_sizes [lmap inst [dict keys $drivers] {list $inst [$inst getMaster]}]
+        for {set round 0} {$round < 16} {incr round} {
+            set low [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]
+            set high [tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]]
+            set moves 0
+            dict for {inst pins} $drivers {
+                lassign [dict get $windows $inst] early late
+                set sizes [{*}$size_of $inst]
+                set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+                if {$size < 0} continue
+                if {$early < $low + $::leaf_band && $size > 0} {
+                    set step -1
+                } elseif {$late > $high - $::leaf_band && $size < [llength $sizes] - 1} {
+                    set step 1
+                } else {
+                    continue
+                }
+                set old_master [$inst getMaster]
+                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + $step}]]]
+                lassign [window_of $pins] new_early new_late
+                if {$step < 0} {
+                    set keep [expr {$new_early > $early && $new_late <= $high && [{*}$limit_of $inst]}]
+                } else {
+                    set keep [expr {$new_late < $late && $new_early >= $low}]
+                }
+                if {!$keep} {
+                    $inst swapMaster $old_master
+                    continue
+                }
+                incr moves
+            }
+            set windows [windows_of $all]
+            set spread [spread_of $windows]
+            puts [format "eco: %s, round %d, %d resized, spread %.1f ps" $name $round $moves $spread]
+            if {$spread < $best_spread} {
+                set best_spread $spread
+                set best_sizes [lmap inst [dict keys $drivers] {list $inst [$inst getMaster]}]
+            }
+            if {$moves == 0} break
+        }
+        foreach item $best_sizes {
+            lassign $item inst master
+            if {[$inst getMaster] ne $master} {
+                $inst swapMaster $master
+            }
+        }
+        puts [format "eco: %s, spread %.1f ps before, %.1f ps after" $name $spread_before \
+            [spread_of [windows_of $all]]]
+    }
+    proc leaf_size_list {inst} {
+        return $::leaf_sizes
+    }
+    proc leaf_slew_ok {inst} {
+        return [expr {[get_property [get_pins "[$inst getName]/Y"] slew_max_rise] <= $::leaf_slew_limit}]
+    }
+    proc driver_size_list {inst} {
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return $::gate_sizes
+        }
+        return $::driver_sizes
+    }
+    proc driver_slew_ok {inst} {
+        set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+        return [expr {[load_slew $inst $pin] <= $::register_slew_limit}]
+    }
+    squeeze $leaves $leaves "clock leaves" leaf_size_list leaf_slew_ok
+    squeeze $gated [dict merge $leaves $gated] "gated drivers" driver_size_list driver_slew_ok
+
+    set resized 0
+    foreach inst [concat [dict keys $leaves] [dict keys $gated]] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || \
+            [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set worst_slew 0.0
+    dict for {inst pins} $gated {
+        set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+        set worst_slew [expr {max($worst_slew, [load_slew $inst $pin])}]
+    }
+    puts [format "eco: %d of %d clock leaves and gated drivers resized or added, worst gated register slew %.1f ps at SS" \
+        $resized [expr {[dict size $leaves] + [dict size $gated]}] $worst_slew]
 }
 
 # Derates back for the repair
@@ -378,9 +563,18 @@ if {!$shift_pass} {
 }
 
 # Repair with the routed cells held in place
-# Only new and resized cells move, so that the wires of the others stay sound.
+# Only new and resized cells move, so that the wires of the others stay sound. The tree's own
+# cells are FIRM, which the legalizer leaves where they are, so a resized one is legalized with
+# the others and made FIRM again after it.
+set firm_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        lappend firm_cells $inst
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
         && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
@@ -394,6 +588,9 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
+}
+foreach inst $firm_cells {
+    $inst setPlacementStatus FIRM
 }
 
 # Take the wires off every net whose pins changed or moved

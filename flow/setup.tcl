@@ -44,6 +44,14 @@ if {[info exists ::env(DESIGN_DB)]} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Cut resistances of the kit's wire model, in ohms a cut
+# The technology LEF gives the cuts none. Without them the routed passes extracted other clock
+# arrivals than sign-off does: on flow run F21 the taps that the first routed pass had aligned
+# within 5 ps read 12 ps apart on sign-off's parasitics. V9 takes the value of V8.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # Constraints and wire model
 read_sdc $::env(DESIGN_SDC)
 source $platform_dir/setRC.tcl
