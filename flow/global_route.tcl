@@ -36,10 +36,13 @@ set_wire_rc -clock -layer M5
 # third of their use. The horizontal layers therefore keep nearly all their tracks, and the
 # vertical ones leave a third to the detailed router. Without M1, one horizontal edge in the south
 # strip (x 403.6 um, y 22.8 um) stayed a track over after repair, while M2 carried 28% of its
-# tracks over the die; M2 now reserves a fifth in place of a quarter, one more track a gcell.
+# tracks over the die. On flow runs F21 and F22 the first route left one horizontal and one
+# vertical edge a track over at the west mouth of the load channel (x 224 um, y 25 and 34 um),
+# where bank_y's pins meet the load stream, and no reroute cleared them. M2 and M3 therefore
+# reserve 0.15 and 0.25 of their tracks, at 27% and 30% use over the die.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.30
 set_global_routing_layer_adjustment M6 0.05
@@ -73,9 +76,10 @@ clear_overflow $report_dir
 global_route -end_incremental
 
 # Route again around what overflow the update left
-# The update reroutes the changed nets with their neighbours. Up to three more passes, with
-# nothing changed, reroute the nets at the edges that it left over capacity.
-for {set pass 1} {$pass <= 3 && [overflow_edges] > 0} {incr pass} {
+# The update reroutes the changed nets with their neighbours. More passes, with nothing
+# changed, reroute the nets at the edges that it left over capacity. On flow run F21 three
+# passes took 48 edges to 25, 8 and 4, so up to ten are allowed.
+for {set pass 1} {$pass <= 10 && [overflow_edges] > 0} {incr pass} {
     clear_overflow $report_dir
     global_route -start_incremental
     global_route -end_incremental
