@@ -54,29 +54,43 @@ $(ROUTE_DB): $(LAYOUT_DIR)/5_2_route.sha256
 # Each pass sees the wires that the one before it routed.
 eco: $(ECO_DB)
 
-# First pass under the shift constraints
-# The functional constraints leave out hold between the two clocks, which are unrelated there,
-# and from the reset pins. In shift both clocks run in phase from the tester and the reset pins
-# reach the logic, so those paths get their hold repair in a pass of their own. It runs first,
-# so that the functional passes after it see and mend what its wires cost functional setup.
-$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+# First pass: clock balance and functional repair
+# The balance moves the taps and sizes the gated drivers, so it runs ahead of the shift pass,
+# which must see the final tree (on flow run F12 a ring-to-core path left at +16.3 ps of shift
+# hold at FF read -1.9 ps at sign-off after a later pass moved the taps).
+# The balance reads the routed wires as the sign-off command extracts them, because the router's
+# own extraction read the taps of flow run F21 up to 12 ps apart from sign-off's figures.
+BALANCE_SPEF = $(LAYOUT_DIR)/5_2_route.signoff.spef
+$(BALANCE_SPEF): $(ROUTE_DB) flow/parasitics.tcl
+	@echo "layout: parasitics of the routed design for the clock balance"
+	DESIGN_DEF=$(LAYOUT_DIR)/5_2_route.def HANDOFF_SPEF=$@ \
+	    $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/5_2_parasitics.log) || { tail -30 $(LOG_DIR)/5_2_parasitics.log; exit 1; }
+
+$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(BALANCE_SPEF) $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_3_eco.sha256
-	@echo "layout: routed repair, shift hold"
-	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_3_eco.def \
+	@echo "layout: routed repair, clock balance and first functional pass"
+	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=1 BALANCE_SPEF=$(BALANCE_SPEF) \
+	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_3_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_3_eco.log) || { tail -30 $(LOG_DIR)/5_3_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_3_eco.log | tail -8
 
-# Two functional passes
-$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+# Second pass under the shift constraints
+# The functional constraints leave out hold between the two clocks, which are unrelated there,
+# and from the reset pins. In shift both clocks run in phase from the tester and the reset pins
+# reach the logic, so those paths get their hold repair in a pass of their own, on the balanced
+# tree. The functional pass after it sees and mends what its wires cost functional setup, and
+# leaves the tree as it is.
+$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
-	@echo "layout: routed repair, first functional pass"
-	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
+	@echo "layout: routed repair, shift hold"
+	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
 
+# Last functional pass
 $(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(ECO_DB): $(LAYOUT_DIR)/5_5_eco.sha256
-	@echo "layout: routed repair, second functional pass"
+	@echo "layout: routed repair, last functional pass"
 	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_5_eco.log) || { tail -30 $(LOG_DIR)/5_5_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_5_eco.log | tail -8
@@ -137,7 +151,8 @@ CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 MODE_SDC_func = $(FUNC_SDC)
 MODE_SDC_shift = $(SHIFT_SDC)
-SKEW_LIMIT_PS = 60
+# Skew is held to 50 ps, inside the specification's 60 ps, to keep margin for later changes
+SKEW_LIMIT_PS = 50
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(CHECK_DIR)
@@ -176,7 +191,11 @@ endef
 
 CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline chains paths \
     $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner))) scan_shift reset_x
-$(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = $$(call check_skew,$(corner),$$(FINAL_DEF),$$(FINAL_SPEF))))
+# Skew reads the sign-off run's parasitics too, so that the figure and the timing agree
+$(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = \
+    test -s $(BUILD)/signoff/fps_engine/parasitics/$(corner).spef || \
+    { echo "clock skew: FAIL, no sign-off parasitics for $(corner)"; exit 1; }; \
+    $$(call check_skew,$(corner),$$(FINAL_DEF),$(BUILD)/signoff/fps_engine/parasitics/$(corner).spef)))
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
     $(eval check_command_clock_slew_$(mode)_$(corner) = $$(call check_clock_slew,$(corner),$(mode),$$(FINAL_DEF),$$(MODE_SDC_$(mode))))))
 check_command_utilization = $(call check_utilization,$(FINAL_DEF),$(NETLIST))

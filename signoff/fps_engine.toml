@@ -3,6 +3,21 @@ include = "signoff/fps_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# Margins held inside the specification's figures
+# Register clock pins at TT within 50 ps (the specification allows 60 ps).
+[limits]
+clock_slew_ps = 50
+
+# Setup at least 10 ps at SS and hold at least 5 ps at FF, in every mode (the specification asks
+# for zero slack).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 [files]
 synth = "build/synth/fps_engine.v"
 def = "build/fps_engine/6_final.def"
