@@ -79,9 +79,10 @@ if {$balance_clocks} {
         BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set leaf_slew_limit 45.0
     set leaf_band 4.0
-    set driver_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    set driver_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
         BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+        ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
     set register_slew_limit 58.0
     unset_timing_derate
 
@@ -565,14 +566,19 @@ if {!$shift_pass} {
 # Repair with the routed cells held in place
 # Only new and resized cells move, so that the wires of the others stay sound. The tree's own
 # cells are FIRM, which the legalizer leaves where they are, so a resized one is legalized with
-# the others and made FIRM again after it.
+# the others and made FIRM again after it. One that got narrower stays where it is: on flow run
+# F23 the legalizer moved a resized tap buffer a row down, and its rerouted net took the tap's
+# registers 9.5 ps later than the balance had left them.
 set firm_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "FIRM"} {
         lappend firm_cells $inst
-        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-            $inst setPlacementStatus PLACED
+        if {[dict exists $cells_before $name]} {
+            set old_master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+            if {[[$inst getMaster] getWidth] > [$old_master getWidth]} {
+                $inst setPlacementStatus PLACED
+            }
         }
     }
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
