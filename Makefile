@@ -50,7 +50,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Floorplan: outline, macros, taps and pins, then scan flops, then the power grid
 floorplan: $(LAYOUT_DIR)/2_3_pdn.odb
 
-$(LAYOUT_DIR)/2_1_floorplan.sha256: $(NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl tools/tools.mk
+$(LAYOUT_DIR)/2_1_floorplan.sha256: $(NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/footprint.txt tools/tools.mk
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_DIR)/2_1_floorplan.sha256
 	@mkdir -p $(LOG_DIR)
 	@echo "layout: floorplan"
