@@ -35,6 +35,9 @@ views: handoff-views
 # Sign-off compares the committed views with these, so it needs them built
 signoff: handoff-views
 
+# The footprint check reads the abstract
+own-checks own-checks-bad check-footprint: $(HANDOFF_DIR)/fps_engine.lef
+
 # Layout and netlist as the flow wrote them
 $(HANDOFF_DIR)/fps_engine.gds: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
