@@ -81,18 +81,21 @@ $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow $(addprefix --lef ,$(LEF_FILES))
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow --footprint flow/footprint.txt $(addprefix --lef ,$(LEF_FILES))
 
-# The same check on a placed design with a rotated macro and a load-stream pin on the south edge
+# The same check on a placed design with a rotated macro and a load-stream pin on the south edge,
+# which both the plan's rules and the footprint must catch
 ROTATE_BANK_X = s/^(\s*-\s+\S*u_bank_x\S*\s+fakeram7_256x256\s+\+\s+\w+\s+\(\s*\d+\s+\d+\s*\)\s+)\S+/$${1}W/;
-MOVE_IN_VALID = $$pin = 1 if /^\s*-\s+in_valid\s+\+\s+NET/; $$pin = 0 if $$pin && s/\+\s+PLACED\s+\(\s*(\d+)\s+\d+\s*\)\s+\S+/+ PLACED ( $$1 0 ) N/;
+MOVE_IN_VALID = $$pin = 1 if /^\s*-\s+in_valid\s+\+\s+NET/; $$pin = 0 if $$pin && s/\+\s+(PLACED|FIXED)\s+\(\s*(\d+)\s+\d+\s*\)\s+\S+/+ $$1 ( $$2 0 ) N/;
 check-floorplan-bad: $(PLACED_DEF)
 	perl -pe '$(ROTATE_BANK_X) $(MOVE_IN_VALID)' $(PLACED_DEF) > $(LAYOUT_DIR)/bad_floorplan.def
-	@if python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/bad_floorplan.def --settings flow \
+	@if python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/bad_floorplan.def --settings flow --footprint flow/footprint.txt \
 	    $(addprefix --lef ,$(LEF_FILES)) > $(LAYOUT_DIR)/bad_floorplan.log 2>&1; then \
 	    cat $(LAYOUT_DIR)/bad_floorplan.log; echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
-	@grep -E "FAIL.*orientation" $(LAYOUT_DIR)/bad_floorplan.log
-	@grep -E "FAIL.*in_valid" $(LAYOUT_DIR)/bad_floorplan.log
+	@grep -E "FAIL macro bank_x orientation" $(LAYOUT_DIR)/bad_floorplan.log
+	@grep -E "FAIL pin side: in_valid" $(LAYOUT_DIR)/bad_floorplan.log
+	@grep -E "FAIL footprint macro: bank_x" $(LAYOUT_DIR)/bad_floorplan.log
+	@grep -E "FAIL footprint pin: in_valid" $(LAYOUT_DIR)/bad_floorplan.log
 	@echo "check-floorplan-bad: the check failed the bad floorplan, as it must"
 
 # Equivalence of the synthesized netlist with the RTL

@@ -6,6 +6,8 @@ import glob
 import re
 import sys
 
+import check_footprint
+
 HALO_UM = 2.0
 PIN_CHANNEL_UM = 8.0
 ASPECT = 4.0
@@ -147,6 +149,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", required=True, help="folder of the flow's scripts")
+    parser.add_argument("--footprint", required=True, help="committed footprint table")
     arguments = parser.parse_args()
 
     print(f"check_floorplan: reading {arguments.def_file}", flush=True)
@@ -310,6 +313,44 @@ def main():
     for text in misplaced:
         report(False, "pin side", text)
     report(not misplaced, "pin sides", f"{len(signal_pins)} signal pins, {len(misplaced)} off their edge")
+
+    # Die, core, macro places and pins against the committed footprint
+    try:
+        footprint = check_footprint.read_table(arguments.footprint)
+        placed_pins = check_footprint.read_def_pins(arguments.def_file)
+    except (OSError, check_footprint.Unreadable) as error:
+        report(False, "footprint", f"cannot read {error}")
+        footprint = None
+    if footprint:
+        die_box = tuple(round(value * 1000) for value in die)
+        core_box = tuple(round(value * 1000) for value in core)
+        report(die_box == footprint["die"] and core_box == footprint["core"], "footprint outline",
+               f"die {die_width:.3f} x {die_height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um "
+               f"(footprint die {check_footprint.microns(footprint['die'][2:])}, core {check_footprint.microns(footprint['core'])})")
+        moved_macros = []
+        for tag, place in footprint["macros"].items():
+            if tag not in found:
+                moved_macros.append(f"{tag} missing")
+                continue
+            _, x, y, orient, _, _ = macros[found[tag]]
+            if (round(x * 1000), round(y * 1000), LEGAL_ORIENTATIONS.get(orient, orient)) != place:
+                moved_macros.append(f"{tag} at ({x:.3f}, {y:.3f}) {orient}")
+        for text in moved_macros:
+            report(False, "footprint macro", f"{text}, footprint ({check_footprint.microns(footprint['macros'][text.split()[0]][:2])}) "
+                   f"{footprint['macros'][text.split()[0]][2]}")
+        report(not moved_macros, "footprint macros", f"{len(footprint['macros']) - len(moved_macros)} of {len(footprint['macros'])} macros at their places")
+        moved_pins = sorted(name for name in set(footprint["pins"]) | set(placed_pins)
+                            if name not in footprint["pins"] or name not in placed_pins
+                            or sorted(placed_pins[name]["shapes"]) != sorted(footprint["pins"][name]["shapes"])
+                            or placed_pins[name]["direction"] != footprint["pins"][name]["direction"])
+        for name in moved_pins[:10]:
+            found_shapes = placed_pins.get(name, {}).get("shapes", [])
+            wanted_shapes = footprint["pins"].get(name, {}).get("shapes", [])
+            report(False, "footprint pin", f"{name} at " +
+                   (", ".join(f"{layer} {check_footprint.microns(rect)}" for layer, rect in sorted(found_shapes)[:2]) or "nothing") +
+                   ", footprint " +
+                   (", ".join(f"{layer} {check_footprint.microns(rect)}" for layer, rect in sorted(wanted_shapes)[:2]) or "nothing"))
+        report(not moved_pins, "footprint pins", f"{len(placed_pins)} pins placed, {len(moved_pins)} differ from the {len(footprint['pins'])} of the footprint")
 
     # Routing layers
     high_pins = [name for name, pin in signal_pins.items() if pin["layer"] and int(pin["layer"][1:]) > TOP_SIGNAL_LAYER]
