@@ -331,44 +331,52 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized from the synthesized cell area at 62% utilization:
-12,713 um2 of cells and 23,110 um2 of macros give 57,779 um2 of core. A 4:1
-core of that area is 481 x 120 um. Rows are taken in steps that keep the
-macros' M4 pins on the routing tracks, which gives a core of 488.16 x
-118.80 um (440 rows) inside a die of 492.48 x 123.12 um, and 61.8%
-utilization at the floorplan. The long edges face north and south.
+The die is 483.84 x 120.96 um, with its long edges north and south, and the
+core is 479.52 x 116.64 um (432 rows) from (2.16, 2.16) to (481.68,
+118.80) um. The outline was sized at 62% starting utilization of release
+1.1's netlist (flow run F20): 11,985 um2 of cells and 23,110 um2 of macros
+give 56,605 um2 of core at 4:1. Rows are taken in steps of eight, which keeps the macros' M4
+pins on the routing tracks, so the core came out at 55,931 um2 and 62.7% at
+the floorplan.
+
+From this release on the outline, the macro places and the pins are fixed.
+They are read from the footprint table, which was generated once from
+release 1.1's abstract and final layout, and no longer follow the netlist.
+The floorplan prints the starting utilization of the netlist in the fixed
+core, and the footprint check fails any build whose LEF or macro places
+differ from the table.
 
 Macro row
 ~~~~~~~~~
 
 The macros are 84 um tall (the list 42 um), so they stand in one row flush
-with the north core edge and leave a south strip of 34.8 um across the whole
+with the north core edge and leave a south strip of 32.64 um across the whole
 length. The row holds 283.5 um of macros (four of 33.25 um and nine of
 16.72 um). Fixed channels take 88 um: 20 um at each end, and 16 um each for
 the X pins, the load channel and the A and list pins. The four lane-group
-channels share the remaining 117 um, 29.2 um each, which is above the 8 um
+channels share the remaining 108 um, 27.0 um each, which is above the 8 um
 that every pin edge needs.
 
 ========== ============= =========== ==========================================
 Macro      Origin x (um) Orientation Pins face
 ========== ============= =========== ==========================================
 min_a0     22.16         MY          lane group 0
-min_b0     68.04         R0          lane group 0
-min_a1     84.76         MY          lane group 1
-min_b1     130.64        R0          lane group 1
-bank_x     163.36        R0          the 16 um channel to its west
-bank_y     196.61        MY          the load channel
-bank_z     245.86        R0          the load channel
-bank_a     279.11        MY          the 16 um channel to its east
-list       328.36        R0          the same channel
-min_a2     345.08        MY          lane group 2
-min_b2     390.96        R0          lane group 2
-min_a3     407.68        MY          lane group 3
-min_b3     453.56        R0          lane group 3
+min_b0     65.88         R0          lane group 0
+min_a1     82.60         MY          lane group 1
+min_b1     126.32        R0          lane group 1
+bank_x     159.04        R0          the 16 um channel to its west
+bank_y     192.29        MY          the load channel
+bank_z     241.54        R0          the load channel
+bank_a     274.79        MY          the 16 um channel to its east
+list       324.04        R0          the same channel
+min_a2     340.76        MY          lane group 2
+min_b2     384.48        R0          lane group 2
+min_a3     401.20        MY          lane group 3
+min_b3     444.92        R0          lane group 3
 ========== ============= =========== ==========================================
 
-Every macro's lower edge is at y = 36.96 um, so its upper edge is flush with
-the north core edge (the list, 42 um tall, at y = 78.96 um).
+Every macro's lower edge is at y = 34.80 um, so its upper edge is flush with
+the north core edge (the list, 42 um tall, at y = 76.80 um).
 
 Set A of each lane group is mirrored, so that both of its minimum banks face
 the group's logic. Rows are cut 2.16 um around every macro. The broadcast,
@@ -377,6 +385,12 @@ to both ends, about 240 um each way, so the worst of them is at a far lane.
 
 Pins
 ~~~~
+
+Every signal pin is placed from the footprint table at its recorded layer
+and rectangle, with no pin optimization: 24 pins on M4 on the west edge and
+324 on M5 on the north and south edges, each 0.024 um wide and 0.084 um
+deep. The table keeps the map that release 1.1's pin placer chose within the
+regions below.
 
 ``clk`` sits at the middle of the west edge, with the resets, the ring ports,
 ``scan_en`` and ``scan_mode``. The load stream sits on the north edge
