@@ -60,7 +60,7 @@ global_route -start_incremental
 # A balance read under the shift constraints moves the functional arrivals without seeing
 # functional setup, and a second balance after the first one's repair undid that repair in
 # trials (+3.9 ps to -8.5 ps at SS), so the other passes leave the tree as it is.
-set balance_clocks [expr {[info exists ::env(BALANCE_CLOCKS)] && $::env(BALANCE_CLOCKS) eq "1"}]
+set balance_clocks [expr {[info exists ::env(BALANCE_CLOCKS)] && $::env(BALANCE_CLOCKS) in {1 trim}}]
 if {$balance_clocks} {
     read_spef $::env(BALANCE_SPEF)
 
@@ -227,23 +227,29 @@ if {$balance_clocks} {
         set_dont_touch $buffer
     }
 
-    # Middle of every tap at every size of its buffer, with the buffer's output slew
+    # Middle of every tap at every size of its tuned cell, with the cell's output slew
+    # A tap without a tuned cell keeps its one figure.
     proc tap_size_table {} {
-        global tap_buffers tap_pins tap_sizes
+        global tap_buffers tap_pins tunables tunable_sizes
         set table {}
-        set masters [lmap {index inst} $tap_buffers {$inst getMaster}]
-        foreach size $tap_sizes {
-            dict for {index inst} $tap_buffers {
+        set masters [lmap {index inst} $tunables {$inst getMaster}]
+        foreach size $tunable_sizes {
+            dict for {index inst} $tunables {
                 $inst swapMaster [[ord::get_db] findMaster $size]
             }
-            dict for {index inst} $tap_buffers {
+            dict for {index inst} $tunables {
                 set output [get_pins "[$inst getName]/Y"]
                 dict set table $index $size [list [trimmed_middle [dict get $tap_pins $index]] \
                     [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]]
             }
         }
-        foreach {index inst} $tap_buffers master $masters {
+        foreach {index inst} $tunables master $masters {
             $inst swapMaster $master
+        }
+        dict for {index pins} $tap_pins {
+            if {![dict exists $tunables $index]} {
+                dict set table $index fixed [list [trimmed_middle $pins] 0.0]
+            }
         }
         return $table
     }
@@ -252,11 +258,32 @@ if {$balance_clocks} {
     # A delay buffer moves a tap by about 26 ps, and the size of the tap's buffer by 0 to 20 ps in
     # uneven steps that differ from tap to tap, so every size is measured on every tap. The target
     # is the arrival, at or after the latest tap at its fastest size, that the taps can all reach
-    # most closely with added delay buffers and a size each.
+    # most closely with added delay buffers and a size each. A resized tap buffer's net is routed
+    # again, which moved one tap of flow run F24 by 13 ps against 1 to 4 ps for the others, so a
+    # second pass trims the taps on its routed wires by the size of their last delay buffer alone,
+    # whose net is short.
+    set trim [expr {$::env(BALANCE_CLOCKS) eq "trim"}]
+    set tunables {}
+    if {$trim} {
+        set tunable_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+        dict for {index inst} $tap_buffers {
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^clock_tap_delay} [[$driver getInst] getName]]} {
+                dict set tunables $index [$driver getInst]
+            }
+        }
+        set scan_span 20.0
+    } else {
+        set tunable_sizes $tap_sizes
+        set tunables $tap_buffers
+        set scan_span [expr {2.0 * $tap_step}]
+    }
     set tap_delay_count {}
     set tap_changes 0
     if {[dict size $tap_buffers] > 1} {
-        unset_dont_touch [lmap {index inst} $tap_buffers {get_cells [$inst getName]}]
+        set tuned_cells [concat [dict values $tap_buffers] [dict values $tunables]]
+        unset_dont_touch [lmap inst $tuned_cells {get_cells [$inst getName]}]
         tap_middles
         set table [tap_size_table]
         set fastest {}
@@ -274,7 +301,7 @@ if {$balance_clocks} {
         set best_target $start
         set best_error 1e9
         set best_plan {}
-        for {set step 0} {$step <= 2 * int($tap_step)} {incr step} {
+        for {set step 0} {$step <= 2 * int($scan_span)} {incr step} {
             set target [expr {$start + 0.5 * $step}]
             set worst 0.0
             set plan {}
@@ -284,7 +311,7 @@ if {$balance_clocks} {
                 dict for {size figures} $sizes {
                     lassign $figures middle slew
                     if {$slew > $tap_slew_limit} continue
-                    set count [expr {max(0, int(round(($target - $middle) / $tap_step)))}]
+                    set count [expr {$trim ? 0 : max(0, int(round(($target - $middle) / $tap_step)))}]
                     set error [expr {abs($middle + $count * $tap_step - $target)}]
                     if {$error < $choice_error} {
                         set choice_error $error
@@ -303,9 +330,8 @@ if {$balance_clocks} {
         puts [format "eco: tap target %.1f ps, expected within %.1f ps" $best_target $best_error]
         dict for {index choice} $best_plan {
             lassign $choice count size
-            set tap [dict get $tap_buffers $index]
-            if {[[$tap getMaster] getName] ne $size} {
-                $tap swapMaster [[ord::get_db] findMaster $size]
+            if {[dict exists $tunables $index] && [[[dict get $tunables $index] getMaster] getName] ne $size} {
+                [dict get $tunables $index] swapMaster [[ord::get_db] findMaster $size]
                 incr tap_changes
             }
             for {set i 0} {$i < $count} {incr i} {
@@ -316,9 +342,9 @@ if {$balance_clocks} {
 
         # Correct the sizes once on the measured delays
         set table [tap_size_table]
-        dict for {index sizes} $table {
-            set tap [dict get $tap_buffers $index]
-            set choice [[$tap getMaster] getName]
+        dict for {index inst} $tunables {
+            set sizes [dict get $table $index]
+            set choice [[$inst getMaster] getName]
             set choice_error [expr {abs([lindex [dict get $sizes $choice] 0] - $best_target)}]
             dict for {size figures} $sizes {
                 lassign $figures middle slew
@@ -327,12 +353,12 @@ if {$balance_clocks} {
                     set choice_error [expr {abs($middle - $best_target)}]
                 }
             }
-            if {[[$tap getMaster] getName] ne $choice} {
-                $tap swapMaster [[ord::get_db] findMaster $choice]
+            if {[[$inst getMaster] getName] ne $choice} {
+                $inst swapMaster [[ord::get_db] findMaster $choice]
                 incr tap_changes
             }
         }
-        set_dont_touch [lmap {index inst} $tap_buffers {get_cells [$inst getName]}]
+        set_dont_touch [lmap inst $tuned_cells {get_cells [$inst getName]}]
         tap_middles
     }
     puts "eco: $tap_changes tap delay buffers and sizes changed"
