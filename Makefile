@@ -72,7 +72,7 @@ $(LAYOUT_DIR)/2_3_pdn.odb: $(LAYOUT_DIR)/2_3_pdn.sha256
 # Placement
 place: $(PLACED_DEF)
 
-$(LAYOUT_DIR)/3_place.sha256: $(LAYOUT_DIR)/2_3_pdn.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/3_place.sha256: $(LAYOUT_DIR)/2_3_pdn.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/port_buffers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(LAYOUT_HOOKS)
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha256
 	@echo "layout: placement"
 	DESIGN_DB=$(LAYOUT_DIR)/2_3_pdn.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(PLACED_DEF) SCAN_CHAIN_MAP=$(LAYOUT_DIR)/scan_chains.txt \

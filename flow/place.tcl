@@ -19,6 +19,9 @@ global_placement -timing_driven -density 0.60
 # Buffers at the ports
 source [file join [file dirname [info script]] port_buffers.tcl]
 
+# Spare cells for metal-only ECOs
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Electrical repair, the scan enable tree included
 estimate_parasitics -placement
 repair_design

@@ -113,10 +113,12 @@ proc place_new {inst x y} {
 }
 
 # Collect the scan flops by clock domain
+# Spare flops stay off the chains; an ECO that puts one to use stitches it in by hand.
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [centre_of $inst] x y
     set port [clock_port_of [[$inst findITerm CLK] getNet]]
     switch -- $port {
