@@ -27,6 +27,18 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_wire_rc -clock -layer M5
 
+# Keep the spare flops from here on
+# The clock tree stage left them free, because the tree builder stops at a kept flop; their clock
+# pins now hang on the tree.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "global route: $spare_flops spare flops kept"
+
 # Layers and their adjustments
 # Signals start at M2, as the cells' pins are reached by V1 vias. An M1 segment that the router
 # laid over a pin where a V0 cut sits widened the pin across the cut, which the design rule
