@@ -2,7 +2,10 @@
 # Outline, utilization and threshold mix
 """Usage: layout_figures.py CHECK --def DEF --lef LEF... [--netlist NETLIST]
 
-CHECK is outline, utilization or slvt. Each prints its figure and exits 1 on a miss.
+CHECK is outline, utilization or slvt. Each prints its figure and exits 1 on a miss. The final
+utilization counts the spare cells (named spare_*) and their tie cells as placed area; the starting
+utilization is the synthesized netlist's, which has none. The SLVT share is judged on the
+function's cells alone and also printed with the spares counted.
 """
 import argparse
 import re
@@ -14,6 +17,7 @@ UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 SLVT_LIMIT = 35.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_c\d+_")
 
 
 def read_sizes(lef_files):
@@ -134,7 +138,11 @@ def main():
         placed = sum(sizes[master][0] * sizes[master][1] for _, master in components
                      if not re.match(r"^(FILLER|DECAP)", master))
         final = 100.0 * placed / core_area
+        spares = [master for name, master in components if SPARE.match(name)]
+        spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
         print(f"utilization: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.0f} um2")
+        print(f"utilization: {len(spares)} spare and tie cells, {spare_area:.1f} um2 "
+              f"({100.0 * spare_area / core_area:.2f} points), counted in the final figure")
         print(f"FIGURE utilization_final_pct {final:.1f}")
         if not arguments.netlist:
             print("utilization: FAIL, no synthesized netlist for the starting utilization")
@@ -154,11 +162,15 @@ def main():
         print(f"utilization: PASS, starting {start:.1f}%, final {final:.1f}%")
         return 0
 
-    logic = [master for _, master in components
+    cells = [(name, master) for name, master in components
              if not PHYSICAL_ONLY.match(master) and master in sizes and re.search(r"_ASAP7_75t_\w+$", master)]
+    logic = [master for name, master in cells if not SPARE.match(name)]
     slvt = [master for master in logic if master.endswith("_SL")]
     share = 100.0 * len(slvt) / len(logic)
-    print(f"slvt: {len(slvt)} of {len(logic)} standard cells are SLVT")
+    print(f"slvt: {len(slvt)} of {len(logic)} standard cells of the function are SLVT")
+    spare_slvt = sum(1 for name, master in cells if SPARE.match(name) and master.endswith("_SL"))
+    print(f"slvt: with the {len(cells) - len(logic)} spare and tie cells counted, "
+          f"{100.0 * (len(slvt) + spare_slvt) / len(cells):.1f}%")
     print(f"FIGURE slvt_share_pct {share:.1f}")
     if share > SLVT_LIMIT:
         print(f"slvt: FAIL, {share:.1f}% is over {SLVT_LIMIT:.0f}%")

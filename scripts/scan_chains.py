@@ -4,7 +4,8 @@
 
 Traces every chain from scan_in[k] to scan_out[k] through the layout's connections, holds it to
 the chain map, to the balance limit and to the rules for chain 0 and chain ends, and can write the
-chain lengths and output polarities for the scan shift testbench.
+chain lengths and output polarities for the scan shift testbench. Spare flops (named spare_*)
+stand outside the chains: every other flop must be on one, and a spare flop on a chain fails.
 """
 import argparse
 import re
@@ -15,6 +16,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 FIRST_STAGE = re.compile(r"(^|[./])first_stage($|[^A-Za-z0-9_])")
+SPARE = re.compile(r"^spare_c\d+_")
 
 
 def read_def(path):
@@ -166,6 +168,9 @@ def main():
             failures.append(f"chain {k} ends on the synchronizer first stage {flops[-1]}")
         if chain_map.get(k) != flops:
             failures.append(f"chain {k} differs from the chain map")
+        spares = [instance for instance in flops if SPARE.match(instance)]
+        if spares:
+            failures.append(f"chain {k} holds spare flops, {spares[0]} first")
         ring = [clock_port(instance) == "ring_clk" for instance in flops]
         if k == 0:
             count = sum(ring)
@@ -184,9 +189,17 @@ def main():
         print(f"FIGURE chain_balance_pct {100.0 * spread:.1f}")
         if spread > BALANCE:
             failures.append(f"chains differ by {100.0 * spread:.1f}%, over {100.0 * BALANCE:.0f}%")
-        registers = sum(1 for master in masters.values() if master.startswith(("SDF", "DFF")))
-        if registers != sum(lengths):
-            failures.append(f"{registers - sum(lengths)} of {registers} flops are on no chain")
+        spare_flops = sum(1 for instance, master in masters.items()
+                          if master.startswith(("SDF", "DFF")) and SPARE.match(instance))
+        registers = sum(1 for instance, master in masters.items()
+                        if master.startswith(("SDF", "DFF")) and not SPARE.match(instance))
+        print(f"chains: {registers} function flops, {spare_flops} spare flops outside the chains")
+        chained = {instance for cells, _ in chains for instance, master in cells if master.startswith("SDF")}
+        unchained = sorted(instance for instance, master in masters.items()
+                           if master.startswith(("SDF", "DFF")) and not SPARE.match(instance)
+                           and instance not in chained)
+        if unchained:
+            failures.append(f"{len(unchained)} of {registers} function flops are on no chain, {unchained[0]} first")
 
     # Lengths and polarities for the testbench
     if arguments.testbench_include and lengths:
