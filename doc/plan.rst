@@ -476,3 +476,168 @@ run 3's power of each instance by name, the mean of its cell type for the
 instances that run 3 does not have, and a scale to the same 121.6 mW. All of
 these figures rest on the stated macro powers and the typical-only SRAM models,
 so they are estimates until the sign-off ir check runs on the routed layout.
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only ECOs, about 1% of the
+function's 74,148 synthesized cells, in clusters. Every register of the
+function must lie within 50 um (Manhattan, from the register's centre to the
+mean of its nearest cluster's cells) of a cluster. A cluster never stands in
+one of the 16 um pin channels (X pins, load, A and list pins), whose rows the
+load stream's port buffers and the banks' pins need, but it may stand at a
+channel's mouth in the south strip. A row piece shorter than 16 um counts as
+a pin channel. Registers inside a pin channel that lie beyond 50 um of every
+cluster are the only exceptions to the rule, and they are listed below.
+
+Mix
+~~~
+
+Every cluster holds the same kit of 34 cells, in RVT like most of the
+function's cells, at the drives that synthesis uses most (x1 and x2, and x4
+for the buffer).
+
+========== ======================= ======= ==============================================
+Kind       Cell                    A kit   Typical fix
+========== ======================= ======= ==============================================
+inverter   ``INVx2_ASAP7_75t_R``   6       polarity of an enable or a select, mux with an AOI22
+buffer     ``BUFx4_ASAP7_75t_R``   2       drive a rerouted long net, delay a hold path
+NAND2      ``NAND2x1_ASAP7_75t_R`` 4       qualify a condition, a term of a new decode
+NOR2       ``NOR2x1_ASAP7_75t_R``  4       the same with active-low terms
+AND2       ``AND2x2_ASAP7_75t_R``  2       gate a valid or an enable, a synchronous reset
+OR2        ``OR2x2_ASAP7_75t_R``   2       add a set term or a second request
+AOI21      ``AOI21x1_ASAP7_75t_R`` 2       an enable with a hold term in one stage
+OAI21      ``OAI21x1_ASAP7_75t_R`` 2       the dual of the AOI21
+AOI22      ``AOI22x1_ASAP7_75t_R`` 2       a 2:1 select with an inverter
+XOR2       ``XOR2x1_ASAP7_75t_R``  2       a compare or count bit, a conditional invert
+XNOR2      ``XNOR2x1_ASAP7_75t_R`` 2       an equality bit
+flop       ``SDFHx1_ASAP7_75t_R``  4       a state bit, a sticky flag, one more stage
+========== ======================= ======= ==============================================
+
+The design is mostly datapath with enables and selects, so most ECOs of it
+change an enable, a select or a compare term. The AOI22 is in the kit because
+the argmax tree's 44-bit selects and the FIFO's read multiplexer are 2:1
+and 4:1 selects, which an AOI22 and an inverter rebuild in one stage. The flop is the scan flop that the scan stage puts in for every
+register, in the threshold of most of them.
+
+Pins
+~~~~
+
+Each gate input is tied through a tie cell of its own cluster to the value
+that does not control the gate it enters first: high into an AND or NAND
+term (both inputs of NAND2 and AND2, A1 and A2 of AOI21, all inputs of
+AOI22, B of OAI21), low into an OR, NOR or XOR term and on inverters and
+buffers. A gate that an ECO takes by one input then still passes that
+input. A tie cell (``TIELOx1`` or ``TIEHIx1``, RVT) drives up to 16 inputs,
+so a cluster has three low and two high tie cells. Every output is left
+open.
+
+The spare flop's clock pin is on the core clock ``clk`` from placement on,
+so the clock tree stage hangs it on the tap of its column like any ungated
+register. Spare flops therefore count in the skew and in the clock power.
+Their D, SI and SE pins are tied low and QN is left open. They are outside
+the scan chains, and the scan stitching leaves them out by name. The kit's
+scan flops have no reset pin, and the design resets its registers
+synchronously, so an ECO that uses a spare flop makes its reset the same
+way: D is driven through a spare AND2 (or its equivalent) whose other input
+is the synchronized reset of the flop's domain. Such an ECO also connects SE
+to ``scan_en`` and links SI into the chain nearest the flop, and renames the
+spare, so that it leaves the inventory.
+
+The spare gates, their tie cells and the tie nets are kept from repair and
+resizing (``dont_touch``) as they are created. The spare flops stay free
+through the clock tree stage, because the tree builder stops at a flop that
+is kept, and are kept from global routing on. Nothing later in the flow
+removes or rewires a spare. Repair and buffer removal leave kept cells alone
+(the routed passes remove buffers only by name, and only hold buffers), the
+scan enable tree reads only pins on ``scan_en``, and the clock tree stage
+regroups only the registers behind clock gates.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed after the timing-driven global placement and before
+repair and legalization (``flow/spare_cells.tcl``). Their centres come from a
+greedy cover of the registers' global-placement places at 45 um, which
+leaves 5 um of the reach for the moves of legalization, the clock tree and
+repair. Candidate centres stand every 4 um along every eighth row, in row
+pieces of at least 16 um. The cover first reaches every register outside the
+pin channels, then adds a cluster for registers inside them only where one
+reaches 50 or more, and last drops any cluster whose registers all lie within
+reach of others. A cluster's cells stand in six rows around its centre, each
+followed by a gap of its own width, so that legalization moves the
+function's cells little.
+
+Count, area and cluster map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of spare trial S1, the flow of this release
+through global routing. The cover gave 21 clusters, so the block carries
+714 spare cells (84 of them flops, 0.96% of the synthesized cells) of
+94.9 um2, and 105 tie cells of 4.6 um2. Together they take 0.18 points of
+the core's utilization.
+
+======= ======== ======== ======= ======== ======== ======= ======== ========
+Cluster x (um)   y (um)   Cluster x (um)   y (um)   Cluster x (um)   y (um)
+======= ======== ======== ======= ======== ======== ======= ======== ========
+c00     13.8     3.0      c07     117.6    85.0     c14     361.7    2.9
+c01     13.7     78.6     c08     149.6    31.1     c15     365.5    80.6
+c02     49.7     20.3     c09     197.5    3.1      c16     377.8    29.0
+c03     53.5     85.0     c10     233.5    31.2     c17     377.3    89.4
+c04     97.6     3.0      c11     257.5    3.2      c18     425.6    80.7
+c05     109.5    39.7     c12     313.5    34.9     c19     429.5    24.5
+c06     117.6    104.6    c13     317.6    72.0     c20     469.6    22.4
+======= ======== ======== ======= ======== ======== ======= ======== ========
+
+Clusters c08 and c10 stand in the south strip at the mouths of the X-pin
+and load channels. The channel between bank A and the list widens to 33 um
+below the list macro, and c12 and c13 stand there, c13 where the channel
+narrows to 16 um. The lane-group channels, which are 27 um wide, hold clusters of
+their own (c03, c06, c07, c15, c17 and c18), because their upper registers
+lie up to 84 um above the south strip.
+
+Registers beyond reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 21,190 registers of the function (the lockup latch included), the
+farthest outside the pin channels lies 44.9 um from a cluster. 513 registers
+lie beyond 50 um, all inside pin channels:
+
+============================== ============ ========== ===========================
+Pin channel                    Registers    Farthest   Units
+============================== ============ ========== ===========================
+load (x 227.7 to 239.3 um)     510          88.7 um    load unit 436, control 65,
+                                                       argmax tree 9
+list (x 310.2 to 321.8 um)     3            51.1 um    load unit, control,
+                                                       core link
+============================== ============ ========== ===========================
+
+The load channel is 84 um deep, so its upper registers (the load unit's beat
+registers among them) lie up to 89 um from the cluster at its mouth. An ECO
+on them takes its spares from c10 and routes up the channel, with a spare
+buffer where the wire needs one.
+
+How the own checks count spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== =================================================================
+Check           Spares
+=============== =================================================================
+spares          its subject: count and area by kind, cluster map, every cluster's
+                full kit with tied inputs, open outputs and flops on the ``clk``
+                tree, and the reach table with the registers beyond 50 um; it
+                fails on a register beyond reach outside the pin channels
+chains          spare flops stand apart; the check fails on any other flop that no
+                chain holds and on a spare flop in a chain
+SLVT share      judged on the function's cells alone; the share with the spares
+                counted is printed beside it (the spares are RVT, so it is lower)
+utilization     the final figure counts the spares and their tie cells as placed
+                area and prints their area; the starting figure is the
+                synthesized netlist's, which has none
+skew            the spare flops' clock pins are registers on ``clk`` and count
+                with every other register
+=============== =================================================================
+
+The spare flops add 84 clock pins to the tap trees. By the clock power table
+(about 1.3 fJ a cycle for each pin and flop), they draw about 0.15 mW at
+1.375 GHz.
