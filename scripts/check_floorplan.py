@@ -13,6 +13,7 @@ UTILIZATION_MAX = 0.72
 SLVT_SHARE_MAX = 0.35
 CHAINS = 32
 CHAIN_BALANCE = 0.10
+SPARE = re.compile(r"^spare_c\d+_")
 TOP_SIGNAL_LAYER = 7
 STREAM_HALF_WIDTH_UM = 60.0
 LEGAL_ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
@@ -172,6 +173,7 @@ def main():
     # Cells, macros and threshold shares
     macros = {}
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     unplaced = []
     vt_counts = {"L": 0, "R": 0, "SL": 0}
@@ -189,6 +191,9 @@ def main():
             macro_area += width * height
             continue
         cell_area += width * height
+        if SPARE.match(name):
+            spare_area += width * height
+            continue
         vt = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
         if vt and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             vt_counts[vt.group(1)] += 1
@@ -198,11 +203,12 @@ def main():
     utilization = (cell_area + macro_area) / core_area
     report(utilization <= UTILIZATION_MAX, "utilization",
            f"{100 * utilization:.1f}% of the core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um "
-           f"(cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2; sized at 62%, at most {100 * UTILIZATION_MAX:.0f}% placed)")
+           f"(cells and taps {cell_area:.0f} um2 with {spare_area:.0f} um2 of spare and tie cells, macros {macro_area:.0f} um2; "
+           f"sized at 62%, at most {100 * UTILIZATION_MAX:.0f}% placed)")
 
     slvt = vt_counts["SL"] / cell_count if cell_count else 1.0
     report(slvt <= SLVT_SHARE_MAX, "slvt_share",
-           f"SLVT {100 * slvt:.1f}% of {cell_count} cells (LVT {vt_counts['L']}, RVT {vt_counts['R']}, SLVT {vt_counts['SL']}; at most {100 * SLVT_SHARE_MAX:.0f}%)")
+           f"SLVT {100 * slvt:.1f}% of {cell_count} cells of the function, spares apart (LVT {vt_counts['L']}, RVT {vt_counts['R']}, SLVT {vt_counts['SL']}; at most {100 * SLVT_SHARE_MAX:.0f}%)")
 
     # Macro row
     found = {}
@@ -357,7 +363,10 @@ def main():
             elements[name] = ("SI", "QN")
         elif master.startswith("DLL"):
             elements[name] = ("D", "Q")
-    scan_flops = [name for name, (master, *_rest) in components.items() if master.startswith("SDF")]
+    scan_flops = [name for name, (master, *_rest) in components.items()
+                  if master.startswith("SDF") and not SPARE.match(name)]
+    spare_flops = [name for name, (master, *_rest) in components.items()
+                   if master.startswith("SDF") and SPARE.match(name)]
     plain_flops = [name for name, (master, *_rest) in components.items() if re.match(r"^DFF", master)]
     report(not plain_flops, "scan flops", f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan")
 
@@ -393,6 +402,9 @@ def main():
             lengths.append(length)
         for text in broken:
             report(False, "scan chain", text)
+        chained_spares = [name for name in spare_flops if name in visited]
+        report(not chained_spares, "spare flops",
+               f"{len(spare_flops)} spare flops, {len(chained_spares)} of them on a chain (none may be)")
         total = sum(lengths)
         mean = total / CHAINS
         balanced = all(abs(length - mean) <= CHAIN_BALANCE * mean for length in lengths)
