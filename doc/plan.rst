@@ -572,7 +572,8 @@ Count, area and cluster map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of spare trial S1, the flow of this release
-through global routing. The cover gave 21 clusters, so the block carries
+to the final database, and are the same at global routing. The cover gave
+21 clusters, so the block carries
 714 spare cells (84 of them flops, 0.96% of the synthesized cells) of
 94.9 um2, and 105 tie cells of 4.6 um2. Together they take 0.18 points of
 the core's utilization.
@@ -617,6 +618,20 @@ registers among them) lie up to 89 um from the cluster at its mouth. An ECO
 on them takes its spares from c10 and routes up the channel, with a spare
 buffer where the wire needs one.
 
+Routing and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+A spare cluster adds little wire: five tie nets of a few microns and four
+clock pins. In trial S1 the first global route ended with no gcell edge over
+capacity. The repair's update left 26 edges over, and eight more passes left
+one, at x 202.9 um and y 29 um in the south strip under bank Y. The same
+flow without the spares leaves one edge in that column too (y 27.4 um), and
+no spare net passes it. Detailed routing ended with no violation.
+
+Sign-off's structure, equivalence, crossings, placement, electrical and
+routing checks pass on trial S1 with the spares in, and none of them needs
+an entry for them. Its LVS, DRC, timing and power checks were not run on it.
+
 How the own checks count spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -636,6 +651,8 @@ utilization     the final figure counts the spares and their tie cells as placed
                 synthesized netlist's, which has none
 skew            the spare flops' clock pins are registers on ``clk`` and count
                 with every other register
+floorplan       on the placed design, as the chains, SLVT share and
+                utilization checks above
 =============== =================================================================
 
 The spare flops add 84 clock pins to the tap trees. By the clock power table
