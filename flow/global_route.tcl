@@ -27,6 +27,18 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_wire_rc -clock -layer M5
 
+# Keep the spare flops from here on
+# The clock tree stage left them free, because the tree builder stops at a kept flop; their clock
+# pins now hang on the tree.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "global route: $spare_flops spare flops kept"
+
 # Layers and their adjustments
 # Signals start at M2, as the cells' pins are reached by V1 vias. An M1 segment that the router
 # laid over a pin where a V0 cut sits widened the pin across the cut, which the design rule
@@ -77,8 +89,8 @@ global_route -end_incremental
 
 # Route again around what overflow the update left
 # The update reroutes the changed nets with their neighbours. More passes, with nothing
-# changed, reroute the nets at the edges that it left over capacity. On flow run F21 three
-# passes took 48 edges to 25, 8 and 4, so up to ten are allowed.
+# changed, reroute the nets at the edges that it left over capacity. Each takes under a second;
+# on flow run F21 three passes took 48 edges to 25, 8 and 4, so up to ten are allowed.
 for {set pass 1} {$pass <= 10 && [overflow_edges] > 0} {incr pass} {
     clear_overflow $report_dir
     global_route -start_incremental
