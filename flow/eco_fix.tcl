@@ -425,6 +425,11 @@ dict for {name pins} $nets_after {
 }
 puts "eco: [dict size $moved] cells new, resized or moved; $touched nets routed again"
 
+# Decap, in the last pass alone, since each pass starts by removing the fill
+if {[info exists ::env(DECAP_PASS)] && $::env(DECAP_PASS) eq "1"} {
+    source [file join [file dirname [info script]] decap.tcl]
+}
+
 # Route the touched nets
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
