@@ -158,6 +158,7 @@ endef
 check_utilization = python3 scripts/layout_figures.py utilization --def $(1) --netlist $(2) $(LAYOUT_LEFS)
 check_slvt = python3 scripts/layout_figures.py slvt --def $(1) $(LAYOUT_LEFS)
 check_outline = python3 scripts/layout_figures.py outline --def $(1) $(LAYOUT_LEFS)
+check_decap = python3 scripts/layout_figures.py decap --def $(1) $(LAYOUT_LEFS)
 check_chains = python3 scripts/scan_chains.py --def $(1) --map $(2) --testbench-include $(CHECK_DIR)/scan_chains.svh
 define check_paths
 CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) $(call run_check_script,scripts/path_slack.tcl,$(CHECK_DIR)/paths.log)
@@ -175,7 +176,7 @@ define check_reset_x
     grep -E "reset x|^FIGURE" $(CHECK_DIR)/reset_x.log; exit $$status
 endef
 
-CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline chains paths \
+CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline decap chains paths \
     $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner))) scan_shift reset_x
 $(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = $$(call check_skew,$(corner),$$(FINAL_DEF),$$(FINAL_SPEF))))
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
@@ -183,6 +184,7 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 check_command_utilization = $(call check_utilization,$(FINAL_DEF),$(NETLIST))
 check_command_slvt = $(call check_slvt,$(FINAL_DEF))
 check_command_outline = $(call check_outline,$(FINAL_DEF))
+check_command_decap = $(call check_decap,$(FINAL_DEF))
 check_command_chains = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP))
 # Broadcast and stall slack on the sign-off run's slow-corner parasitics
 SIGNOFF_SS_SPEF = $(BUILD)/signoff/fps_engine/parasitics/SS.spef
@@ -209,9 +211,9 @@ own-checks: $(FINAL_DB) $(CELL_MODELS)
 # Each check once on a bad input, where it must fail
 # skew and paths: the placed design, which has no clock tree; utilization: the final netlist in
 # place of the synthesized one; slvt: every RVT cell turned SLVT; outline: the die made twice as
-# tall; chains: two flops swapped in the chain map; clock slew: a limit of 1 ps, and the shift
-# constraints without their limit; scan shift: the polarity of chain 0 inverted; reset: a run with
-# both resets held high.
+# tall; decap: the final DEF without its decap cells; chains: two flops swapped in the chain map;
+# clock slew: a limit of 1 ps, and the shift constraints without their limit; scan shift: the
+# polarity of chain 0 inverted; reset: a run with both resets held high.
 BAD_DIR = $(CHECK_DIR)/bad
 BAD_DEF = $(LAYOUT_DIR)/3_place.def
 bad_command_skew = $(call check_skew,SS,$(BAD_DEF),)
@@ -220,6 +222,7 @@ bad_command_utilization = $(call check_utilization,$(FINAL_DEF),$(FINAL_NETLIST)
 bad_command_slvt = sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BAD_DIR)/slvt.def; $(call check_slvt,$(BAD_DIR)/slvt.def)
 bad_command_outline = awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(FINAL_DEF) > $(BAD_DIR)/outline.def; \
     $(call check_outline,$(BAD_DIR)/outline.def)
+bad_command_decap = grep -v -E ' DECAPx[0-9]+_ASAP7_75t_' $(FINAL_DEF) > $(BAD_DIR)/decap.def; $(call check_decap,$(BAD_DIR)/decap.def)
 bad_command_chains = awk '$$1 == 5 && $$2 == 10 { held = $$0; next } { print } $$1 == 5 && $$2 == 11 { print held }' \
     $(CHAIN_MAP) > $(BAD_DIR)/scan_chains.txt; $(call check_chains,$(FINAL_DEF),$(BAD_DIR)/scan_chains.txt)
 bad_command_clock_slew = { cat $(FUNC_SDC); echo "set_max_transition -clock_path 1 [all_clocks]"; } > $(BAD_DIR)/slew.sdc; \
@@ -230,7 +233,7 @@ bad_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/n
     sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
     $(call check_scan_shift,$(BAD_DIR))
 bad_command_reset_x = $(call check_reset_x,+no_reset)
-BAD_NAMES = skew paths utilization slvt outline chains clock_slew clock_slew_unset scan_shift reset_x
+BAD_NAMES = skew paths utilization slvt outline decap chains clock_slew clock_slew_unset scan_shift reset_x
 
 own-checks-bad: $(FINAL_DB) $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR); missed=0; \
