@@ -476,3 +476,68 @@ run 3's power of each instance by name, the mean of its cell type for the
 instances that run 3 does not have, and a scale to the same 121.6 mW. All of
 these figures rest on the stated macro powers and the typical-only SRAM models,
 so they are estimates until the sign-off ir check runs on the routed layout.
+
+Decap
+~~~~~
+
+The free sites of the rows hold the kit's RVT decap cells (DECAPx10,
+DECAPx6, DECAPx4, DECAPx2 and DECAPx1, 22 to 4 sites wide), and plain
+fillers fill what is left. The last routed repair pass places them after its
+repair and detailed placement and before its detailed route. Every routed
+repair pass starts by removing the fill, and the kit's decap cells are fill
+cells to the tools (LEF class CORE SPACER), so decap placed in an earlier
+stage would not reach the final layout. Decap placed after routing could break
+the spacing to the wires. Placed before the last detailed route, it is seen
+by the router, and the final stage keeps it.
+
+The pass cuts every free gap of four sites or more into decap cells, from the
+largest down, and places them nearest first to the clock drivers (the 2,184
+drivers of clock nets: tree buffers, tap delays, clock gates and the buffers
+behind them) and to the 10,080 registers of the lane groups. The remainders of
+one to three sites take plain fillers after routing. No site is held back
+for plain fill. The sites are empty once the pass has routed, the cells
+load no signal net and have no timing view, and an ECO removes them with the
+fill (``remove_fillers`` takes both). An ECO that reroutes must therefore
+place the decap again before its own detailed route, as the last pass does.
+
+The table gives the decap of the final database by region, read from its DEF
+by ``make check-decap``. The run is flow run F20's database through detailed
+routing with the three routed repair passes run again with the decap pass
+(commit 388c099). The south strip is split at the outer edges of the point
+banks and the list. Each channel of the macro row is named by the macros on
+its two sides, and the rows under the list are counted apart. The last two
+rows count the decap within 5 um (Manhattan) of a clock driver or a lane
+register, which is also counted in its region.
+
+========================= ======= ==========
+Region                    Cells   Area (um2)
+========================= ======= ==========
+south strip, west         9,493   1,740.1
+south strip, centre       12,107  2,068.0
+south strip, east         8,231   1,480.3
+west end                  4,797   1,409.7
+lane group 0              3,440   602.3
+lane group 1              3,437   572.3
+X pins (min_b1, bank_x)   1,400   238.4
+load (bank_y, bank_z)     1,087   245.1
+A and list pins           1,309   214.4
+under the list            796     121.5
+lane group 2              3,018   494.8
+lane group 3              3,573   726.0
+east end                  4,298   1,193.7
+all regions               56,986  11,106.5
+near a clock driver       34,416  5,834.2
+near a lane register      33,336  5,814.0
+========================= ======= ==========
+
+The decap takes 761,766 of the 828,210 free sites (11,107 of 12,075 um2), in
+21,786 DECAPx10, 8,080 DECAPx6, 6,401 DECAPx4, 11,234 DECAPx2 and 9,485
+DECAPx1. The pass's detailed route ended with no violation, as it did
+without decap, and its timing is unchanged (setup +11.9 ps at SS, hold
++11.6 ps at FF, both on the flow's own extraction).
+
+The kit gives its decap cells no Liberty view. Their capacitance is therefore
+not measured, and neither the dynamic drop that they are placed against nor
+their leakage enters any figure of this document. Sign-off's power and static
+drop checks count no power for them, the final netlist leaves them out like
+the other fill, and sign-off's LVS traces their supply pins only.
