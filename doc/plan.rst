@@ -534,7 +534,12 @@ The decap takes 761,766 of the 828,210 free sites (11,107 of 12,075 um2), in
 21,786 DECAPx10, 8,080 DECAPx6, 6,401 DECAPx4, 11,234 DECAPx2 and 9,485
 DECAPx1. The pass's detailed route ended with no violation, as it did
 without decap, and its timing is unchanged (setup +11.9 ps at SS, hold
-+11.6 ps at FF, both on the flow's own extraction).
++11.6 ps at FF, both on the flow's own extraction). Sign-off's placement,
+routing, LVS and DRC checks passed on this layout (``signoff run --only
+routing,lvs`` and ``--only drc,placement``). Its signal wiring has release
+1.1's totals (988,615 um of wire and 1,067,816 vias), and the DRC deck, on 128
+of the 637 windows, found no marker beyond the 62,299 in the rules that stock
+blocks break, the same count as in release 1.1's sign-off run.
 
 The kit gives its decap cells no Liberty view. Their capacitance is therefore
 not measured, and neither the dynamic drop that they are placed against nor
