@@ -8,7 +8,7 @@ PLACED_DB = $(LAYOUT_DIR)/3_place.odb
 CTS_DB = $(LAYOUT_DIR)/4_cts.odb
 GRT_DB = $(LAYOUT_DIR)/5_1_grt.odb
 ROUTE_DB = $(LAYOUT_DIR)/5_2_route.odb
-ECO_DB = $(LAYOUT_DIR)/5_5_eco.odb
+ECO_DB = $(LAYOUT_DIR)/5_6_eco.odb
 FINAL_DB = $(LAYOUT_DIR)/6_final.odb
 FINAL_DEF = $(LAYOUT_DIR)/6_final.def
 FINAL_GDS = $(LAYOUT_DIR)/6_final.gds
@@ -50,50 +50,59 @@ $(ROUTE_DB): $(LAYOUT_DIR)/5_2_route.sha256
 	    $(call run_backend,flow/detailed_route.tcl,$(LOG_DIR)/5_2_route.log) || { tail -30 $(LOG_DIR)/5_2_route.log; exit 1; }
 	@grep -E "route: |stage run time" $(LOG_DIR)/5_2_route.log | tail -6
 
-# Clock balance, timing and hold repair on the routed design, in three passes
+# Clock balance, timing and hold repair on the routed design, in four passes
 # Each pass sees the wires that the one before it routed.
 eco: $(ECO_DB)
 
 # First pass: clock balance and functional repair
 # The balance moves the taps and sizes the gated drivers, so it runs ahead of the shift pass,
 # which must see the final tree (on flow run F12 a ring-to-core path left at +16.3 ps of shift
-# hold at FF read -1.9 ps at sign-off after a later pass moved the taps).
-# The balance reads the routed wires as the sign-off command extracts them, because the router's
-# own extraction read the taps of flow run F21 up to 12 ps apart from sign-off's figures.
-BALANCE_SPEF = $(LAYOUT_DIR)/5_2_route.signoff.spef
-$(BALANCE_SPEF): $(ROUTE_DB) flow/parasitics.tcl
-	@echo "layout: parasitics of the routed design for the clock balance"
-	DESIGN_DEF=$(LAYOUT_DIR)/5_2_route.def HANDOFF_SPEF=$@ \
-	    $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/5_2_parasitics.log) || { tail -30 $(LOG_DIR)/5_2_parasitics.log; exit 1; }
+# hold at FF read -1.9 ps at sign-off after a later pass moved the taps). It reads the routed
+# design as the sign-off command extracts it, because the router's own extraction read the taps
+# of flow run F21 up to 12 ps apart from sign-off's figures.
+%.signoff.spef: %.odb flow/parasitics.tcl
+	@echo "layout: parasitics of $(notdir $*) for the clock balance"
+	DESIGN_DEF=$*.def HANDOFF_SPEF=$@ \
+	    $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/$(notdir $*)_parasitics.log) || { tail -30 $(LOG_DIR)/$(notdir $*)_parasitics.log; exit 1; }
 
-$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(BALANCE_SPEF) $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(LAYOUT_DIR)/5_2_route.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_3_eco.sha256
 	@echo "layout: routed repair, clock balance and first functional pass"
-	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=1 BALANCE_SPEF=$(BALANCE_SPEF) \
+	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=1 BALANCE_SPEF=$(LAYOUT_DIR)/5_2_route.signoff.spef \
 	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_3_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_3_eco.log) || { tail -30 $(LOG_DIR)/5_3_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_3_eco.log | tail -8
 
-# Second pass under the shift constraints
+# Second pass: the taps trimmed on the first pass's wires, and functional repair
+$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_3_eco.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+$(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
+	@echo "layout: routed repair, clock trim and second functional pass"
+	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=trim BALANCE_SPEF=$(LAYOUT_DIR)/5_3_eco.signoff.spef \
+	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
+	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
+	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
+
+# Third pass under the shift constraints
 # The functional constraints leave out hold between the two clocks, which are unrelated there,
 # and from the reset pins. In shift both clocks run in phase from the tester and the reset pins
 # reach the logic, so those paths get their hold repair in a pass of their own, on the balanced
 # tree. The functional pass after it sees and mends what its wires cost functional setup, and
 # leaves the tree as it is.
-$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
-$(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
+$(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+$(LAYOUT_DIR)/5_5_eco.odb: $(LAYOUT_DIR)/5_5_eco.sha256
 	@echo "layout: routed repair, shift hold"
-	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
-	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
-	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
-
-# Last functional pass
-$(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
-$(ECO_DB): $(LAYOUT_DIR)/5_5_eco.sha256
-	@echo "layout: routed repair, last functional pass"
-	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
+	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_5_eco.log) || { tail -30 $(LOG_DIR)/5_5_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_5_eco.log | tail -8
+
+# Last functional pass, with the decap
+$(LAYOUT_DIR)/5_6_eco.sha256: $(LAYOUT_DIR)/5_5_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl flow/decap.tcl \
+    $(ROUTED_REPAIR_HOOKS)
+$(ECO_DB): $(LAYOUT_DIR)/5_6_eco.sha256
+	@echo "layout: routed repair, last functional pass"
+	DESIGN_DB=$(LAYOUT_DIR)/5_5_eco.odb DESIGN_SDC=$(FUNC_SDC) DECAP_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_6_eco.def \
+	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_6_eco.log) || { tail -30 $(LOG_DIR)/5_6_eco.log; exit 1; }
+	@grep -E "eco: |stage run time" $(LOG_DIR)/5_6_eco.log | tail -8
 
 # Final database, netlist, parasitics, GDS and hand-off views
 finish: $(FINAL_GDS) timing-views
@@ -172,6 +181,7 @@ endef
 check_utilization = python3 scripts/layout_figures.py utilization --def $(1) --netlist $(2) $(LAYOUT_LEFS)
 check_slvt = python3 scripts/layout_figures.py slvt --def $(1) $(LAYOUT_LEFS)
 check_outline = python3 scripts/layout_figures.py outline --def $(1) $(LAYOUT_LEFS)
+check_decap = python3 scripts/layout_figures.py decap --def $(1) $(LAYOUT_LEFS)
 check_chains = python3 scripts/scan_chains.py --def $(1) --map $(2) --testbench-include $(CHECK_DIR)/scan_chains.svh
 check_footprint = python3 scripts/check_footprint.py --footprint flow/footprint.txt --lef $(1) --def $(2)
 check_spares = python3 scripts/spare_cells.py --def $(1) $(LAYOUT_LEFS) --list $(2)
@@ -191,7 +201,7 @@ define check_reset_x
     grep -E "reset x|^FIGURE" $(CHECK_DIR)/reset_x.log; exit $$status
 endef
 
-CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline footprint chains spares paths \
+CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline footprint decap chains spares paths \
     $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner))) scan_shift reset_x
 # Skew reads the sign-off run's parasitics too, so that the figure and the timing agree
 $(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = \
@@ -204,6 +214,7 @@ check_command_utilization = $(call check_utilization,$(FINAL_DEF),$(NETLIST))
 check_command_slvt = $(call check_slvt,$(FINAL_DEF))
 check_command_outline = $(call check_outline,$(FINAL_DEF))
 check_command_footprint = $(call check_footprint,$(HANDOFF_DIR)/fps_engine.lef,$(FINAL_DEF))
+check_command_decap = $(call check_decap,$(FINAL_DEF))
 check_command_chains = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP))
 check_command_spares = $(call check_spares,$(FINAL_DEF),$(CHECK_DIR)/spare_reach.txt)
 # Broadcast and stall slack on the sign-off run's slow-corner parasitics
@@ -231,11 +242,11 @@ own-checks: $(FINAL_DB) $(CELL_MODELS)
 # Each check once on a bad input, where it must fail
 # skew and paths: the placed design, which has no clock tree; utilization: the final netlist in
 # place of the synthesized one; slvt: every RVT cell turned SLVT; outline: the die made twice as
-# tall; footprint: out_ready moved one track east in a copy of the abstract; chains: two flops
-# swapped in the chain map; spares: the last cluster taken out of the inventory by a new name,
-# and one flop of the first cluster likewise; clock slew: a limit of 1 ps, and the shift
-# constraints without their limit; scan shift: the polarity of chain 0 inverted; reset: a run
-# with both resets held high.
+# tall; footprint: out_ready moved one track east in a copy of the abstract; decap: the final
+# DEF without its decap cells; chains: two flops swapped in the chain map; spares: the last
+# cluster taken out of the inventory by a new name, and one flop of the first cluster likewise;
+# clock slew: a limit of 1 ps, and the shift constraints without their limit; scan shift: the
+# polarity of chain 0 inverted; reset: a run with both resets held high.
 BAD_DIR = $(CHECK_DIR)/bad
 BAD_DEF = $(LAYOUT_DIR)/3_place.def
 bad_command_skew = $(call check_skew,SS,$(BAD_DEF),)
@@ -247,6 +258,7 @@ bad_command_outline = awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(FINAL_DEF) 
 MOVE_OUT_READY = $$pin = 1 if /^\s*PIN out_ready$$/; $$pin = 0 if /^\s*END out_ready$$/; s/RECT (\S+) (\S+) (\S+) (\S+)/sprintf("RECT %.3f %s %.3f %s", $$1 + 0.048, $$2, $$3 + 0.048, $$4)/e if $$pin;
 bad_command_footprint = perl -pe '$(MOVE_OUT_READY)' $(HANDOFF_DIR)/fps_engine.lef > $(BAD_DIR)/fps_engine.lef; \
     $(call check_footprint,$(BAD_DIR)/fps_engine.lef,$(FINAL_DEF))
+bad_command_decap = grep -v -E ' DECAPx[0-9]+_ASAP7_75t_' $(FINAL_DEF) > $(BAD_DIR)/decap.def; $(call check_decap,$(BAD_DIR)/decap.def)
 bad_command_chains = awk '$$1 == 5 && $$2 == 10 { held = $$0; next } { print } $$1 == 5 && $$2 == 11 { print held }' \
     $(CHAIN_MAP) > $(BAD_DIR)/scan_chains.txt; $(call check_chains,$(FINAL_DEF),$(BAD_DIR)/scan_chains.txt)
 bad_command_spares = last=$$(grep -o 'spare_c[0-9]*_' $(FINAL_DEF) | sort -u | tail -1); \
@@ -262,7 +274,7 @@ bad_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/n
     sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
     $(call check_scan_shift,$(BAD_DIR))
 bad_command_reset_x = $(call check_reset_x,+no_reset)
-BAD_NAMES = skew paths utilization slvt outline footprint chains spares spares_kit clock_slew clock_slew_unset scan_shift reset_x
+BAD_NAMES = skew paths utilization slvt outline footprint decap chains spares spares_kit clock_slew clock_slew_unset scan_shift reset_x
 
 own-checks-bad: $(FINAL_DB) $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR); missed=0; \

@@ -579,6 +579,14 @@ puts [format "clock tree: %d ring delay buffers, ring registers at %.1f to %.1f 
     $ring_delays $early $late $core_middle]
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
+# Keep the spare flops now that their clock pins hang on the taps
+# The builder stops at a kept flop, so they were left free until here.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Timing with the built tree
 # The constraints are read again so that the port delays take the registers' mean arrival.
 read_sdc $::env(DESIGN_SDC)
