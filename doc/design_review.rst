@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written. Each row is a fault
+The plan was reviewed twice before the RTL was written, and again before
+release 1.2's layout changes. Each row is a fault
 that the review showed with a concrete case, the change made to the plan, and
 the test or run that covers it. Bench runs are named by their ``+test``
 argument.
@@ -51,14 +52,14 @@ Second review
 ===== ======== ============================================ ============================================== ==============================
 Item  Severity Failing case                                 Fix                                            Covered by
 ===== ======== ============================================ ============================================== ==============================
-R12   high     with 16 lanes and N = M = 64 a query group   a group's sweep starts only with a free record ``small64``
+S1    high     with 16 lanes and N = M = 64 a query group   a group's sweep starts only with a free record ``small64``
                completes every 5 cycles but takes 32 to     buffer; the buffer is released when its 32nd
                send, so the third group overwrote a buffer  record enters the FIFO
                still being sent
-R13   high     with ``in_valid`` registered, ``in_ready``   ``in_valid`` drives the beat count and the     ``short_load``
+S2    high     with ``in_valid`` registered, ``in_ready``   ``in_valid`` drives the beat count and the     ``short_load``
                fell a cycle late and took the first beat    next ``in_ready`` directly
                of the next cloud
-R14   medium   a ring reset could discard the only          the core repeats snapshots continuously; the   ``ring_reset`` (reset in each
+S3    medium   a ring reset could discard the only          the core repeats snapshots continuously; the   ``ring_reset`` (reset in each
                snapshot that reports the end of a job       ring side holds its copy during a read         cycle of a snapshot handshake)
 ===== ======== ============================================ ============================================== ==============================
 

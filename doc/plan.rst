@@ -189,27 +189,73 @@ Before the leaves are built, the registers of each enable are regrouped by
 place. Synthesis cuts an enable's registers into gates in netlist order, so
 one gate's registers can lie far apart. The clock tree stage cuts them again,
 at the median of the longer extent, into groups of at most 32 registers that
-span at most 100 um, and puts one gate at the centre of each group (the
+span at most 60 um, and puts one gate at the centre of each group (the
 synthesized gates, with copies where an enable needs more). A group of up to
 16 registers within 40 um is driven by its gate (ICGx2 to ICGx5). A larger
 group gets one buffer at its centre (BUFx4 to BUFx16f) behind an ICGx2.
-Each driver is sized up until the slew at its registers is at most 55 ps at
+Each driver is sized up until the slew at its registers is at most 45 ps at
 SS, timed on a clock of its own at the gates' clock pins before the taps are
-built, so that the builder balances the taps with the final drivers. The
-estimated wires read 0.7 to 0.8 times the routed slew at TT, which sign-off
-holds to 60 ps at a register's clock pin. The first functional routed pass
-reads the drivers again on the routed wires, and a driver whose registers
-read over 68 ps at SS is sized up, or at the largest size gets a second
-buffer for the far half of its registers and an ICGx8DC as its gate (one
-group of the compaction unit's slots on flow run F20).
+built, so that the builder balances the taps with the final drivers.
+
+The routed tree is balanced in the first two routed repair passes, on
+parasitics extracted as sign-off extracts them. A gated driver whose
+registers read over 58 ps at SS is sized up, or at the largest size gets a
+second buffer for the far half of its registers and an ICGx8DC as its gate.
+The eight taps are then aligned, by delay buffers ahead of each tap's buffer
+(about 26 ps each) and by the size of the tap's buffer (0 to 20 ps, measured
+on every tap at every size). The leaf buffers and the gated drivers whose
+registers lie at either end of the spread are then sized one step at a
+time, each step timed alone and kept only where its registers move inwards.
+A resized tap buffer's net is routed again, which moves its tap by a few ps,
+so the second pass trims each tap by the size of its last delay buffer,
+whose net is short, and sizes the drivers once more. Both passes run before
+the shift-mode hold pass, so that pass sees the final tree.
 
 The ring tree is small. Delay buffers behind the ``ring_clk`` pin bring the
 ring registers to the core's insertion delay, because in shift mode both
 clocks are driven in phase and the data paths between the domains would
 otherwise miss hold.
 
-The target is a skew within 60 ps across the core domain at every corner,
-and the port registers within 30 ps of the mean arrival.
+The specification allows 60 ps of skew across the core domain. The block
+holds itself to 50 ps at every corner, read on sign-off's parasitics, and the
+register clock pins to 50 ps of slew at TT where sign-off allows 60 ps, so
+that a later change keeps margin. The port registers stay within 30 ps of the
+mean arrival.
+
+Clock margin
+^^^^^^^^^^^^
+
+Release 1.1 (flow run F20) read 54.3 ps of skew at SS and up to 54.1 ps of
+register clock slew at TT on sign-off's parasitics. Driver by driver, three
+causes stood out:
+
+* The eight taps' median arrivals lay 29 ps apart, because the routed balance
+  moved a tap only in steps of one delay buffer (26 ps) and judged it by the
+  middle of its window, which one late register could move.
+* Within a tap, a few gated drivers stood 10 to 15 ps away from the rest:
+  small gates that drive two to four registers themselves came early, and
+  buffers with few registers behind an ICGx2 came late.
+* Every gated driver whose registers read over 45 ps of slew at TT spanned
+  78 to 98 um. Those registers sit at the end of a long leaf wire, which a
+  larger buffer does not speed up.
+
+The changes are the 60 um group span (which takes the gates from 878 to
+about 1,300, at about 1.6 uW each), the 45 ps sizing aim, the alignment of
+the taps by buffer size, and the step-by-step sizing of the drivers at the
+ends of the spread. From the F20 arrivals, taps aligned to within 5 ps and
+the outermost 0.2% of registers moved inwards give about 33 ps of skew at
+SS, and the shorter groups about 45 ps of slew at TT at worst.
+
+Screening uses the measured ratios, not the bars. The estimated wires read
+0.7 to 0.8 times the routed slew at TT, and TT reads about 0.71 times SS,
+so the clock tree stage aims at 45 ps at SS on estimated wires (40 to 46 ps
+routed at TT). Skew is judged on the routed wires, on the balance's own
+figure, which uses sign-off's extraction, with an aim of 40 ps; the
+flow's own extraction, without the kit's cut resistances, read the taps up
+to 12 ps apart from sign-off (flow run F21), and the flow now sets them.
+Shift hold at FF is read from sign-off on every run, because the balance
+moves the taps ahead of the shift pass.
+
 
 Clock slew limit
 ^^^^^^^^^^^^^^^^

@@ -341,6 +341,40 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Gates back beside their buffers
+# The gate and its buffer start at the same point, and where the rows there are full the
+# legalizer can take one of them far away. On flow run F26 a gate in the load channel landed
+# 35 um from its buffer, and its 32 registers came 20 ps after all others. The gate goes back
+# onto its buffer and is legalized again, so that the long wire, if any, lies ahead of the gate,
+# where the tree builder balances it.
+proc gate_distance {buffer} {
+    set gate [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    lassign [centre_of $gate] gate_x gate_y
+    lassign [centre_of $buffer] buffer_x buffer_y
+    return [list $gate [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]]
+}
+set moved_gates 0
+foreach driver $drivers {
+    lassign $driver inst pin
+    if {$pin ne "Y"} continue
+    lassign [gate_distance $inst] gate distance
+    if {$distance > 10.0} {
+        $gate setLocation {*}[$inst getLocation]
+        incr moved_gates
+    }
+}
+if {$moved_gates > 0} {
+    detailed_placement
+}
+set farthest 0.0
+foreach driver $drivers {
+    lassign $driver inst pin
+    if {$pin eq "Y"} {
+        set farthest [expr {max($farthest, [lindex [gate_distance $inst] 1])}]
+    }
+}
+puts [format "clock tree: %d gates moved back beside their buffers, farthest now %.1f um" $moved_gates $farthest]
+
 # Worst slew on a driver's net, at its output and at every register it drives, in ps
 proc driver_slew {inst pin} {
     set worst 0.0

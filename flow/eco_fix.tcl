@@ -67,14 +67,10 @@ if {$balance_clocks} {
     # The tree was balanced on estimated wires. Routed, release 1.1 (flow run F20) read the middles
     # of the eight taps' windows 29 ps apart at SS, and a few gated drivers 10 to 15 ps away from
     # the rest of their tap. Four steps follow: gated drivers whose registers see a slow edge are
-    # sized up or split, the taps are aligned by delay buffers and by the size of their buffers,
-    # then the leaf buffers and the gated drivers at either end of the spread are sized. The
+    # sized up or split, the taps are aligned by chains of delay buffers of chosen sizes, then the
+    # leaf buffers and the gated drivers at either end of the spread are sized. The
     # arrivals are taken without derates, which are margins on paths and not skew.
     set tap_delay_cell BUFx4_ASAP7_75t_L
-    set tap_step 26.0
-    set tap_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-        BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-    set tap_slew_limit 45.0
     set leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
         BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set leaf_slew_limit 45.0
@@ -215,16 +211,18 @@ if {$balance_clocks} {
     }
 
     # Add a delay buffer ahead of a tap's buffer
-    proc delay_tap {index} {
+    proc delay_tap {index {cell ""}} {
         global block dbu tap_buffers tap_delay_cell tap_delay_count
+        if {$cell eq ""} {
+            set cell $tap_delay_cell
+        }
         dict incr tap_delay_count $index
         set name "clock_tap_delay_eco_${index}_[dict get $tap_delay_count $index]"
         set tap [dict get $tap_buffers $index]
         set box [$tap getBBox]
         set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        set buffer [insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins "[$tap getName]/A"] \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins "[$tap getName]/A"] \
             -location $location -buffer_name $name -net_name "${name}_net"]
-        set_dont_touch $buffer
     }
 
     # Middle of every tap at every size of its tuned cell, with the cell's output slew
@@ -255,67 +253,145 @@ if {$balance_clocks} {
     }
 
     # Align the taps
-    # A delay buffer moves a tap by about 26 ps, and the size of the tap's buffer by 0 to 20 ps in
-    # uneven steps that differ from tap to tap, so every size is measured on every tap. The target
-    # is the arrival, at or after the latest tap at its fastest size, that the taps can all reach
-    # most closely with added delay buffers and a size each. A resized tap buffer's net is routed
-    # again, which moved one tap of flow run F24 by 13 ps against 1 to 4 ps for the others, so a
-    # second pass trims the taps on its routed wires by the size of their last delay buffer alone,
-    # whose net is short.
-    set trim [expr {$::env(BALANCE_CLOCKS) eq "trim"}]
-    set tunables {}
-    if {$trim} {
-        set tunable_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-        dict for {index inst} $tap_buffers {
-            set driver [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$driver ne "NULL" && [regexp {^clock_tap_delay} [[$driver getInst] getName]]} {
-                dict set tunables $index [$driver getInst]
-            }
+    # A tap gets a chain of delay buffers ahead of its buffer, whose sizes give 17 to 26 ps
+    # each at SS, so that two or more reach any delay from 34 ps on in steps of 1 to 3 ps. The
+    # tap buffers and their nets, which reach hundreds of registers, are left as they are: a
+    # resized tap buffer's net is routed again, and on flow run F25 that moved three taps 13 to
+    # 35 ps from where the balance had put them. One buffer of every size is measured on every
+    # tap, the chains are chosen for the target that the taps can all reach most closely, and
+    # the last buffer of each chain is sized once more on the measured result. The second pass
+    # sizes the last buffers again on its own routed wires.
+    proc driver_of_tap {index} {
+        global tap_buffers
+        set driver [[[[dict get $tap_buffers $index] findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^clock_tap_delay} [[$driver getInst] getName]]} {
+            return [$driver getInst]
         }
-        set scan_span 20.0
-    } else {
-        set tunable_sizes $tap_sizes
-        set tunables $tap_buffers
-        set scan_span [expr {2.0 * $tap_step}]
+        return ""
     }
-    set tap_delay_count {}
-    set tap_changes 0
-    if {[dict size $tap_buffers] > 1} {
-        set tuned_cells [concat [dict values $tap_buffers] [dict values $tunables]]
-        unset_dont_touch [lmap inst $tuned_cells {get_cells [$inst getName]}]
-        tap_middles
+    proc correct_last {target} {
+        global tunables
+        set changes 0
         set table [tap_size_table]
-        set fastest {}
-        dict for {index sizes} $table {
-            set best 1e9
+        dict for {index inst} $tunables {
+            set sizes [dict get $table $index]
+            set choice [[$inst getMaster] getName]
+            set choice_error [expr {abs([lindex [dict get $sizes $choice] 0] - $target)}]
             dict for {size figures} $sizes {
                 lassign $figures middle slew
-                if {$slew <= $tap_slew_limit} {
-                    set best [expr {min($best, $middle)}]
+                if {abs($middle - $target) < $choice_error - 0.5} {
+                    set choice $size
+                    set choice_error [expr {abs($middle - $target)}]
                 }
             }
-            dict set fastest $index $best
+            if {[[$inst getMaster] getName] ne $choice} {
+                $inst swapMaster [[ord::get_db] findMaster $choice]
+                incr changes
+            }
         }
-        set start [tcl::mathfunc::max {*}[dict values $fastest]]
-        set best_target $start
+        return $changes
+    }
+    set tunable_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set trim [expr {$::env(BALANCE_CLOCKS) eq "trim"}]
+    set tap_delay_count {}
+    set tap_changes 0
+    set tunables {}
+    if {[dict size $tap_buffers] > 1 && $trim} {
+        dict for {index inst} $tap_buffers {
+            if {[driver_of_tap $index] ne ""} {
+                dict set tunables $index [driver_of_tap $index]
+            }
+        }
+        set middles [tap_middles]
+        set target [tcl::mathfunc::max {*}[dict values $middles]]
+        unset_dont_touch [lmap inst [dict values $tunables] {get_cells [$inst getName]}]
+        set table [tap_size_table]
+        set best_target $target
         set best_error 1e9
-        set best_plan {}
-        for {set step 0} {$step <= 2 * int($scan_span)} {incr step} {
+        for {set step -40} {$step <= 40} {incr step} {
+            set candidate [expr {$target + 0.5 * $step}]
+            set worst 0.0
+            dict for {index sizes} $table {
+                set error 1e9
+                dict for {size figures} $sizes {
+                    set error [expr {min($error, abs([lindex $figures 0] - $candidate))}]
+                }
+                set worst [expr {max($worst, $error)}]
+            }
+            if {$worst < $best_error - 0.1} {
+                set best_error $worst
+                set best_target $candidate
+            }
+        }
+        puts [format "eco: tap trim target %.1f ps, expected within %.1f ps" $best_target $best_error]
+        incr tap_changes [correct_last $best_target]
+        set_dont_touch [lmap inst [dict values $tunables] {get_cells [$inst getName]}]
+        tap_middles
+    } elseif {[dict size $tap_buffers] > 1} {
+        set bare [tap_middles]
+        unset_dont_touch [lmap inst [dict values $tap_buffers] {get_cells [$inst getName]}]
+
+        # One buffer on every tap, measured at every size
+        dict for {index inst} $tap_buffers {
+            delay_tap $index
+            dict set tunables $index [driver_of_tap $index]
+        }
+        set table [tap_size_table]
+        set delays {}
+        dict for {index sizes} $table {
+            dict for {size figures} $sizes {
+                dict set delays $index $size [expr {[lindex $figures 0] - [dict get $bare $index]}]
+            }
+        }
+
+        # Sums of none to five buffers on each tap
+        # A tap that needs no delay loses its probe buffer, so the target need not lie a whole
+        # buffer after the latest tap. Each buffer adds to the insertion delay, and so to the
+        # clock path that OCV derates on paths between taps.
+        set sums {}
+        dict for {index sizes} $delays {
+            set combos [lmap size [dict keys $sizes] {list $size}]
+            set all $combos
+            for {set count 2} {$count <= 5} {incr count} {
+                set longer {}
+                foreach combo $combos {
+                    set first [lsearch -exact $tunable_sizes [lindex $combo end]]
+                    foreach size [lrange $tunable_sizes $first end] {
+                        lappend longer [concat $combo [list $size]]
+                    }
+                }
+                set combos $longer
+                lappend all {*}$combos
+            }
+            set list [list [list 0.0 {}]]
+            foreach combo $all {
+                set sum 0.0
+                foreach size $combo {
+                    set sum [expr {$sum + [dict get $sizes $size]}]
+                }
+                lappend list [list $sum $combo]
+            }
+            dict set sums $index $list
+        }
+
+        # Target that every tap reaches most closely, with the fewest buffers
+        set start [tcl::mathfunc::max {*}[dict values $bare]]
+        set best_error 1e9
+        for {set step 0} {$step <= 80} {incr step} {
             set target [expr {$start + 0.5 * $step}]
             set worst 0.0
             set plan {}
-            dict for {index sizes} $table {
+            dict for {index list} $sums {
+                set need [expr {$target - [dict get $bare $index]}]
                 set choice {}
                 set choice_error 1e9
-                dict for {size figures} $sizes {
-                    lassign $figures middle slew
-                    if {$slew > $tap_slew_limit} continue
-                    set count [expr {$trim ? 0 : max(0, int(round(($target - $middle) / $tap_step)))}]
-                    set error [expr {abs($middle + $count * $tap_step - $target)}]
+                foreach item $list {
+                    lassign $item sum combo
+                    set error [expr {abs($sum - $need) + 0.2 * [llength $combo]}]
                     if {$error < $choice_error} {
                         set choice_error $error
-                        set choice [list $count $size]
+                        set choice $combo
                     }
                 }
                 dict set plan $index $choice
@@ -328,40 +404,40 @@ if {$balance_clocks} {
             }
         }
         puts [format "eco: tap target %.1f ps, expected within %.1f ps" $best_target $best_error]
-        dict for {index choice} $best_plan {
-            lassign $choice count size
-            if {[dict exists $tunables $index] && [[[dict get $tunables $index] getMaster] getName] ne $size} {
-                [dict get $tunables $index] swapMaster [[ord::get_db] findMaster $size]
-                incr tap_changes
-            }
-            for {set i 0} {$i < $count} {incr i} {
-                delay_tap $index
-                incr tap_changes
-            }
-        }
 
-        # Correct the sizes once on the measured delays
-        set table [tap_size_table]
-        dict for {index inst} $tunables {
-            set sizes [dict get $table $index]
-            set choice [[$inst getMaster] getName]
-            set choice_error [expr {abs([lindex [dict get $sizes $choice] 0] - $best_target)}]
-            dict for {size figures} $sizes {
-                lassign $figures middle slew
-                if {$slew <= $tap_slew_limit && abs($middle - $best_target) < $choice_error - 0.5} {
-                    set choice $size
-                    set choice_error [expr {abs($middle - $best_target)}]
-                }
+        # Build the chains, then size each last buffer on the measured chains
+        dict for {index combo} $best_plan {
+            if {[llength $combo] == 0} {
+                set probe [dict get $tunables $index]
+                set input [[$probe findITerm A] getNet]
+                set output [[$probe findITerm Y] getNet]
+                set tap_input [[dict get $tap_buffers $index] findITerm A]
+                $tap_input disconnect
+                odb::dbInst_destroy $probe
+                odb::dbNet_destroy $output
+                $tap_input connect $input
+                dict unset tunables $index
+                continue
             }
-            if {[[$inst getMaster] getName] ne $choice} {
-                $inst swapMaster [[ord::get_db] findMaster $choice]
-                incr tap_changes
+            [dict get $tunables $index] swapMaster [[ord::get_db] findMaster [lindex $combo 0]]
+            foreach size [lrange $combo 1 end] {
+                delay_tap $index $size
+            }
+            incr tap_changes [llength $combo]
+            dict set tunables $index [driver_of_tap $index]
+        }
+        tap_middles
+        incr tap_changes [correct_last $best_target]
+        set chain_cells {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^clock_tap_delay_eco_} [$inst getName]]} {
+                lappend chain_cells [$inst getName]
             }
         }
-        set_dont_touch [lmap inst $tuned_cells {get_cells [$inst getName]}]
+        set_dont_touch [concat $chain_cells [lmap inst [dict values $tap_buffers] {$inst getName}]]
         tap_middles
     }
-    puts "eco: $tap_changes tap delay buffers and sizes changed"
+    puts "eco: $tap_changes tap delay buffers added or sized"
 
     # Leaf buffers of the core tree: the lowest buffers below the taps
     set leaves {}

@@ -50,12 +50,15 @@ puts "global route: $spare_flops spare flops kept"
 # strip (x 403.6 um, y 22.8 um) stayed a track over after repair, while M2 carried 28% of its
 # tracks over the die. On flow runs F21 and F22 the first route left one horizontal and one
 # vertical edge a track over at the west mouth of the load channel (x 224 um, y 25 and 34 um),
-# where bank_y's pins meet the load stream, and no reroute cleared them. M2 and M3 therefore
-# reserve 0.15 and 0.25 of their tracks, at 27% and 30% use over the die.
+# where bank_y's pins meet the load stream, and no reroute cleared them. With the spare cells in
+# (flow run F25), three horizontal edges stayed a track over at x 141.6 um, y 25 to 31 um, in a
+# column where the power straps' vias leave 20 to 21 horizontal tracks a gcell against 24 beside
+# it, next to a spare cluster. M2 and M3 therefore reserve 0.10 and 0.25 of their tracks, at 27%
+# and 30% use over the die, and M4, the other horizontal layer below M6, reserves none.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.30
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.30
