@@ -608,6 +608,44 @@ if {$balance_clocks} {
     }
     puts [format "eco: %d of %d clock leaves and gated drivers resized or added, worst gated register slew %.1f ps at SS" \
         $resized [expr {[dict size $leaves] + [dict size $gated]}] $worst_slew]
+
+    # Legalize the resized clock cells, and take back a new size where it sent a cell far
+    # The balance times a size at the cell's old place. Where the rows there are full, the
+    # legalizer moves the larger cell away: on flow run F26 a gated buffer in the load channel
+    # went 33 um from its gate, and its 32 registers came 20 ps after all others. This runs ahead
+    # of the repair, which then times the arrivals that the layout keeps.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [$inst isDoNotTouch]} continue
+        if {![regexp {^(clockgate|clkbuf|clock_)} $name]} continue
+        lassign [dict get $cells_before $name] old_master old_location
+        if {$old_master eq [[$inst getMaster] getName]} continue
+        lassign $old_location old_x old_y
+        lassign [$inst getLocation] x y
+        if {abs($x - $old_x) + abs($y - $old_y) > 5 * $dbu} {
+            $inst swapMaster [[ord::get_db] findMaster $old_master]
+            $inst setLocation $old_x $old_y
+            incr reverted
+        }
+    }
+    if {$reverted > 0} {
+        detailed_placement
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    puts "eco: $reverted resized clock cells that moved over 5 um taken back to their old size"
 }
 
 # Derates back for the repair
@@ -641,12 +679,24 @@ source $::env(ROUTED_REPAIR_HOOKS)
 # (F8: one ahead of the FIFO's stall register costs 38 ps at SS on the out_ready path, where
 # sign-off read +1.0 ps, and hold there was 35 ps at FF with it). A hold buffer whose output
 # misses the setup margin goes, where the hold slack through it, less its own delay at the
-# slow corner (the larger), still keeps twice the hold margin. Setup repair cannot remove them.
+# slow corner (the larger), still keeps the hold margin and 4 ps. They are taken one at a time,
+# worst setup first, and timed again after each, because hold buffers often stand in a row at
+# one endpoint, where each alone seemed removable and together they were not: on flow run F28
+# three of them (90 ps) sat on the worst setup path, ahead of a lane's minimum register.
+# Setup repair cannot remove them.
 if {!$shift_pass} {
-    set surplus {}
+    set candidates {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^hold\d+$} $name]} continue
+        set slack [get_property [get_pins $name/Y] slack_max]
+        if {$slack < $setup_margin} {
+            lappend candidates [list $name $slack]
+        }
+    }
+    set removed 0
+    foreach candidate [lsort -real -index 1 $candidates] {
+        set name [lindex $candidate 0]
         set output [get_pins $name/Y]
         set input [get_pins $name/A]
         if {[get_property $output slack_max] >= $setup_margin} continue
@@ -655,14 +705,12 @@ if {!$shift_pass} {
             set through [expr {[get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
             set delay [expr {max($delay, $through)}]
         }
-        if {[get_property $output slack_min] - $delay >= 2 * $hold_margin} {
-            lappend surplus $name
+        if {[get_property $output slack_min] - $delay >= $hold_margin + 4.0} {
+            remove_buffers $name
+            incr removed
         }
     }
-    puts "eco: [llength $surplus] hold buffers on setup-critical paths removed"
-    if {[llength $surplus] > 0} {
-        remove_buffers {*}$surplus
-    }
+    puts "eco: $removed of [llength $candidates] hold buffers on setup-critical paths removed"
 }
 
 # Repair with the routed cells held in place
