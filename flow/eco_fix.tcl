@@ -547,7 +547,7 @@ if {$balance_clocks} {
                 if {$step < 0} {
                     set keep [expr {$new_early > $early && $new_late <= $high && [{*}$limit_of $inst]}]
                 } else {
-                    set keep [expr {$new_late < $late && $new_early >= $low}]
+                    set keep [expr {$new_late < $late && $new_early >= $low && [input_slew_ok $inst]}]
                 }
                 if {!$keep} {
                     $inst swapMaster $old_master
@@ -572,6 +572,15 @@ if {$balance_clocks} {
         }
         puts [format "eco: %s, spread %.1f ps before, %.1f ps after" $name $spread_before \
             [spread_of [windows_of $all]]]
+    }
+    # A larger cell loads its driver's net more
+    # On flow run F32 a leaf buffer at the end of a 101 um wire, sized up twice, read 97 ps at its
+    # input at SS against the constraints' 80 ps, so a larger size is kept only where the slew at
+    # its input stays within 70 ps at SS.
+    proc input_slew_ok {inst} {
+        set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set input [get_pins "[$inst getName]/$pin"]
+        return [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) <= 70.0}]
     }
     proc leaf_size_list {inst} {
         return $::leaf_sizes
