@@ -81,6 +81,13 @@ if {$balance_clocks} {
     set register_slew_limit 58.0
     unset_timing_derate
 
+    # Centre of an instance, in um
+    proc centre_of_inst {inst} {
+        global dbu
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+
     # Register clock pins below a clock net, through buffers and clock gates
     proc registers_below {net} {
         set pins {}
@@ -126,6 +133,33 @@ if {$balance_clocks} {
         }
         return $worst
     }
+
+    # Repeaters on long clock wires
+    # The tree builder can leave a long wire between two tree cells: on flow run F33 a leaf buffer
+    # of tap 7 stood 101 um from its driver and read 85 ps at its input at SS, against the
+    # constraints' 80 ps. A tree cell whose input reads over 75 ps at SS gets a repeater halfway
+    # along its wire. It comes after the build, so its registers come later than the rest of
+    # their tap: on flow run F34, at 70 ps, three repeaters did so by about 15 ps. Bounding the
+    # builder's wires at 90 um instead (flow run F37) took sign-off setup at SS from +1.4 to
+    # -3.1 ps.
+    set repeaters 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|clock_)} [$inst getName]]} continue
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set pin [get_pins "[$inst getName]/A"]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 75.0} continue
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [centre_of_inst [$driver getInst]] driver_x driver_y
+        lassign [centre_of_inst $inst] load_x load_y
+        set name "clock_repeater_$repeaters"
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+            -location [list [expr {($driver_x + $load_x) / 2.0}] [expr {($driver_y + $load_y) / 2.0}]] \
+            -buffer_name $name -net_name "${name}_net"
+        incr repeaters
+    }
+    puts "eco: $repeaters repeaters on clock wires over 75 ps at SS"
 
     # Gated drivers whose registers see too slow an edge on the routed wires
     # The clock tree stage sized them on estimated wires. Such a driver is sized up, or at the
