@@ -63,3 +63,69 @@ S3    medium   a ring reset could discard the only          the core repeats sna
                snapshot that reports the end of a job       ring side holds its copy during a read         cycle of a snapshot handshake)
 ===== ======== ============================================ ============================================== ==============================
 
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (fixed footprint, spare cells, decap and clock
+margin) was reviewed before its layout runs. The second review's rows are
+named S1 to S3 so that R12 to R16 name this review's findings.
+
+===== ======== ============================================ ============================================== ==============================
+Item  Severity Failing case                                 Fix                                            Covered by
+===== ======== ============================================ ============================================== ==============================
+R12   high     the routed repair passes start with          decap goes into the free sites in the last     own ``decap`` check on the
+               ``remove_fillers``, which takes decap out,   routed pass, after its repair and before its   final DEF (count and area by
+               and decap placed after routing can break the detailed route; an ECO removes it with the     region); sign-off routing and
+               spacing to the wires                         fill                                           drc on the release layout
+R13   high     a spare flop under dont_touch stops the      spare gates and ties take dont_touch when      the clock tree stage on the
+               clock tree builder                           they are made; spare flops stay free, hang on  layout with spares; the own
+                                                            a tap like any register, and are kept from the skew check counts their clock
+                                                            end of the clock tree stage on                 pins
+R14   high     a tap or gated driver change after the       the balance and the trim of the taps run in    sign-off hold in shift mode at
+               shift hold pass left a ring-to-core path at  the first two routed passes, ahead of the      FF on every release 1.2
+               -1.9 ps at FF (flow run F12)                 shift pass; nothing after it changes the tree  layout (``runs/clock-1.2.rst``)
+R15   medium   estimated clock slew at TT reads 0.7 to 0.8  screening aims come from the measured ratios;  SIGNOFF PASS with the
+               of the routed figure, and with sign-off's    the margins stand in the sign-off              tightened configuration on the
+               limits at 60 ps and zero slack a layout with configuration (``clock_slew_ps`` 50, goals on  release layout
+               58 ps of skew passes                         setup and hold) and in the own skew check at
+                                                            50 ps, each naming the specification's figure
+R16   medium   a spare reach measured from every row site   the reach is measured from the function's      own ``spares`` check's reach
+               forces clusters into the 16 um pin channels, registers (50 um), and a cluster may stand at  table on the release layout;
+               which the load stream's buffers and the      a channel's mouth; the plan lists the          global routing with no edge
+               banks' pins need                             registers beyond the reach                     over capacity
+===== ======== ============================================ ============================================== ==============================
+
+Release 1.2 changes
+~~~~~~~~~~~~~~~~~~~
+
+Each change of release 1.2 and the run or check that covers it.
+``runs/clock-1.2.rst`` holds the clock runs.
+
+=============================================== =============================================== ===============================
+Change                                          Reason                                          Covered by
+=============================================== =============================================== ===============================
+outline, macros and every pin placed from a     release 1.1 moved the die and all 348 signal    own ``footprint`` check and the
+committed footprint table                       pins with its netlist                           floorplan check
+850 spare cells in 25 clusters, ties, flops on  metal-only changes need cells within reach of   own ``spares`` check
+a tap                                           every register
+decap in the free sites of the last routed      R12                                             own ``decap`` check, sign-off
+pass                                                                                            routing and drc
+gated groups cut at 60 um, drivers sized to     every driver whose registers read over 50 ps    sign-off register clock slew
+45 ps at SS                                     at TT spanned 78 to 98 um (flow run F20)        at TT
+balance ahead of the shift pass, then a trim    R14; tap buffers resized in place moved taps    own skew check; sign-off shift
+pass; taps aligned by chains of delay buffers   9 to 35 ps when their nets were routed again    hold at FF
+gated and leaf drivers sized one timed step at  outliers of 10 to 20 ps within a tap            own skew check
+a time; a size taken back where the legalizer
+moved the cell over 5 um
+cut resistances in the flow's extraction, and   taps read 12 ps apart from sign-off (F21)       own skew check on sign-off's
+the balance on sign-off's extraction                                                            parasitics
+repeaters on tree wires over 60 um at the       a 92 um tree wire read 85 ps at SS (F33)        own clock slew check
+clock tree stage
+global route adjustments of M2 0.10, M3 0.25,   edges a track over at the load channel's mouth  the global route stage's
+M4 0 and up to ten reroutes                     and at a strap column (F21 to F25)              overflow count
+hold buffers on setup-critical paths removed    rows of them at one endpoint (F28)              sign-off setup and hold
+one at a time
+margins in the sign-off configuration and the   R15                                             the sign-off run of the release
+own skew check
+=============================================== =============================================== ===============================

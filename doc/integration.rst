@@ -11,23 +11,36 @@ run that made them; ``runs/README.rst`` lists the runs.
 Outline and pins
 ----------------
 
-The die is 492.48 x 123.12 um (60,634 um2), a 4:1 rectangle with its long
-edges north and south, and its core is 488.16 x 118.80 um, 2.16 um inside
+The die is 483.84 x 120.96 um (58,525 um2), a 4:1 rectangle with its long
+edges north and south, and its core is 479.52 x 116.64 um, 2.16 um inside
 the die on every side. The macro row stands flush with the north core edge.
+The footprint is fixed from release 1.1 on: the outline, every macro's place
+and every pin's layer and rectangle are committed in ``flow/footprint.txt``
+and placed from it, and the build's own check compares each abstract with
+it, so a later netlist change moves none of them. Place two engines from one
+pin map.
 
 ========= ======= ================================================================
 Edge      Layer   Pins
 ========= ======= ================================================================
-west      M4      ``clk`` at the middle, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
-                  ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
-                  ``ring_out_data[7:0]``, ``scan_en``, ``scan_mode``
+west      M4      ``clk`` at y = 60.48 um, ``rst_n``, ``ring_clk``,
+                  ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+                  ``ring_out_valid``, ``ring_out_data[7:0]``, ``scan_en``,
+                  ``scan_mode``
 north     M5      ``in_valid``, ``in_data[127:0]`` and ``in_ready`` over the load
-                  channel (x = 229.86 to 245.86 um), ``scan_in[k]`` at
+                  channel (x = 225.55 to 241.51 um), ``scan_in[k]`` at
                   ``(k + 0.5) / 32`` of the width
-south     M5      ``out_valid``, ``out_data[127:0]`` and ``out_ready`` in an 80 um
-                  window at the centre, ``scan_out[k]`` at ``(k + 0.5) / 32`` of
-                  the width
+south     M5      ``out_valid``, ``out_data[127:0]`` and ``out_ready`` from
+                  x = 201.94 to 281.93 um, ``scan_out[k]`` at ``(k + 0.5) / 32``
+                  of the width
 ========= ======= ================================================================
+
+Release 1.0's die was 492.48 x 123.12 um, and every signal pin of release
+1.1 and 1.2 lies elsewhere than in release 1.0's abstract: ``clk`` moved from
+y = 61.536 to 60.480 um, ``in_valid`` from x = 234.768 to 231.792 um,
+``out_ready`` from x = 212.304 to 259.440 um and ``out_data[127]`` from
+x = 211.824 to 203.280 um. A floorplan made for release 1.0 takes release
+1.2's abstract in place of its own and is wired again once.
 
 Put the point DMA against the north edge and the MLP engine against the
 south edge. Every switching port has a buffer of its own within 6 um of its
@@ -112,6 +125,36 @@ polarity of each position from the chain map that the build writes
 (``scan_chains.txt``). Chain 0 begins with the ring domain's flip-flops and
 passes to the core domain through the lockup latch ``scan_lockup``, which is
 open while ``ring_clk`` is low.
+
+Spare cells
+-----------
+
+The block carries 850 spare cells in 25 clusters for metal-only changes,
+besides 125 tie cells that hold their inputs, 118.5 um2 in all (flow run
+F35). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four NOR2x1, two
+AND2x2, two OR2x2, two AOI21x1, two OAI21x1, two AOI22x1, two XOR2x1, two
+XNOR2x1 and four SDFHx1, all RVT. Their names begin with ``spare_c`` and the
+cluster number. Every input is tied to its non-controlling value and every
+output is open. The spare flip-flops hang on ``clk`` from a tap of the tree
+like the block's own registers, with D, SI and SE tied low, and sit on no
+scan chain. Every register of the function lies within 50 um of a cluster,
+except 518 registers in the pin channels, the farthest 90 um away in the load
+channel (the build's ``spares`` check lists them). A change that uses a spare
+renames it, and the build's check then fails until the plan's inventory
+follows. The plan gives the cluster map and the rule.
+
+Decap
+-----
+
+The free sites of the final layout hold the kit's RVT decap cells, placed
+in the last routed repair pass before its detailed route, nearest first to
+the clock drivers and the lane registers, with plain fill cells in the gaps
+under four sites. The final layout has 56,384 decap cells in 10,312 um2
+(flow run F35; the plan gives them by region). The kit gives its decap cells
+no Liberty, so their capacitance, their leakage and the dynamic drop that
+they take are not measured, and sign-off's power and drop figures count
+nothing for them. A change that routes the block again removes them with
+the fill and must place them again before its detailed route.
 
 Hand-off views
 --------------

@@ -631,66 +631,66 @@ function's cells little.
 Count, area and cluster map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of spare trial S1, the flow of this release
-to the final database, and are the same at global routing. The cover gave
-21 clusters, so the block carries
-714 spare cells (84 of them flops, 0.96% of the synthesized cells) of
-94.9 um2, and 105 tie cells of 4.6 um2. Together they take 0.18 points of
-the core's utilization.
+The figures below are those of flow run F36, the release layout, and are the
+same from placement on. The cover gave 25 clusters, so the block carries 850
+spare cells (100 of them flops, 1.15% of the synthesized cells) of 113.0 um2,
+and 125 tie cells of 5.5 um2. Together they take 0.21 points of the core's
+utilization. An earlier trial of the same rule (S1, before the footprint
+table) gave 21 clusters.
 
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 Cluster x (um)   y (um)   Cluster x (um)   y (um)   Cluster x (um)   y (um)
 ======= ======== ======== ======= ======== ======== ======= ======== ========
-c00     13.8     3.0      c07     117.6    85.0     c14     361.7    2.9
-c01     13.7     78.6     c08     149.6    31.1     c15     365.5    80.6
-c02     49.7     20.3     c09     197.5    3.1      c16     377.8    29.0
-c03     53.5     85.0     c10     233.5    31.2     c17     377.3    89.4
-c04     97.6     3.0      c11     257.5    3.2      c18     425.6    80.7
-c05     109.5    39.7     c12     313.5    34.9     c19     429.5    24.5
-c06     117.6    104.6    c13     317.6    72.0     c20     469.6    22.4
+c00     5.5      3.1      c09     117.5    85.0     c18     373.5    82.9
+c01     9.7      80.8     c10     149.4    31.0     c19     377.7    3.0
+c02     37.7     31.0     c11     193.4    18.2     c20     413.4    3.0
+c03     41.1     3.0      c12     233.5    30.9     c21     421.7    20.2
+c04     45.5     76.4     c13     269.6    11.4     c22     433.5    87.1
+c05     45.4     100.3    c14     313.6    35.3     c23     469.6    33.1
+c06     109.4    85.0     c15     317.8    72.3     c24     469.5    78.7
+c07     113.5    18.1     c16     333.1    37.6
+c08     117.6    104.6    c17     365.6    78.4
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 
-Clusters c08 and c10 stand in the south strip at the mouths of the X-pin
+Clusters c10 and c12 stand in the south strip at the mouths of the X-pin
 and load channels. The channel between bank A and the list widens to 33 um
-below the list macro, and c12 and c13 stand there, c13 where the channel
-narrows to 16 um. The lane-group channels, which are 27 um wide, hold clusters of
-their own (c03, c06, c07, c15, c17 and c18), because their upper registers
-lie up to 84 um above the south strip.
+below the list macro, and c14 to c16 stand there. The lane-group channels,
+which are 27 um wide, and the west and east ends hold clusters of their own
+(c01, c04, c05, c06, c08, c09, c17, c18, c22 and c24), because their upper
+registers lie up to 84 um above the south strip.
 
 Registers beyond reach
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Of the 21,190 registers of the function (the lockup latch included), the
-farthest outside the pin channels lies 44.9 um from a cluster. 513 registers
+farthest outside the pin channels lies 45.4 um from a cluster. 518 registers
 lie beyond 50 um, all inside pin channels:
 
-============================== ============ ========== ===========================
-Pin channel                    Registers    Farthest   Units
-============================== ============ ========== ===========================
-load (x 227.7 to 239.3 um)     510          88.7 um    load unit 436, control 65,
-                                                       argmax tree 9
-list (x 310.2 to 321.8 um)     3            51.1 um    load unit, control,
-                                                       core link
-============================== ============ ========== ===========================
+============================== ============ ==========
+Pin channel                    Registers    Farthest
+============================== ============ ==========
+X pins (x 145.2 to 156.9 um)   1            50.4 um
+load (x 227.7 to 239.3 um)     511          90.0 um
+list (x 310.2 to 321.8 um)     6            52.6 um
+============================== ============ ==========
 
 The load channel is 84 um deep, so its upper registers (the load unit's beat
-registers among them) lie up to 89 um from the cluster at its mouth. An ECO
-on them takes its spares from c10 and routes up the channel, with a spare
-buffer where the wire needs one.
+registers among them) lie up to 90 um from the cluster at its mouth. An ECO
+on them takes its spares from c12 and routes up the channel, with a spare
+buffer where the wire needs one. The build's ``spares`` check writes the
+list of these registers.
 
 Routing and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
 A spare cluster adds little wire: five tie nets of a few microns and four
-clock pins. In trial S1 the first global route ended with no gcell edge over
-capacity. The repair's update left 26 edges over, and eight more passes left
-one, at x 202.9 um and y 29 um in the south strip under bank Y. The same
-flow without the spares leaves one edge in that column too (y 27.4 um), and
-no spare net passes it. Detailed routing ended with no violation.
-
-Sign-off's structure, equivalence, crossings, placement, electrical and
-routing checks pass on trial S1 with the spares in, and none of them needs
-an entry for them. Its LVS, DRC, timing and power checks were not run on it.
+clock pins. With the spares in, global routing first left three horizontal
+edges a track over next to cluster c10 (flow run F25), at a column where the
+power straps leave fewer tracks; the layer adjustments of the global route
+stage now leave no edge over capacity (flow runs F26 to F36). Sign-off's
+structure, equivalence, crossings, placement, electrical, routing, LVS and
+DRC checks read the release layout with the spares in, and none of them
+needs an entry for them (sign-off run 9).
 
 How the own checks count spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

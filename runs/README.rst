@@ -29,6 +29,24 @@ F12 list fix     route+ECO +12.7    0        +8.0  3        0   --         `powe
 F13 list fix     route+ECO +11.9    0        +10.1 5        0   --         `power-1.1`_
 F14 list fix     route+ECO +12.2    0        +11.6 4        0   16,845     `signoff-7`_
 F20 list fix     route+ECO +11.9    0        +11.6 4        0   16,849     `signoff-8`_
+F21 list fix     route+ECO +15.8    0        +10.8 4        0   --         `clock-1.2`_
+F22 list fix     ECO       --       --       --    2        --  --         `clock-1.2`_
+F23 list fix     route+ECO +10.4    0        +11.0 0        0   --         `clock-1.2`_
+F24 list fix     route+ECO -8.1     -8.1     +11.0 0        0   --         `clock-1.2`_
+F25 list fix     route+ECO +0.2     0        +11.4 3        0   --         `clock-1.2`_
+F26 list fix     route+ECO -3.9     -5.0     +7.9  0        0   --         `clock-1.2`_
+F27 list fix     ECO       --       --       --    0        --  --         `clock-1.2`_
+F28 list fix     route+ECO -1.7     -1.7     +8.0  0        0   --         `clock-1.2`_
+F29 list fix     route+ECO -1.7     -1.7     +8.2  0        0   --         `clock-1.2`_
+F30 list fix     groute    --       --       --    --       --  --         `clock-1.2`_
+F31 list fix     route+ECO -1.7     -1.7     --    0        0   --         `clock-1.2`_
+F32 list fix     route+ECO -1.7     -1.7     +8.2  0        0   --         `clock-1.2`_
+F33 list fix     route+ECO -1.7     -2.7     +8.1  0        0   --         `clock-1.2`_
+F34 list fix     route+ECO +0.1     0        +4.9  0        0   --         `clock-1.2`_
+F35 list fix     groute    --       --       --    --       --  --         `clock-1.2`_
+F36 list fix     ECO       --       --       --    0        --  --         `clock-1.2`_
+F37 list fix     route+ECO -8.9     -9.8     +8.2  0        0   --         `clock-1.2`_
+F38 list fix     route+ECO XX       XX       XX    0        0   XX         `signoff-9`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -54,6 +72,9 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-7: signoff-7.rst
 .. _signoff-8: signoff-8.rst
 .. _release-1.1: release-1.1.rst
+.. _clock-1.2: clock-1.2.rst
+.. _signoff-9: signoff-9.rst
+.. _release-1.2: release-1.2.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -73,3 +94,11 @@ last global route, which detailed routing cleared in each. Sign-off run 7
 clock pins. Sign-off run 8 (`signoff-8`_) rebuilt F20 and passed; the release
 run of 1.1 (`release-1.1`_) read the same build. The area of F14 and F20 is
 the sign-off run's cell area.
+
+Runs F21 to F38 rebuilt the clock balance for release 1.2 and took in the
+fixed footprint, the spare cells and the decap (`clock-1.2`_). Their WNS,
+TNS and hold are the flow's own timing after the last routed pass, where
+the run got there; their overflow is that of the last global route before
+detailed routing. Sign-off run 9 (`signoff-9`_) rebuilt F38 from a clean
+checkout and the release run of 1.2 (`release-1.2`_) read the same build.
+
