@@ -47,12 +47,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Arrival of the rising clock edge at the register nearest the mean clock arrival of the final
 # layout, early and late, in ps. Set timing_corner to SS, TT or FF before reading this file.
 array set clock_arrival {
-    SS,clk {519.900 600.102}
-    SS,ring_clk {474.081 538.791}
-    TT,clk {394.612 452.084}
-    TT,ring_clk {350.401 397.000}
-    FF,clk {322.793 369.603}
-    FF,ring_clk {276.724 312.536}
+    SS,clk {608.625 699.288}
+    SS,ring_clk {536.235 607.550}
+    TT,clk {458.767 524.505}
+    TT,ring_clk {397.861 449.690}
+    FF,clk {372.128 425.709}
+    FF,ring_clk {315.466 355.600}
 }
 if {![info exists ::timing_corner] || ![info exists clock_arrival($::timing_corner,clk)]} {
     error "fps_engine constraints: set timing_corner to SS, TT or FF before reading them"
