@@ -131,7 +131,7 @@ Spare cells
 
 The block carries 850 spare cells in 25 clusters for metal-only changes,
 besides 125 tie cells that hold their inputs, 118.5 um2 in all (flow run
-F35). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four NOR2x1, two
+F38). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four NOR2x1, two
 AND2x2, two OR2x2, two AOI21x1, two OAI21x1, two AOI22x1, two XOR2x1, two
 XNOR2x1 and four SDFHx1, all RVT. Their names begin with ``spare_c`` and the
 cluster number. Every input is tied to its non-controlling value and every
@@ -149,8 +149,8 @@ Decap
 The free sites of the final layout hold the kit's RVT decap cells, placed
 in the last routed repair pass before its detailed route, nearest first to
 the clock drivers and the lane registers, with plain fill cells in the gaps
-under four sites. The final layout has 56,384 decap cells in 10,312 um2
-(flow run F35; the plan gives them by region). The kit gives its decap cells
+under four sites. The final layout has 56,378 decap cells in 10,312 um2
+(flow run F38; the plan gives them by region). The kit gives its decap cells
 no Liberty, so their capacitance, their leakage and the dynamic drop that
 they take are not measured, and sign-off's power and drop figures count
 nothing for them. A change that routes the block again removes them with

@@ -733,7 +733,7 @@ the spacing to the wires. Placed before the last detailed route, it is seen
 by the router, and the final stage keeps it.
 
 The pass cuts every free gap of four sites or more into decap cells, from the
-largest down, and places them nearest first to the clock drivers (the 2,184
+largest down, and places them nearest first to the clock drivers (the 3,479
 drivers of clock nets: tree buffers, tap delays, clock gates and the buffers
 behind them) and to the 10,080 registers of the lane groups. The remainders of
 one to three sites take plain fillers after routing. No site is held back
@@ -743,45 +743,39 @@ fill (``remove_fillers`` takes both). An ECO that reroutes must therefore
 place the decap again before its own detailed route, as the last pass does.
 
 The table gives the decap of the final database by region, read from its DEF
-by ``make check-decap``. The run is flow run F20's database through detailed
-routing with the three routed repair passes run again with the decap pass
-(commit 388c099). The south strip is split at the outer edges of the point
-banks and the list. Each channel of the macro row is named by the macros on
-its two sides, and the rows under the list are counted apart. The last two
-rows count the decap within 5 um (Manhattan) of a clock driver or a lane
+by ``make check-decap``, on flow run F38, the release layout. The south
+strip is split at the outer edges of the point banks and the list. Each
+channel of the macro row is named by the macros on its two sides, and the
+rows under the list are counted apart. The last two rows count the decap
+within 5 um (Manhattan) of one of the 3,479 clock drivers or of a lane
 register, which is also counted in its region.
 
 ========================= ======= ==========
 Region                    Cells   Area (um2)
 ========================= ======= ==========
-south strip, west         9,493   1,740.1
-south strip, centre       12,107  2,068.0
-south strip, east         8,231   1,480.3
-west end                  4,797   1,409.7
-lane group 0              3,440   602.3
-lane group 1              3,437   572.3
-X pins (min_b1, bank_x)   1,400   238.4
-load (bank_y, bank_z)     1,087   245.1
-A and list pins           1,309   214.4
-under the list            796     121.5
-lane group 2              3,018   494.8
-lane group 3              3,573   726.0
-east end                  4,298   1,193.7
-all regions               56,986  11,106.5
-near a clock driver       34,416  5,834.2
-near a lane register      33,336  5,814.0
+south strip, west         8,553   1,339.3
+south strip, centre       14,298  2,798.5
+south strip, east         8,464   1,408.3
+west end                  4,041   1,039.3
+lane group 0              3,233   508.1
+lane group 1              2,857   431.2
+X pins (min_b1, bank_x)   1,214   170.6
+load (bank_y, bank_z)     665     120.8
+A and list pins           1,637   280.8
+under the list            958     158.1
+lane group 2              3,178   513.2
+lane group 3              3,375   555.6
+east end                  3,905   988.5
+all regions               56,378  10,312.1
+near a clock driver       44,390  7,580.1
+near a lane register      33,441  5,628.0
 ========================= ======= ==========
 
-The decap takes 761,766 of the 828,210 free sites (11,107 of 12,075 um2), in
-21,786 DECAPx10, 8,080 DECAPx6, 6,401 DECAPx4, 11,234 DECAPx2 and 9,485
-DECAPx1. The pass's detailed route ended with no violation, as it did
-without decap, and its timing is unchanged (setup +11.9 ps at SS, hold
-+11.6 ps at FF, both on the flow's own extraction). Sign-off's placement,
-routing, LVS and DRC checks passed on this layout (``signoff run --only
-routing,lvs`` and ``--only drc,placement``). Its signal wiring has release
-1.1's totals (988,615 um of wire and 1,067,816 vias), and the DRC deck, on 128
-of the 637 windows, found no marker beyond the 62,299 in the rules that stock
-blocks break, the same count as in release 1.1's sign-off run.
+A first trial on release 1.1's layout (commit 388c099) placed 56,986 cells
+(11,107 of its 12,075 um2 of free sites) and left the pass's timing and
+detailed route as they were without decap. On the release layout, sign-off's
+placement, routing, LVS and DRC checks pass with the decap in (sign-off run
+9).
 
 The kit gives its decap cells no Liberty view. Their capacitance is therefore
 not measured, and neither the dynamic drop that they are placed against nor
