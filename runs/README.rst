@@ -46,7 +46,7 @@ F34 list fix     route+ECO +0.1     0        +4.9  0        0   --         `cloc
 F35 list fix     groute    --       --       --    --       --  --         `clock-1.2`_
 F36 list fix     ECO       --       --       --    0        --  --         `clock-1.2`_
 F37 list fix     route+ECO -8.9     -9.8     +8.2  0        0   --         `clock-1.2`_
-F38 list fix     route+ECO XX       XX       XX    0        0   XX         `signoff-9`_
+F38 list fix     route+ECO +3.2     0        +8.1  0        0   17,541     `signoff-9`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -74,7 +74,6 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _release-1.1: release-1.1.rst
 .. _clock-1.2: clock-1.2.rst
 .. _signoff-9: signoff-9.rst
-.. _release-1.2: release-1.2.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -100,5 +99,5 @@ fixed footprint, the spare cells and the decap (`clock-1.2`_). Their WNS,
 TNS and hold are the flow's own timing after the last routed pass, where
 the run got there; their overflow is that of the last global route before
 detailed routing. Sign-off run 9 (`signoff-9`_) rebuilt F38 from a clean
-checkout and the release run of 1.2 (`release-1.2`_) read the same build.
+checkout and failed on the power goal alone.
 

@@ -70,8 +70,9 @@ F36   F35 with repeaters over 90 um only        --       --       --      --    
                                                                                                  balance; stopped
 F37   F33, the builder keeps tree wires within  --       --       --      -3.1 / +7.7   0        setup missed at sign-off
       90 um (``-distance_between_buffers``)
-F38   F33, a repeater in the first routed pass  see      see      see     see           see      release layout
-      on a tree input over 75 ps at SS          below    below    below   below         below
+F38   F33, a repeater in the first routed pass  34.8     38.3     654     +4.7 / +8.9   0        sign-off run 9: every check
+      on a tree input over 75 ps at SS                                                           but power, 112.7 mW against
+                                                                                                 109 mW
 ===== ========================================= ======== ======== ======= ============= ======== ==============================
 
 Setup and hold are sign-off's worst figures at SS and FF; "flow" marks the
