@@ -59,11 +59,13 @@ its supply pins. M9 carries a 1.6 um ``VSS`` and a 1.6 um ``VDD`` strap every
 10 um across the whole height, ``VSS`` from x = 5.36 um and ``VDD`` from
 x = 8.96 um; join the chip's mesh to them on M9.
 
-On the sign-off workload the block draws 104.6 mW at TT, of which 53.1 mW
-are the macros' stated power and Liberty's clock energy, and 11.9 mW the
-clock network (sign-off run 8; release 1.0 drew 121.1 mW). The static drop,
-fed at every M9 strap, is 0.81% (5.68 mV) on ``VDD`` and 0.81% (5.68 mV) on ``VSS`` (sign-off
-run 8), against a limit of 2% per rail. The chip's own drop to
+On the sign-off workload release 1.1 draws 104.6 mW at TT (sign-off run 8),
+and the release 1.2 candidate 112.7 mW, of which 53.6 mW are the macros'
+stated power and Liberty's clock energy and 17.2 mW the clock network
+(sign-off run 9). The candidate misses the 109 mW goal, so plan the chip's
+budget on release 1.1's figure until release 1.2 is signed off. The static
+drop of the candidate, fed at every M9 strap, is 0.73% (5.11 mV) on each
+rail (sign-off run 9), against a limit of 2% per rail. The chip's own drop to
 the M9 straps comes on top, so keep it within what is left of the 2%. The
 macros' power figures are estimates.
 
@@ -235,11 +237,13 @@ untimed in the shift mode. Time the shift mode with the ``when`` condition
 removed from the clock gates' arcs, as the build does for its own checks.
 
 On the layout of flow run F20 (release 1.1) the mean arrival of ``clk`` at
-the registers is 560 ps at SS, 423 ps at TT and 346 ps at FF
-(sign-off run 8), against 524, 394 and 320 ps in release 1.0. The clock gates
-now drive groups of up to 32 registers through one buffer each, so a top
-level that balances its own tree against the block's should take these
-figures and the hand-off constraints of release 1.1.
+the registers is 560 ps at SS, 423 ps at TT and 346 ps at FF (sign-off run
+8), against 524, 394 and 320 ps in release 1.0. The release 1.2 candidate
+(flow run F38, sign-off run 9) reads 654, 492 and 399 ps, because the taps
+are now aligned to the slowest tap's tree; its registers lie within 34.8 ps
+of each other at SS. A top level that balances its own tree against the
+block's takes the figures and hand-off constraints of the release that it
+places.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -306,10 +310,12 @@ Known weaknesses
 
 The README lists the block's known weaknesses. Those that concern the chip:
 
-* Setup at SS is met by 10.8 ps (sign-off run 8), so the input budgets
-  have little reserve at the block.
-* Hold at FF is met by 11.1 ps inside the block (sign-off run 8); flat
-  timing at the top may read a few ps less.
-* Release 1.1's die is 483.84 x 120.96 um, smaller than release 1.0's
-  492.48 x 123.12 um, so its LEF replaces release 1.0's in the floorplan.
+* Setup at SS is met by 10.8 ps in release 1.1 (sign-off run 8) and by
+  4.7 ps in the release 1.2 candidate (sign-off run 9), so the input budgets
+  have little reserve at the block; the output stream's ``out_ready`` input
+  keeps 5.4 ps.
+* Hold at FF is met by 11.1 ps and 8.9 ps inside the block (sign-off runs 8
+  and 9); flat timing at the top may read a few ps less.
+* The footprint of release 1.1 and 1.2 differs from release 1.0's (Outline
+  and pins), so their LEF replaces release 1.0's in the floorplan.
 * The static drop figures rest on the macros' stated power.
