@@ -256,6 +256,16 @@ to 12 ps apart from sign-off (flow run F21), and the flow now sets them.
 Shift hold at FF is read from sign-off on every run, because the balance
 moves the taps ahead of the shift pass.
 
+On flow run F38 (sign-off run 9) the skew reads 34.8, 27.6 and 26.8 ps at
+SS, TT and FF, the worst register clock pin 38.3 ps at TT, and the worst
+tree pin 70.3 ps at SS, with setup +4.7 ps and hold +8.9 ps in both modes.
+The cost is power: the 60 um groups need 1,540 gates where release 1.1 had
+891, and the tap trees that drive the gates' clock pins grew from 407 to 906
+buffers, so the clock network draws 17.2 mW against 11.9 mW, and the block
+112.7 mW against the goal of 109 mW. Groups of up to 80 um (flow run F39)
+are the next step; they keep the register slew within the 50 ps that the
+block holds only if the drivers of the widest groups still meet it.
+
 
 Clock slew limit
 ^^^^^^^^^^^^^^^^
