@@ -263,8 +263,9 @@ The cost is power: the 60 um groups need 1,540 gates where release 1.1 had
 891, and the tap trees that drive the gates' clock pins grew from 407 to 906
 buffers, so the clock network draws 17.2 mW against 11.9 mW, and the block
 112.7 mW against the goal of 109 mW. Groups of up to 80 um (flow run F39)
-are the next step; they keep the register slew within the 50 ps that the
-block holds only if the drivers of the widest groups still meet it.
+read 108.95 mW and 44.9 ps of register slew, but 51.8 ps of skew at SS and
+-3.0 ps of setup, so the groups stay at 60 um until a layout meets all of
+these together.
 
 
 Clock slew limit

@@ -73,6 +73,9 @@ F37   F33, the builder keeps tree wires within  --       --       --      -3.1 /
 F38   F33, a repeater in the first routed pass  34.8     38.3     654     +4.7 / +8.9   0        sign-off run 9: every check
       on a tree input over 75 ps at SS                                                           but power, 112.7 mW against
                                                                                                  109 mW
+F39   F38 with gate groups of up to 80 um       51.8     44.9     605     -3.0 / +8.9   0        power 108.95 mW, but skew
+      (1,191 gates)                                                                              and setup missed; not
+                                                                                                 committed
 ===== ========================================= ======== ======== ======= ============= ======== ==============================
 
 Setup and hold are sign-off's worst figures at SS and FF; "flow" marks the
@@ -111,3 +114,15 @@ Not checked
 
 F22, F25, F27, F29, F30 and F31 were not read by sign-off's clock figures;
 F21 to F31 were not read by sign-off's power check.
+
+Power
+-----
+
+Sign-off run 9 read 112.7 mW on F38 against the goal of 109 mW: the 60 um
+groups took the gates from 891 to 1,540 and the tap trees from 407 to 906
+buffers (``signoff-9.rst``). F39 cut the groups at 80 um instead (1,191
+gates) and read 108.95 mW in sign-off's power check, with the register clock
+slew at 44.9 ps at TT, but its skew at SS rose to 51.8 ps and ``out_ready``
+missed setup by 3.0 ps, so the change was not committed. A layout that
+meets the power goal, the 50 ps bars and zero setup together is still open.
+

@@ -63,7 +63,8 @@ Cause: the 60 um gate groups took the gates from 891 to 1,540, and the tap
 trees that drive their clock pins every cycle from 407 to 906 buffers. The
 100 spare flip-flops add 0.1 mW, the data logic 1.8 mW (repair and hold
 buffers of the new layout). The power goal is not a margin bar that may go
-back, so release 1.2 is not signed off on this run. The next run cuts the
-gate groups at 80 um (``runs/clock-1.2.rst``).
+back, so release 1.2 is not signed off on this run. Flow run F39 cut the
+gate groups at 80 um and read 108.95 mW, but 51.8 ps of skew at SS and
+-3.0 ps of setup (``runs/clock-1.2.rst``).
 
 What went unchecked: the drc deck ran on 128 of the die's 637 windows.
