@@ -85,11 +85,11 @@ R13   high     a spare flop under dont_touch stops the      spare gates and ties
 R14   high     a tap or gated driver change after the       the balance and the trim of the taps run in    sign-off hold in shift mode at
                shift hold pass left a ring-to-core path at  the first two routed passes, ahead of the      FF on every release 1.2
                -1.9 ps at FF (flow run F12)                 shift pass; nothing after it changes the tree  layout (``runs/clock-1.2.rst``)
-R15   medium   estimated clock slew at TT reads 0.7 to 0.8  screening aims come from the measured ratios;  SIGNOFF PASS with the
-               of the routed figure, and with sign-off's    the margins stand in the sign-off              tightened configuration on the
-               limits at 60 ps and zero slack a layout with configuration (``clock_slew_ps`` 50, goals on  release layout
-               58 ps of skew passes                         setup and hold) and in the own skew check at
-                                                            50 ps, each naming the specification's figure
+R15   medium   estimated clock slew at TT reads 0.7 to 0.8  screening aims come from the measured ratios;  skew, slew and hold met with
+               of the routed figure, and with sign-off's    the margins stand in the sign-off              the tightened
+               limits at 60 ps and zero slack a layout with configuration (``clock_slew_ps`` 50, goals on  configuration on sign-off run
+               58 ps of skew passes                         setup and hold) and in the own skew check at   9; the setup goal went back to
+                                                            50 ps, each naming the specification's figure  zero after three attempts
 R16   medium   a spare reach measured from every row site   the reach is measured from the function's      own ``spares`` check's reach
                forces clusters into the 16 um pin channels, registers (50 um), and a cluster may stand at  table on the release layout;
                which the load stream's buffers and the      a channel's mouth; the plan lists the          global routing with no edge
