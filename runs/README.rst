@@ -48,6 +48,7 @@ F36 list fix     ECO       --       --       --    0        --  --         `cloc
 F37 list fix     route+ECO -8.9     -9.8     +8.2  0        0   --         `clock-1.2`_
 F38 list fix     route+ECO +3.2     0        +8.1  0        0   17,541     `signoff-9`_
 F39 list fix     route+ECO +0.8     0        +10.6 0        0   --         `clock-1.2`_
+F40 list fix     route+ECO -10.7    -10.7    +5.4  0        0   --         `clock-1.2`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -95,7 +96,7 @@ clock pins. Sign-off run 8 (`signoff-8`_) rebuilt F20 and passed; the release
 run of 1.1 (`release-1.1`_) read the same build. The area of F14 and F20 is
 the sign-off run's cell area.
 
-Runs F21 to F39 rebuilt the clock balance for release 1.2 and took in the
+Runs F21 to F40 rebuilt the clock balance for release 1.2 and took in the
 fixed footprint, the spare cells and the decap (`clock-1.2`_). Their WNS,
 TNS and hold are the flow's own timing after the last routed pass, where
 the run got there; their overflow is that of the last global route before

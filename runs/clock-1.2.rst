@@ -76,6 +76,8 @@ F38   F33, a repeater in the first routed pass  34.8     38.3     654     +4.7 /
 F39   F38 with gate groups of up to 80 um       51.8     44.9     605     -3.0 / +8.9   0        power 108.95 mW, but skew
       (1,191 gates)                                                                              and setup missed; not
                                                                                                  committed
+F40   F38 with gate groups of up to 70 um       35.0     --       --      +3.0 / +5.8   0        power 112.0 mW; not
+      (1,354 gates)                                                                              committed
 ===== ========================================= ======== ======== ======= ============= ======== ==============================
 
 Setup and hold are sign-off's worst figures at SS and FF; "flow" marks the
@@ -123,6 +125,9 @@ groups took the gates from 891 to 1,540 and the tap trees from 407 to 906
 buffers (``signoff-9.rst``). F39 cut the groups at 80 um instead (1,191
 gates) and read 108.95 mW in sign-off's power check, with the register clock
 slew at 44.9 ps at TT, but its skew at SS rose to 51.8 ps and ``out_ready``
-missed setup by 3.0 ps, so the change was not committed. A layout that
-meets the power goal, the 50 ps bars and zero setup together is still open.
+missed setup by 3.0 ps, so the change was not committed. F40, at 70 um
+(1,354 gates), kept the skew at 35.0 ps but read 112.0 mW, so the power
+does not fall in step with the gate count; its cause between 70 and 80 um
+was not traced. A layout that meets the power goal, the 50 ps bars and zero
+setup together is still open.
 
