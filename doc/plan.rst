@@ -568,7 +568,7 @@ Every cluster holds the same kit of 34 cells, in RVT like most of the
 function's cells, at the drives that synthesis uses most (x1 and x2, and x4
 for the buffer).
 
-========== ======================= ======= =======================================
+========== ======================= ======= ==============================================
 Kind       Cell                    A kit   Typical fix
 ========== ======================= ======= ==============================================
 inverter   ``INVx2_ASAP7_75t_R``   6       polarity of an enable or a select, mux with an AOI22
@@ -588,8 +588,9 @@ flop       ``SDFHx1_ASAP7_75t_R``  4       a state bit, a sticky flag, one more 
 The design is mostly datapath with enables and selects, so most ECOs of it
 change an enable, a select or a compare term. The AOI22 is in the kit because
 the argmax tree's 44-bit selects and the FIFO's read multiplexer are 2:1
-and 4:1 selects, which an AOI22 and an inverter rebuild in one stage. The flop is the scan flop that the scan stage puts in for every
-register, in the threshold of most of them.
+and 4:1 selects, which an AOI22 and an inverter rebuild in one stage. The
+flop is the scan flop that the scan stage puts in for every register, in the
+threshold of most of them.
 
 Pins
 ~~~~
