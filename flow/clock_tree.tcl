@@ -15,11 +15,13 @@ set tree_skew 40
 set tap_delay_cell BUFx4_ASAP7_75t_L
 set tap_step 25.0
 set gate_group 32
-set group_reach 60.0
+set group_reach 100.0
+set buffer_reach 60.0
+set split_reach 80.0
 set gate_fanout 16
 set gate_reach 40.0
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set gate_slew_aim 45.0
+set gate_slew_aim 55.0
 set hold_margin 10
 
 # Centre of an instance or a port, in um
@@ -181,8 +183,11 @@ proc enable_source {net} {
 }
 
 # Cut a set of register clock pins by place into groups that one gate can drive
-proc split_loads {loads} {
+proc split_loads {loads {reach ""}} {
     global gate_group group_reach
+    if {$reach eq ""} {
+        set reach $group_reach
+    }
     set x_min 1e9
     set x_max -1e9
     set y_min 1e9
@@ -197,24 +202,27 @@ proc split_loads {loads} {
         set y_max [expr {max($y_max, $y)}]
     }
     set count [llength $loads]
-    if {$count <= $gate_group && $x_max - $x_min + $y_max - $y_min <= $group_reach} {
+    if {$count <= $gate_group && $x_max - $x_min + $y_max - $y_min <= $reach} {
         return [list $loads]
     }
     set groups [expr {max(2, int(ceil(double($count) / $gate_group)))}]
     set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 1 : 2}]
     set sorted [lmap place [lsort -real -index $axis $places] {lindex $place 0}]
     set first [expr {max(1, min($count - 1, int(round($count * floor($groups / 2.0) / $groups))))}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]]] [split_loads [lrange $sorted $first end]]]
+    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $reach] \
+        [split_loads [lrange $sorted $first end] $reach]]
 }
 
 # Regroup the registers of each enable by place
 # Synthesis cuts the registers of one enable into gates of at most 32 in netlist order, so the
 # registers of one gate can lie far apart. The gates of one enable are equal, so their registers
-# are cut again by place, into groups of at most 32 that span at most 60 um. On flow run F20,
-# with groups of up to 100 um, every gated driver whose registers read over 50 ps of clock slew at
-# TT spanned 78 to 98 um, however large its buffer. Each group takes one
-# of the gates, or a copy where there are more groups than gates, and spare gates go. Every gate
-# costs a clock pin of 2.3 fF on the tap tree and a latch that runs every cycle.
+# are cut again by place, into groups of at most 32 that span at most 100 um. Each group takes
+# one of the gates, or a copy where there are more groups than gates, and spare gates go. Every
+# gate costs a clock pin of 2.3 fF on the tap tree and a latch that runs every cycle, and a gate
+# whose branch is faster than the rest gets a delay buffer ahead of it that runs every cycle too:
+# groups of up to 60 um (flow run F38) took the gates from 891 to 1,540 and the tap trees from 407
+# to 906 buffers, and the block from 104.6 to 112.7 mW. The slow edges of wide groups are met
+# behind the gate instead, below.
 set enables {}
 foreach iterm $core_sinks {
     set gate [$iterm getInst]
@@ -303,13 +311,18 @@ foreach inst $trunk_cells {
 # Gated clocks of both domains
 # A gate with up to 16 registers close together drives them itself. A larger or wider group gets
 # one buffer at its centre behind a small gate, because the gate's clock pin and latch run every
-# cycle while the buffer runs only when the gate is open. Each driver is sized to its load once
-# the tree stands. The macros' gated nets, whose clock pins take 25 fF, get a tree of their own
-# from the builder.
+# cycle while the buffer runs only when the gate is open. A group that spans over 80 um gets one
+# buffer for each part of it within 60 um, all behind its one gate: on flow run F20 every gated
+# driver whose registers read over 50 ps of clock slew at TT spanned 78 to 98 um, however large
+# its buffer. The few drivers that still read over 58 ps at SS on the routed wires are split by
+# the routed passes. Cutting at 70 um instead (flow run F51) left the skew and setup worse. Each
+# driver is sized to its load once the tree stands. The macros' gated nets, whose clock pins take
+# 25 fF, get a tree of their own from the builder.
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set gated_nets {}
 set drivers {}
 set buffered 0
+set shared_gates {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] eq "NULL"} continue
     set net [[$inst findITerm GCLK] getNet]
@@ -329,16 +342,46 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster [lindex $gate_sizes 0]]
     $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
     $inst setPlacementStatus PLACED
+    set parts [list {}]
+    if {$reach > $split_reach} {
+        set parts [split_loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }] $buffer_reach]
+    }
     if {$loads <= $gate_fanout && $reach <= $gate_reach} {
         lappend drivers [list $inst GCLK $gate_sizes]
-    } else {
+    } elseif {[llength $parts] == 1} {
         set name "[$inst getName]_drive"
         set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 0] -net [$net getName] \
             -location [list $x $y] -buffer_name $name -net_name "${name}_net"]
         lappend drivers [list [$block findInst [get_full_name $buffer]] Y $buffer_sizes]
         incr buffered
+    } else {
+        set index 0
+        foreach part $parts {
+            set pins [lmap iterm $part {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $part {
+                lassign [centre_of [$iterm getInst]] part_x part_y
+                set sum_x [expr {$sum_x + $part_x}]
+                set sum_y [expr {$sum_y + $part_y}]
+            }
+            set name "[$inst getName]_drive[expr {$index > 0 ? $index : ""}]"
+            set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 0] -load_pins $pins \
+                -location [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]] \
+                -buffer_name $name -net_name "${name}_net"]
+            lappend drivers [list [$block findInst [get_full_name $buffer]] Y $buffer_sizes]
+            incr buffered
+            incr index
+        }
+        lappend drivers [list $inst GCLK $gate_sizes]
+        dict set shared_gates [$inst getName] [llength $parts]
     }
 }
+puts "clock tree: [dict size $shared_gates] gates drive [tcl::mathop::+ 0 {*}[dict values $shared_gates]] buffers, one for each part of their registers within $buffer_reach um"
+
 detailed_placement
 
 # Gates back beside their buffers
@@ -358,6 +401,7 @@ foreach driver $drivers {
     lassign $driver inst pin
     if {$pin ne "Y"} continue
     lassign [gate_distance $inst] gate distance
+    if {[dict exists $shared_gates [$gate getName]]} continue
     if {$distance > 10.0} {
         $gate setLocation {*}[$inst getLocation]
         incr moved_gates
@@ -369,7 +413,7 @@ if {$moved_gates > 0} {
 set farthest 0.0
 foreach driver $drivers {
     lassign $driver inst pin
-    if {$pin eq "Y"} {
+    if {$pin eq "Y" && ![dict exists $shared_gates [[lindex [gate_distance $inst] 0] getName]]} {
         set farthest [expr {max($farthest, [lindex [gate_distance $inst] 1])}]
     }
 }
@@ -393,9 +437,9 @@ puts "clock tree: [llength $gated_nets] gated clock nets get a tree"
 # that way, kept most buffers at the smallest size, and 2,937 register clock pins read over the
 # 60 ps at TT that sign-off allows. A clock of its own at every gate's clock pin, with the slew
 # of a tap tree's leaf, times each gated net alone before the taps are built, so that the builder
-# balances the taps with the final drivers. Estimated wires read 0.7 to 0.8 times the routed slew
-# at TT, and TT reads about 0.71 times SS, so the aim of 45 ps at SS gives about 40 to 46 ps
-# routed at TT, under the 50 ps that the register clock pins are held to.
+# balances the taps with the final drivers. The aim is 55 ps at SS on estimated wires, as in
+# release 1.1: an aim of 45 ps (flow run F38) sized the drivers up and cost power, and the routed
+# passes size up or split the few drivers whose registers then read over 58 ps at SS.
 set gate_pins {}
 foreach driver $drivers {
     lassign $driver inst pin
@@ -405,7 +449,7 @@ foreach driver $drivers {
     }
     lappend gate_pins "[$inst getName]/CLK"
 }
-create_clock -name gate_sizing -period 727 [get_pins $gate_pins]
+create_clock -name gate_sizing -period 727 [get_pins [lsort -unique $gate_pins]]
 set_clock_transition 40 [get_clocks gate_sizing]
 set_propagated_clock [get_clocks gate_sizing]
 estimate_parasitics -placement

@@ -193,7 +193,12 @@ if {$balance_clocks} {
         set far [lrange [lsort -real -index $axis $places] [expr {[llength $places] / 2}] end]
         set gate [[[$inst findITerm A] getNet] getFirstOutput]
         [$gate getInst] swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+        # A driver that the first pass split and the trim pass finds slow again takes another
+        # buffer under a name of its own: flow run F45 stopped on the name of the first.
         set name "[$inst getName]_split"
+        for {set copy 2} {[$block findInst $name] ne "NULL"} {incr copy} {
+            set name "[$inst getName]_split$copy"
+        }
         set buffer [odb::dbInst_create $block [$inst getMaster] $name]
         [$buffer findITerm A] connect [[$inst findITerm A] getNet]
         set net [odb::dbNet_create $block "${name}_net"]
@@ -516,7 +521,7 @@ if {$balance_clocks} {
     foreach inst [$block getInsts] {
         set output [$inst findITerm GCLK]
         if {$output eq "NULL"} {
-            if {![regexp {_drive\d*(_split)?$} [$inst getName]]} continue
+            if {![regexp {_drive\d*(_split\d*)?$} [$inst getName]]} continue
             set output [$inst findITerm Y]
         }
         set net [$output getNet]
@@ -671,6 +676,10 @@ if {$balance_clocks} {
         if {![regexp {^(clockgate|clkbuf|clock_)} $name]} continue
         lassign [dict get $cells_before $name] old_master old_location
         if {$old_master eq [[$inst getMaster] getName]} continue
+        # A gate that now drives a split pair keeps its ICGx8DC wherever the legalizer put it. On
+        # flow run F47, 30 such gates went back to ICGx2, and their registers came last, up to
+        # 43 ps after the median at SS.
+        if {[[$inst getMaster] getName] eq "ICGx8DC_ASAP7_75t_L"} continue
         lassign $old_location old_x old_y
         lassign [$inst getLocation] x y
         if {abs($x - $old_x) + abs($y - $old_y) > 5 * $dbu} {

@@ -46,5 +46,33 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
+# Pins fixed again, each at its shape in the footprint table
+# The floorplan left the pins of the ring, load and stream ports free to float in the first
+# placement. No step moves a pin, and this checks it before the pins are fixed again.
+set table [open [file join [file dirname [info script]] footprint.txt]]
+set pin_shapes {}
+while {[gets $table line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "pin"} {
+        dict set pin_shapes [lindex $words 1] [lrange $words 4 8]
+    }
+}
+close $table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lassign [dict get $pin_shapes [$bterm getName]] layer x0 y0 x1 y1
+    set expected [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[[$box getTechLayer] getName] ne $layer || $found ne $expected} {
+                error "placement: pin [$bterm getName] moved to $found on [[$box getTechLayer] getName]"
+            }
+        }
+        $bpin setPlacementStatus FIRM
+    }
+}
+puts "placement: every signal pin at its footprint shape, and fixed"
+
 write_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)

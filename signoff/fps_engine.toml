@@ -8,14 +8,11 @@ patience = 3
 [limits]
 clock_slew_ps = 50
 
-# Hold at least 5 ps at FF in every mode (the specification asks for zero slack). Setup is held
-# to the specification's zero: a margin of 10 ps at SS was missed after three attempts (flow runs
-# F28, F29 and F31, best +3.4 ps), because the larger insertion delay of the balanced tree adds
-# OCV on paths between taps and hold buffers stand on the lane minimum path (the README and the
-# design review give the runs).
+# Setup at least 10 ps at SS and hold at least 5 ps at FF in every mode (the specification asks
+# for zero slack).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0
+min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
