@@ -47,12 +47,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Arrival of the rising clock edge at the register nearest the mean clock arrival of the final
 # layout, early and late, in ps. Set timing_corner to SS, TT or FF before reading this file.
 array set clock_arrival {
-    SS,clk {608.625 699.288}
-    SS,ring_clk {536.235 607.550}
-    TT,clk {458.767 524.505}
-    TT,ring_clk {397.861 449.690}
-    FF,clk {372.128 425.709}
-    FF,ring_clk {315.466 355.600}
+    SS,clk {544.632 626.769}
+    SS,ring_clk {475.333 539.242}
+    TT,clk {409.248 470.152}
+    TT,ring_clk {350.854 397.726}
+    FF,clk {333.315 380.350}
+    FF,ring_clk {277.113 313.208}
 }
 if {![info exists ::timing_corner] || ![info exists clock_arrival($::timing_corner,clk)]} {
     error "fps_engine constraints: set timing_corner to SS, TT or FF before reading them"
