@@ -90,6 +90,8 @@ R15   medium   estimated clock slew at TT reads 0.7 to 0.8  screening aims come 
                limits at 60 ps and zero slack a layout with configuration (``clock_slew_ps`` 50, goals on  configuration on sign-off run
                58 ps of skew passes                         setup and hold) and in the own skew check at   9; the setup goal went back to
                                                             50 ps, each naming the specification's figure  zero after three attempts
+                                                                                                           on F28 to F31 and came back
+                                                                                                           at +10 ps with F52
 R16   medium   a spare reach measured from every row site   the reach is measured from the function's      own ``spares`` check's reach
                forces clusters into the 16 um pin channels, registers (50 um), and a cluster may stand at  table on the release layout;
                which the load stream's buffers and the      a channel's mouth; the plan lists the          global routing with no edge
@@ -111,8 +113,15 @@ committed footprint table                       pins with its netlist           
 a tap                                           every register
 decap in the free sites of the last routed      R12                                             own ``decap`` check, sign-off
 pass                                                                                            routing and drc
-gated groups cut at 60 um, drivers sized to     every driver whose registers read over 50 ps    sign-off register clock slew
-45 ps at SS                                     at TT spanned 78 to 98 um (flow run F20)        at TT
+stream pins float in the first placement and    with every pin fixed the same netlist placed    the placement's pin check
+are fixed again after it                        with 17% more wire (F38 against F42)            against the footprint table;
+                                                                                                own ``footprint`` check
+gated groups of up to 100 um, drivers sized to  groups of 60 um and a 45 ps aim (F38) took the  sign-off power and register
+55 ps at SS, as in release 1.1; a group over    block to 112.7 mW; every driver over 50 ps at   clock slew at TT
+80 um gets one buffer for each 60 um part       TT spanned 78 to 98 um (F20)
+a split driver's second buffer takes a name of  the trim pass stopped on the name of the first  own skew check; sign-off
+its own; a gate of a split pair keeps its       (F45); split gates taken back to ICGx2 came up  register clock slew at TT
+ICGx8DC where the legalizer moved it            to 43 ps late (F47)
 balance ahead of the shift pass, then a trim    R14; tap buffers resized in place moved taps    own skew check; sign-off shift
 pass; taps aligned by chains of delay buffers   9 to 35 ps when their nets were routed again    hold at FF
 gated and leaf drivers sized one timed step at  outliers of 10 to 20 ps within a tap            own skew check
@@ -120,8 +129,8 @@ a time; a size taken back where the legalizer
 moved the cell over 5 um
 cut resistances in the flow's extraction, and   taps read 12 ps apart from sign-off (F21)       own skew check on sign-off's
 the balance on sign-off's extraction                                                            parasitics
-repeaters on tree wires over 60 um at the       a 92 um tree wire read 85 ps at SS (F33)        own clock slew check
-clock tree stage
+a repeater on a tree input over 75 ps at SS in  a 101 um tree wire read 85 ps at SS (F33)       own clock slew check
+the first routed pass
 global route adjustments of M2 0.10, M3 0.25,   edges a track over at the load channel's mouth  the global route stage's
 M4 0 and up to ten reroutes                     and at a strap column (F21 to F25)              overflow count
 hold buffers on setup-critical paths removed    rows of them at one endpoint (F28)              sign-off setup and hold

@@ -189,18 +189,22 @@ Before the leaves are built, the registers of each enable are regrouped by
 place. Synthesis cuts an enable's registers into gates in netlist order, so
 one gate's registers can lie far apart. The clock tree stage cuts them again,
 at the median of the longer extent, into groups of at most 32 registers that
-span at most 60 um, and puts one gate at the centre of each group (the
+span at most 100 um, and puts one gate at the centre of each group (the
 synthesized gates, with copies where an enable needs more). A group of up to
 16 registers within 40 um is driven by its gate (ICGx2 to ICGx5). A larger
-group gets one buffer at its centre (BUFx4 to BUFx16f) behind an ICGx2.
-Each driver is sized up until the slew at its registers is at most 45 ps at
-SS, timed on a clock of its own at the gates' clock pins before the taps are
-built, so that the builder balances the taps with the final drivers.
+group gets one buffer at its centre (BUFx4 to BUFx16f) behind an ICGx2, and
+a group that spans over 80 um gets one buffer for each part of it within
+60 um, all behind its one gate, which is then sized too. Each driver is
+sized up until the slew at its registers is at most 55 ps at SS, timed on a
+clock of its own at the gates' clock pins before the taps are built, so that
+the builder balances the taps with the final drivers.
 
 The routed tree is balanced in the first two routed repair passes, on
 parasitics extracted as sign-off extracts them. A gated driver whose
 registers read over 58 ps at SS is sized up, or at the largest size gets a
-second buffer for the far half of its registers and an ICGx8DC as its gate.
+second buffer for the far half of its registers and an ICGx8DC as its gate,
+in both passes. The ICGx8DC stays where the legalizer puts it, since an
+ICGx2 behind a split pair brings its registers late.
 The eight taps are then aligned, by delay buffers ahead of each tap's buffer
 (about 26 ps each) and by the size of the tap's buffer (0 to 20 ps, measured
 on every tap at every size). The leaf buffers and the gated drivers whose
@@ -239,33 +243,45 @@ causes stood out:
   78 to 98 um. Those registers sit at the end of a long leaf wire, which a
   larger buffer does not speed up.
 
-The changes are the 60 um group span (which takes the gates from 878 to
-about 1,300, at about 1.6 uW each), the 45 ps sizing aim, the alignment of
-the taps by buffer size, and the step-by-step sizing of the drivers at the
+The first changes were the 60 um group span (which took the gates from 878
+to about 1,300, at about 1.6 uW each), the 45 ps sizing aim, the alignment
+of the taps by buffer size, and the step-by-step sizing of the drivers at the
 ends of the spread. From the F20 arrivals, taps aligned to within 5 ps and
 the outermost 0.2% of registers moved inwards give about 33 ps of skew at
-SS, and the shorter groups about 45 ps of slew at TT at worst.
+SS, and the shorter groups about 45 ps of slew at TT at worst. The power
+that the shorter groups cost (below) brought release 1.1's 100 um groups and
+55 ps aim back, with the wide groups split behind their gates instead.
 
 Screening uses the measured ratios, not the bars. The estimated wires read
 0.7 to 0.8 times the routed slew at TT, and TT reads about 0.71 times SS,
-so the clock tree stage aims at 45 ps at SS on estimated wires (40 to 46 ps
-routed at TT). Skew is judged on the routed wires, on the balance's own
+so the clock tree stage aimed at 45 ps at SS on estimated wires (40 to 46 ps
+routed at TT). At the 55 ps aim of F52, which costs less power, the routed
+passes size up or split the drivers whose registers read over 58 ps at SS on
+sign-off's extraction (about 45 ps at TT). Skew is judged on the routed wires, on the balance's own
 figure, which uses sign-off's extraction, with an aim of 40 ps; the
 flow's own extraction, without the kit's cut resistances, read the taps up
 to 12 ps apart from sign-off (flow run F21), and the flow now sets them.
 Shift hold at FF is read from sign-off on every run, because the balance
 moves the taps ahead of the shift pass.
 
-On flow run F38 (sign-off run 9) the skew reads 34.8, 27.6 and 26.8 ps at
+On flow run F38 (sign-off run 9) the skew read 34.8, 27.6 and 26.8 ps at
 SS, TT and FF, the worst register clock pin 38.3 ps at TT, and the worst
 tree pin 70.3 ps at SS, with setup +4.7 ps and hold +8.9 ps in both modes.
-The cost is power: the 60 um groups need 1,540 gates where release 1.1 had
-891, and the tap trees that drive the gates' clock pins grew from 407 to 906
-buffers, so the clock network draws 17.2 mW against 11.9 mW, and the block
-112.7 mW against the goal of 109 mW. Groups of up to 80 um (flow run F39)
-read 108.95 mW and 44.9 ps of register slew, but 51.8 ps of skew at SS and
--3.0 ps of setup, so the groups stay at 60 um until a layout meets all of
-these together.
+The cost was power: the 60 um groups needed 1,540 gates where release 1.1
+had 891, the tree builder put a buffer that runs every cycle ahead of 312
+gates whose short branches came early, and the tap trees grew from 407 to
+906 buffers, so the clock network drew 17.2 mW against 11.9 mW and the block
+112.7 mW against the goal of 109 mW. The placement added to it: with every
+pin fixed, the same netlist was placed with 17% more wire (Pins, under
+Floorplan).
+
+Flow run F52 places with the stream pins floating in the first placement
+and gates the clock with release 1.1's 100 um groups and 55 ps aim, a group
+over 80 um split behind its gate at the clock tree stage and the last slow
+drivers split by the routed passes. Its partial sign-off read 104.2 mW,
+42.5, 37.1 and 34.6 ps of skew at SS, TT and FF, 47.0 ps on the worst
+register clock pin at TT, setup +19.0 ps and hold +9.4 ps
+(``runs/clock-1.2.rst`` gives F41 to F52).
 
 
 Clock slew limit
@@ -448,6 +464,15 @@ and rectangle, with no pin optimization: 24 pins on M4 on the west edge and
 324 on M5 on the north and south edges, each 0.024 um wide and 0.084 um
 deep. The table keeps the map that release 1.1's pin placer chose within the
 regions below.
+
+The first global placement places the scan flops for the stitching, and
+lets pins that are not fixed float along their edge. The floorplan therefore
+leaves the ring, load-stream and output-stream pins unfixed within the
+regions below, as release 1.1's pin placer left them, with ``clk`` and the
+scan pins fixed; placement checks every pin against the footprint table and
+fixes it again. With every pin fixed (flow run F38), the same netlist was
+placed with 1,078 mm of wire (HPWL) against release 1.1's 922 mm; with the
+pins floating so (flow run F42) it was 922 mm again.
 
 ``clk`` sits at the middle of the west edge, with the resets, the ring ports,
 ``scan_en`` and ``scan_mode``. The load stream sits on the north edge

@@ -1,5 +1,5 @@
-Clock margin runs: F21 to F32
-=============================
+Clock margin and power runs: F21 to F52
+=======================================
 
 These runs rebuilt the balance of the clock tree for release 1.2, so that
 skew at SS and the register clock slew at TT stay within 50 ps, against
@@ -78,12 +78,44 @@ F39   F38 with gate groups of up to 80 um       51.8     44.9     605     -3.0 /
                                                                                                  committed
 F40   F38 with gate groups of up to 70 um       35.0     --       --      +3.0 / +5.8   0        power 112.0 mW; not
       (1,354 gates)                                                                              committed
+F41   F38 with groups of up to 100 um, one      --       --       --      flow -20.1    0        gated drivers 53.8 ps apart
+      buffer for each 60 um part of a wider                                                      in the first routed pass;
+      group, a buffer behind every gate                                                          not read by sign-off
+F42   F38, stream pins floating in the first    52.0 fl  --       --      -10.9 / +11.3 0        107.7 mW; HPWL 922 mm
+      placement                                                                                  against 1,078 mm
+F43   F42, a buffer behind every gate           --       --       --      flow -30.6    0        not read by sign-off
+F44   F42 with groups of up to 80 um            51.7 fl  --       --      flow -2.1     0        not read by sign-off
+F45   F42 with release 1.1's groups (100 um,    --       --       --      --            0        stopped in the trim pass: a
+      aim 55 ps)                                                                                 second split took the name of
+                                                                                                 the first
+F46   F45, a unique name for each split         87.3 fl  --       --      +13.9 / +9.2  0        106.1 mW; the trim pass split
+                                                                                                 11 drivers
+F47   F46, no split in the trim pass            71.6 fl  --       --      flow +10.1    0        30 split gates taken back to
+                                                                                                 ICGx2, their registers last
+F48   F47, a gate of a split pair keeps its     46.0     64.0     --      +12.7 / +8.3  0        106.3 mW; 46 register clock
+      ICGx8DC                                                                                    pins over 50 ps at TT
+F49   F48, groups over 80 um get one buffer for 45.0     66.6     --      +13.3 / +9.3  0        8 register clock pins over
+      each 60 um part at the clock tree stage                                                    50 ps, behind 3 drivers left
+                                                                                                 at the largest size
+F50   F48, splits in the trim pass again        --       64.8     --      flow +11.8    0        24 register clock pins over
+                                                                                                 50 ps
+F51   F49 with parts from 70 um                 --       --       --      -3.3 / --     0        ``out_ready`` missed setup
+F52   F49, splits in the trim pass again        42.5     47.0     --      +19.0 / +9.4  0        104.2 mW; every bar met;
+                                                                                                 release 1.2 candidate
 ===== ========================================= ======== ======== ======= ============= ======== ==============================
 
 Setup and hold are sign-off's worst figures at SS and FF; "flow" marks the
 flow's own timing. The overflow is that of the last global route before
-detailed routing. F32 to F34 report the own skew check at SS (sign-off's
-parasitics) in the skew column.
+detailed routing. F32 to F34 and F48 to F52 report the own skew check at SS
+(sign-off's parasitics) in the skew column, and "fl" marks the same check on
+the flow's own final parasitics. From F48 on the slew column is the worst
+register clock pin at TT on sign-off's TT parasitics, read by a timing
+script outside the repository (the own clock slew check reads every tree
+pin, gates included, not the registers alone). F41 to F52
+ran their routed passes at 8 threads; the clock tree stage of F42, F44 and
+F45 to F48 ran at 7, and every placement from F42 on is the one of F42
+(8 threads). Setup, hold and power of F42 and F46 to F52 come from
+``signoff run --only parasitics,slack,power`` (F48 also electrical).
 
 Findings
 --------
@@ -115,7 +147,15 @@ Not checked
 -----------
 
 F22, F25, F27, F29, F30 and F31 were not read by sign-off's clock figures;
-F21 to F31 were not read by sign-off's power check.
+F21 to F31 were not read by sign-off's power check. F41, F43, F44, F45, F47
+and F50 were not read by sign-off's slack or power checks, and F51 not by
+its power check. The skew of F42, F44, F46 and F47 was read on the flow's
+own parasitics only. The register clock slews of F48 to F52 come from a
+timing script outside the repository; sign-off's clock check reads F52 in
+the release run. The estimates at the clock tree stage (F41, F43) are the
+project's power estimate with sign-off run 9's activity, which reads
+release 1.1's final layout 3.5 mW above sign-off's own figure, so only
+their differences count.
 
 Power
 -----
@@ -128,6 +168,49 @@ slew at 44.9 ps at TT, but its skew at SS rose to 51.8 ps and ``out_ready``
 missed setup by 3.0 ps, so the change was not committed. F40, at 70 um
 (1,354 gates), kept the skew at 35.0 ps but read 112.0 mW, so the power
 does not fall in step with the gate count; its cause between 70 and 80 um
-was not traced. A layout that meets the power goal, the 50 ps bars and zero
-setup together is still open.
+was not traced.
+
+The power of F38 was then traced group by group, on sign-off's instance
+tables of runs 8 and 9 and on the project's power estimate at the clock tree
+stage with run 9's activity. Two causes stood out.
+
+* Placement. F38 placed the same netlist, pins and macros as release 1.1
+  with 17% more wire: 1,078 mm of HPWL after placement against 922 mm, and
+  1,142 mm routed against 981 mm. The floorplan fixed every pin, while
+  release 1.1's first placement, which places the scan flops for the
+  stitching, had let the ring, load and stream pins float along their edge
+  within their regions. With fixed pins, seeds 2 and 3 gave 1,058 and
+  1,051 mm, and release 1.1's flow with seeds 2 and 3 gave 970 and 960 mm,
+  so the fixed pins, not the draw, made the difference. F42 lets those pins
+  float in the first placement again and fixes them afterwards; it placed
+  with 922 mm, routed with 999 mm and read 107.7 mW, with the data logic
+  1.9 mW below F38's. Its skew (52.0 ps on the flow's parasitics) and setup
+  (-10.9 ps) missed.
+* Clock gates. With 60 um groups, 852 gates drove two to seven registers
+  themselves, 10 to 40 ps behind the gate's clock pin against 50 to 60 ps
+  for a gate with a buffer, and the tree builder balanced 312 of them by a
+  buffer ahead of the gate, which runs every cycle (2.4 mW together on
+  F38). On F38's placement, a buffer behind every gate took the estimate at
+  the clock tree stage down by 1.9 mW, and a gate driving one buffer for
+  each 60 um part of a 100 um group, with a buffer behind every gate (F41),
+  by 3.3 mW. F41 left its gated drivers 53.8 ps apart, and the buffer
+  behind every gate on F42's placement (F43) missed setup by 30.6 ps in the
+  flow's timing.
+
+F45 took release 1.1's groups back (100 um, an aim of 55 ps) on F42's
+placement and read 106.1 mW with +13.9 ps of setup (F46). Its slow edges
+needed splits, and two faults of the routed passes showed: a driver split in
+the first pass and again in the trim pass took the same name (F45 stopped),
+and the step that takes back a resized clock cell that the legalizer moved
+over 5 um took the ICGx8DC of 30 split gates back to ICGx2, so their
+registers came up to 43 ps after the median (F47). With both mended (F48)
+the skew met 50 ps, but 46 register clock pins read over 50 ps at TT. F49
+splits a group that spans over 80 um at the clock tree stage, one buffer for
+each 60 um part behind its gate (8 pins left over 50 ps, behind three
+drivers at the largest size), and F52 lets the trim pass split those three
+again. F52 read 104.2 mW, +19.0 ps of setup and +9.4 ps of hold in both
+modes, 42.5, 37.1 and 34.6 ps of skew at SS, TT and FF, and 47.0 ps on the
+worst register clock pin at TT, which meets every bar of the release,
+including the setup goal of +10 ps that F28, F29 and F31 had missed. The
+setup goal is therefore back at +10 ps in the sign-off configuration.
 
