@@ -85,13 +85,12 @@ R13   high     a spare flop under dont_touch stops the      spare gates and ties
 R14   high     a tap or gated driver change after the       the balance and the trim of the taps run in    sign-off hold in shift mode at
                shift hold pass left a ring-to-core path at  the first two routed passes, ahead of the      FF on every release 1.2
                -1.9 ps at FF (flow run F12)                 shift pass; nothing after it changes the tree  layout (``runs/clock-1.2.rst``)
-R15   medium   estimated clock slew at TT reads 0.7 to 0.8  screening aims come from the measured ratios;  skew, slew and hold met with
-               of the routed figure, and with sign-off's    the margins stand in the sign-off              the tightened
-               limits at 60 ps and zero slack a layout with configuration (``clock_slew_ps`` 50, goals on  configuration on sign-off run
-               58 ps of skew passes                         setup and hold) and in the own skew check at   9; the setup goal went back to
-                                                            50 ps, each naming the specification's figure  zero after three attempts
-                                                                                                           on F28 to F31 and came back
-                                                                                                           at +10 ps with F52
+R15   medium   estimated clock slew at TT reads 0.7 to 0.8  screening aims come from the measured ratios;  skew, slew, setup (+10 ps)
+               of the routed figure, and with sign-off's    the margins stand in the sign-off              and hold met with the
+               limits at 60 ps and zero slack a layout with configuration (``clock_slew_ps`` 50, goals on  tightened configuration on
+               58 ps of skew passes                         setup and hold) and in the own skew check at   sign-off run 10; run 9 held
+                                                            50 ps, each naming the specification's figure  setup at zero after three
+                                                                                                           missed attempts (F28 to F31)
 R16   medium   a spare reach measured from every row site   the reach is measured from the function's      own ``spares`` check's reach
                forces clusters into the 16 um pin channels, registers (50 um), and a cluster may stand at  table on the release layout;
                which the load stream's buffers and the      a channel's mouth; the plan lists the          global routing with no edge
@@ -132,7 +131,9 @@ the balance on sign-off's extraction                                            
 a repeater on a tree input over 75 ps at SS in  a 101 um tree wire read 85 ps at SS (F33)       own clock slew check
 the first routed pass
 global route adjustments of M2 0.10, M3 0.25,   edges a track over at the load channel's mouth  the global route stage's
-M4 0 and up to ten reroutes                     and at a strap column (F21 to F25)              overflow count
+M4 0 and up to ten reroutes                     and at a strap column (F21 to F25)              overflow count; one edge is
+                                                                                                left on the release layout
+                                                                                                (F52, known weaknesses)
 hold buffers on setup-critical paths removed    rows of them at one endpoint (F28)              sign-off setup and hold
 one at a time
 margins in the sign-off configuration and the   R15                                             the sign-off run of the release

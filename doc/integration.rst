@@ -59,15 +59,13 @@ its supply pins. M9 carries a 1.6 um ``VSS`` and a 1.6 um ``VDD`` strap every
 10 um across the whole height, ``VSS`` from x = 5.36 um and ``VDD`` from
 x = 8.96 um; join the chip's mesh to them on M9.
 
-On the sign-off workload release 1.1 draws 104.6 mW at TT (sign-off run 8),
-and the release 1.2 candidate 112.7 mW, of which 53.6 mW are the macros'
-stated power and Liberty's clock energy and 17.2 mW the clock network
-(sign-off run 9). The candidate misses the 109 mW goal, so plan the chip's
-budget on release 1.1's figure until release 1.2 is signed off. The static
-drop of the candidate, fed at every M9 strap, is 0.73% (5.11 mV) on each
-rail (sign-off run 9), against a limit of 2% per rail. The chip's own drop to
-the M9 straps comes on top, so keep it within what is left of the 2%. The
-macros' power figures are estimates.
+On the sign-off workload release 1.2 draws 104.2 mW at TT (sign-off run
+10), of which 53.1 mW are the macros' stated power and Liberty's clock
+energy and 12.4 mW the clock network; release 1.1 drew 104.6 mW (sign-off
+run 8). The static drop of release 1.2, fed at every M9 strap, is 0.77%
+(5.37 mV) on ``VDD`` and 0.88% (6.19 mV) on ``VSS`` (sign-off run 10),
+against a limit of 2% per rail. The chip's own drop to the M9 straps comes
+on top, so keep it within what is left of the 2%. The macros' power figures are estimates.
 
 Timing budgets
 --------------
@@ -131,19 +129,20 @@ open while ``ring_clk`` is low.
 Spare cells
 -----------
 
-The block carries 850 spare cells in 25 clusters for metal-only changes,
-besides 125 tie cells that hold their inputs, 118.5 um2 in all (flow run
-F38). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four NOR2x1, two
-AND2x2, two OR2x2, two AOI21x1, two OAI21x1, two AOI22x1, two XOR2x1, two
-XNOR2x1 and four SDFHx1, all RVT. Their names begin with ``spare_c`` and the
-cluster number. Every input is tied to its non-controlling value and every
-output is open. The spare flip-flops hang on ``clk`` from a tap of the tree
-like the block's own registers, with D, SI and SE tied low, and sit on no
-scan chain. Every register of the function lies within 50 um of a cluster,
-except 518 registers in the pin channels, the farthest 90 um away in the load
-channel (the build's ``spares`` check lists them). A change that uses a spare
-renames it, and the build's check then fails until the plan's inventory
-follows. The plan gives the cluster map and the rule.
+The block carries 714 spare cells in 21 clusters for metal-only changes,
+besides 105 tie cells that hold their inputs, 99.5 um2 in all (flow run F52,
+release 1.2). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four
+NOR2x1, two AND2x2, two OR2x2, two AOI21x1, two OAI21x1, two AOI22x1, two
+XOR2x1, two XNOR2x1 and four SDFHx1, all RVT. Their names begin with
+``spare_c`` and the cluster number. Every input is tied to its
+non-controlling value and every output is open. The spare flip-flops hang on
+``clk`` from a tap of the tree like the block's own registers, with D, SI
+and SE tied low, and sit on no scan chain. Every register of the function
+lies within 50 um of a cluster, except 513 registers in the pin channels,
+the farthest 89 um away in the load channel (the build's ``spares`` check
+lists them). A change that uses a spare renames it, and the build's check
+then fails until the plan's inventory follows. The plan gives the cluster
+map and the rule.
 
 Decap
 -----
@@ -151,8 +150,8 @@ Decap
 The free sites of the final layout hold the kit's RVT decap cells, placed
 in the last routed repair pass before its detailed route, nearest first to
 the clock drivers and the lane registers, with plain fill cells in the gaps
-under four sites. The final layout has 56,378 decap cells in 10,312 um2
-(flow run F38; the plan gives them by region). The kit gives its decap cells
+under four sites. The final layout has 57,451 decap cells in 11,142 um2
+(flow run F52; the plan gives them by region). The kit gives its decap cells
 no Liberty, so their capacitance, their leakage and the dynamic drop that
 they take are not measured, and sign-off's power and drop figures count
 nothing for them. A change that routes the block again removes them with
@@ -238,10 +237,10 @@ removed from the clock gates' arcs, as the build does for its own checks.
 
 On the layout of flow run F20 (release 1.1) the mean arrival of ``clk`` at
 the registers is 560 ps at SS, 423 ps at TT and 346 ps at FF (sign-off run
-8), against 524, 394 and 320 ps in release 1.0. The release 1.2 candidate
-(flow run F38, sign-off run 9) reads 654, 492 and 399 ps, because the taps
-are now aligned to the slowest tap's tree; its registers lie within 34.8 ps
-of each other at SS. A top level that balances its own tree against the
+8), against 524, 394 and 320 ps in release 1.0. Release 1.2 (flow run F52,
+sign-off run 10) reads 586, 440 and 357 ps, because the taps are aligned to
+the slowest tap's tree; its registers lie within 42.5 ps of each other at
+SS. A top level that balances its own tree against the
 block's takes the figures and hand-off constraints of the release that it
 places.
 
@@ -310,12 +309,11 @@ Known weaknesses
 
 The README lists the block's known weaknesses. Those that concern the chip:
 
-* Setup at SS is met by 10.8 ps in release 1.1 (sign-off run 8) and by
-  4.7 ps in the release 1.2 candidate (sign-off run 9), so the input budgets
-  have little reserve at the block; the output stream's ``out_ready`` input
-  keeps 5.4 ps.
-* Hold at FF is met by 11.1 ps and 8.9 ps inside the block (sign-off runs 8
-  and 9); flat timing at the top may read a few ps less.
+* Setup at SS is met by 19.0 ps in release 1.2 (sign-off run 10) and by
+  10.8 ps in release 1.1 (sign-off run 8); the input ports keep 20.1 ps in
+  release 1.2, so the input budgets have little reserve at the block.
+* Hold at FF is met by 11.1 ps and 9.4 ps inside the block (sign-off runs 8
+  and 10); flat timing at the top may read a few ps less.
 * The footprint of release 1.1 and 1.2 differs from release 1.0's (Outline
   and pins), so their LEF replaces release 1.0's in the floorplan.
 * The static drop figures rest on the macros' stated power.

@@ -280,8 +280,9 @@ and gates the clock with release 1.1's 100 um groups and 55 ps aim, a group
 over 80 um split behind its gate at the clock tree stage and the last slow
 drivers split by the routed passes. Its partial sign-off read 104.2 mW,
 42.5, 37.1 and 34.6 ps of skew at SS, TT and FF, 47.0 ps on the worst
-register clock pin at TT, setup +19.0 ps and hold +9.4 ps
-(``runs/clock-1.2.rst`` gives F41 to F52).
+register clock pin at TT, setup +19.0 ps and hold +9.4 ps; sign-off run 10
+rebuilt it from a clean checkout and read the same (``runs/clock-1.2.rst``
+gives F41 to F53).
 
 
 Clock slew limit
@@ -668,52 +669,49 @@ function's cells little.
 Count, area and cluster map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of flow run F36, the release layout, and are the
-same from placement on. The cover gave 25 clusters, so the block carries 850
-spare cells (100 of them flops, 1.15% of the synthesized cells) of 113.0 um2,
-and 125 tie cells of 5.5 um2. Together they take 0.21 points of the core's
-utilization. An earlier trial of the same rule (S1, before the footprint
-table) gave 21 clusters.
+The figures below are those of flow run F52, the release layout, and are the
+same from placement on. The cover gave 21 clusters, so the block carries 714
+spare cells (84 of them flops, 0.96% of the synthesized cells) of 94.9 um2,
+and 105 tie cells of 4.6 um2. Together they take 0.18 points of the core's
+utilization. The cover follows the placement: the earlier placement of flow
+runs F25 to F38, with every pin fixed, gave 25 clusters (850 cells).
 
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 Cluster x (um)   y (um)   Cluster x (um)   y (um)   Cluster x (um)   y (um)
 ======= ======== ======== ======= ======== ======== ======= ======== ========
-c00     5.5      3.1      c09     117.5    85.0     c18     373.5    82.9
-c01     9.7      80.8     c10     149.4    31.0     c19     377.7    3.0
-c02     37.7     31.0     c11     193.4    18.2     c20     413.4    3.0
-c03     41.1     3.0      c12     233.5    30.9     c21     421.7    20.2
-c04     45.5     76.4     c13     269.6    11.4     c22     433.5    87.1
-c05     45.4     100.3    c14     313.6    35.3     c23     469.6    33.1
-c06     109.4    85.0     c15     317.8    72.3     c24     469.5    78.7
-c07     113.5    18.1     c16     333.1    37.6
-c08     117.6    104.6    c17     365.6    78.4
+c00     13.3     3.1      c07     117.6    84.9     c14     361.5    2.8
+c01     13.7     78.7     c08     149.6    31.0     c15     365.3    80.6
+c02     49.9     20.4     c09     197.4    3.1      c16     377.9    28.7
+c03     53.7     85.1     c10     233.5    31.0     c17     377.5    89.4
+c04     97.6     3.0      c11     257.7    3.2      c18     425.6    80.8
+c05     109.6    39.7     c12     313.7    35.3     c19     429.5    24.6
+c06     117.7    104.5    c13     317.5    72.1     c20     469.7    22.2
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 
-Clusters c10 and c12 stand in the south strip at the mouths of the X-pin
+Clusters c08 and c10 stand in the south strip at the mouths of the X-pin
 and load channels. The channel between bank A and the list widens to 33 um
-below the list macro, and c14 to c16 stand there. The lane-group channels,
+below the list macro, and c12 and c13 stand there. The lane-group channels,
 which are 27 um wide, and the west and east ends hold clusters of their own
-(c01, c04, c05, c06, c08, c09, c17, c18, c22 and c24), because their upper
-registers lie up to 84 um above the south strip.
+(c01, c03, c06, c07, c15, c17 and c18), because their upper registers lie up
+to 84 um above the south strip.
 
 Registers beyond reach
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Of the 21,190 registers of the function (the lockup latch included), the
-farthest outside the pin channels lies 45.4 um from a cluster. 518 registers
+farthest outside the pin channels lies 44.8 um from a cluster. 513 registers
 lie beyond 50 um, all inside pin channels:
 
 ============================== ============ ==========
 Pin channel                    Registers    Farthest
 ============================== ============ ==========
-X pins (x 145.2 to 156.9 um)   1            50.4 um
-load (x 227.7 to 239.3 um)     511          90.0 um
-list (x 310.2 to 321.8 um)     6            52.6 um
+load (x 227.7 to 239.3 um)     510          89.0 um
+list (x 310.2 to 321.8 um)     3            52.3 um
 ============================== ============ ==========
 
 The load channel is 84 um deep, so its upper registers (the load unit's beat
-registers among them) lie up to 90 um from the cluster at its mouth. An ECO
-on them takes its spares from c12 and routes up the channel, with a spare
+registers among them) lie up to 89 um from the cluster at its mouth. An ECO
+on them takes its spares from c10 and routes up the channel, with a spare
 buffer where the wire needs one. The build's ``spares`` check writes the
 list of these registers.
 
@@ -722,12 +720,14 @@ Routing and sign-off
 
 A spare cluster adds little wire: five tie nets of a few microns and four
 clock pins. With the spares in, global routing first left three horizontal
-edges a track over next to cluster c10 (flow run F25), at a column where the
+edges a track over next to a cluster (flow run F25), at a column where the
 power straps leave fewer tracks; the layer adjustments of the global route
-stage now leave no edge over capacity (flow runs F26 to F36). Sign-off's
+stage left no edge over capacity on flow runs F26 to F48. The release layout
+(flow run F52) leaves one, under the load channel, among the clock nets of
+the split gated buffers (``runs/clock-1.2.rst``). Sign-off's
 structure, equivalence, crossings, placement, electrical, routing, LVS and
 DRC checks read the release layout with the spares in, and none of them
-needs an entry for them (sign-off run 9).
+needs an entry for them (sign-off run 10).
 
 How the own checks count spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,39 +780,39 @@ fill (``remove_fillers`` takes both). An ECO that reroutes must therefore
 place the decap again before its own detailed route, as the last pass does.
 
 The table gives the decap of the final database by region, read from its DEF
-by ``make check-decap``, on flow run F38, the release layout. The south
+by ``make check-decap``, on flow run F52, the release layout. The south
 strip is split at the outer edges of the point banks and the list. Each
 channel of the macro row is named by the macros on its two sides, and the
 rows under the list are counted apart. The last two rows count the decap
-within 5 um (Manhattan) of one of the 3,479 clock drivers or of a lane
+within 5 um (Manhattan) of one of the 2,574 clock drivers or of a lane
 register, which is also counted in its region.
 
 ========================= ======= ==========
 Region                    Cells   Area (um2)
 ========================= ======= ==========
-south strip, west         8,553   1,339.3
-south strip, centre       14,298  2,798.5
-south strip, east         8,464   1,408.3
-west end                  4,041   1,039.3
-lane group 0              3,233   508.1
-lane group 1              2,857   431.2
-X pins (min_b1, bank_x)   1,214   170.6
-load (bank_y, bank_z)     665     120.8
-A and list pins           1,637   280.8
-under the list            958     158.1
-lane group 2              3,178   513.2
-lane group 3              3,375   555.6
-east end                  3,905   988.5
-all regions               56,378  10,312.1
-near a clock driver       44,390  7,580.1
-near a lane register      33,441  5,628.0
+south strip, west         9,273   1,686.9
+south strip, centre       12,013  2,029.9
+south strip, east         8,781   1,573.8
+west end                  4,796   1,405.9
+lane group 0              3,359   588.8
+lane group 1              3,493   581.3
+X pins (min_b1, bank_x)   1,333   226.5
+load (bank_y, bank_z)     890     197.3
+A and list pins           1,174   201.6
+under the list            876     131.0
+lane group 2              3,312   544.8
+lane group 3              3,779   763.1
+east end                  4,372   1,211.2
+all regions               57,451  11,141.9
+near a clock driver       38,482  6,425.9
+near a lane register      34,423  6,016.0
 ========================= ======= ==========
 
 A first trial on release 1.1's layout (commit 388c099) placed 56,986 cells
 (11,107 of its 12,075 um2 of free sites) and left the pass's timing and
 detailed route as they were without decap. On the release layout, sign-off's
 placement, routing, LVS and DRC checks pass with the decap in (sign-off run
-9).
+10).
 
 The kit gives its decap cells no Liberty view. Their capacitance is therefore
 not measured, and neither the dynamic drop that they are placed against nor

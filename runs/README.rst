@@ -49,6 +49,19 @@ F37 list fix     route+ECO -8.9     -9.8     +8.2  0        0   --         `cloc
 F38 list fix     route+ECO +3.2     0        +8.1  0        0   17,541     `signoff-9`_
 F39 list fix     route+ECO +0.8     0        +10.6 0        0   --         `clock-1.2`_
 F40 list fix     route+ECO -10.7    -10.7    +5.4  0        0   --         `clock-1.2`_
+F41 list fix     route+ECO -20.1    -78.6    +10.7 0        --  --         `clock-1.2`_
+F42 list fix     route+ECO -18.0    -25.3    +11.5 0        --  --         `clock-1.2`_
+F43 list fix     route+ECO -30.6    -223.7   +10.8 0        --  --         `clock-1.2`_
+F44 list fix     route+ECO -2.1     -4.8     +10.6 0        --  --         `clock-1.2`_
+F45 list fix     ECO       --       --       --    0        --  --         `clock-1.2`_
+F46 list fix     route+ECO +14.9    0        --    0        --  --         `clock-1.2`_
+F47 list fix     route+ECO +10.1    0        --    0        --  --         `clock-1.2`_
+F48 list fix     route+ECO +12.3    0        --    0        --  --         `clock-1.2`_
+F49 list fix     route+ECO +10.0    0        --    1        --  --         `clock-1.2`_
+F50 list fix     route+ECO +11.8    0        --    0        --  --         `clock-1.2`_
+F51 list fix     route+ECO -6.6     -14.0    --    --       --  --         `clock-1.2`_
+F52 list fix     route+ECO +11.5    0        +9.3  1        0   16,790     `signoff-10`_
+F53 list fix     route+ECO -1.9     -2.7     +7.5  0        --  --         `clock-1.2`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -76,6 +89,8 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _release-1.1: release-1.1.rst
 .. _clock-1.2: clock-1.2.rst
 .. _signoff-9: signoff-9.rst
+.. _signoff-10: signoff-10.rst
+.. _release-1.2: release-1.2.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -102,4 +117,12 @@ TNS and hold are the flow's own timing after the last routed pass, where
 the run got there; their overflow is that of the last global route before
 detailed routing. Sign-off run 9 (`signoff-9`_) rebuilt F38 from a clean
 checkout and failed on the power goal alone.
+
+Runs F41 to F53 traced the power of F38 and brought it under the goal
+(`clock-1.2`_): the stream pins float in the first placement again, and the
+clock gates follow release 1.1's groups with the wide ones split behind
+their gates. Their hold, where given, is the flow's own at FF; a dash in the
+DRC column is a count that was not read. Sign-off run 10 (`signoff-10`_)
+rebuilt F52 from a clean checkout and passed; the release run of 1.2
+(`release-1.2`_) read the same build.
 

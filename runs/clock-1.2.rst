@@ -100,8 +100,11 @@ F49   F48, groups over 80 um get one buffer for 45.0     66.6     --      +13.3 
 F50   F48, splits in the trim pass again        --       64.8     --      flow +11.8    0        24 register clock pins over
                                                                                                  50 ps
 F51   F49 with parts from 70 um                 --       --       --      -3.3 / --     0        ``out_ready`` missed setup
-F52   F49, splits in the trim pass again        42.5     47.0     --      +19.0 / +9.4  0        104.2 mW; every bar met;
-                                                                                                 release 1.2 candidate
+F52   F49, splits in the trim pass again        42.5     47.0     --      +19.0 / +9.4  1        104.2 mW; every margin bar
+                                                                                                 met; release 1.2
+F53   F52, M2 reserves 0.05 at global route     --       --       --      flow -1.9     0        gated drivers 55.7 ps apart
+                                                                                                 in the trim pass; not read
+                                                                                                 by sign-off
 ===== ========================================= ======== ======== ======= ============= ======== ==============================
 
 Setup and hold are sign-off's worst figures at SS and FF; "flow" marks the
@@ -213,4 +216,16 @@ modes, 42.5, 37.1 and 34.6 ps of skew at SS, TT and FF, and 47.0 ps on the
 worst register clock pin at TT, which meets every bar of the release,
 including the setup goal of +10 ps that F28, F29 and F31 had missed. The
 setup goal is therefore back at +10 ps in the sign-off configuration.
+
+F49 and F52 end global routing with one horizontal gcell edge a track over
+the adjusted capacity (25 tracks on 24, with free tracks left on the layers),
+in the south strip under the load channel at x 230.3 um, y 26.2 um, where
+four clock nets of the new split buffers cross the load stream and the
+broadcast; the ten reroute passes leave it. Three global routes on F52's
+clock tree tried to clear it: M2 reserving a twentieth of its tracks in
+place of a tenth cleared it (F53), but the trim pass then left the gated
+drivers 55.7 ps apart and the flow's setup at -1.9 ps; M6 reserving none
+left two edges, and a region under the channel where M2 reserves none left
+23. The release layout keeps F52's edge, which detailed routing clears, and
+the README lists it as a known weakness.
 
