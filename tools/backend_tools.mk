@@ -1,11 +1,13 @@
 # Tool calls of the back-end stages and checks
 
 # Layout stage: laypnr on FLOW_THREADS threads (eight by default), with its run time and peak memory added to the log
-# The routed repair reads its own settings from ROUTED_REPAIR_HOOKS.
+# Global routing and the routed repair read their own settings from GLOBAL_ROUTE_HOOKS and
+# ROUTED_REPAIR_HOOKS.
 # $(call run_backend,script,log)
+GLOBAL_ROUTE_HOOKS = tools/global_route_hooks.tcl
 ROUTED_REPAIR_HOOKS = tools/routed_repair_hooks.tcl
 define run_backend
-ROUTED_REPAIR_HOOKS=$(ROUTED_REPAIR_HOOKS) /usr/bin/time -f "stage run time %e s, peak memory %M kB" -a -o $(2) laypnr -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
+GLOBAL_ROUTE_HOOKS=$(GLOBAL_ROUTE_HOOKS) ROUTED_REPAIR_HOOKS=$(ROUTED_REPAIR_HOOKS) /usr/bin/time -f "stage run time %e s, peak memory %M kB" -a -o $(2) laypnr -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1
 endef
 
 # Check script in laypnr, its output shown and kept
