@@ -33,7 +33,7 @@ $(CTS_DB): $(LAYOUT_DIR)/4_cts.sha256
 # Global routing with repair on the routes
 groute: $(GRT_DB)
 
-$(LAYOUT_DIR)/5_1_grt.sha256: $(CTS_DB) $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl
+$(LAYOUT_DIR)/5_1_grt.sha256: $(CTS_DB) $(FUNC_SDC) flow/setup.tcl flow/global_route.tcl $(GLOBAL_ROUTE_HOOKS)
 $(GRT_DB): $(LAYOUT_DIR)/5_1_grt.sha256
 	@echo "layout: global routing"
 	DESIGN_DB=$(CTS_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_1_grt.def \

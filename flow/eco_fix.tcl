@@ -542,6 +542,38 @@ if {$balance_clocks} {
         }
     }
 
+    # Shared gates, which drive one buffer for each part of their registers
+    # Their wires to the part buffers run 20 to 40 um each way, and on sign-off's parasitics of
+    # flow run F57 the buffers' inputs read up to 78 ps at SS behind gates left at ICGx2 by the
+    # clock tree stage, which sized them on estimated wires. A part buffer whose input reads over
+    # 70 ps may not be sized up, so on flow runs F54 and F57 the registers behind such a buffer set
+    # the late end of the skew at SS (55.5 and 54.2 ps) and no step could move them. The gate is
+    # therefore sized with the drivers, its window being all the registers of its parts, within
+    # the sizes of the other gates: ICGx8DC, which the split gates take, asks 95 ps of setup at
+    # its enable at SS, and on flow run F59 it took the stall register's path to a shared gate to
+    # +6.8 ps.
+    set shared_gates {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set parts 0
+        set loads 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[regexp {_drive\d*$} [[$iterm getInst] getName]]} {
+                incr parts
+            }
+        }
+        if {$parts < 2 || $parts != $loads} continue
+        set pins [registers_below [$output getNet]]
+        if {[llength $pins] > 0 && [dict exists $core_pins [get_full_name [lindex $pins 0]]]} {
+            dict set gated $inst $pins
+            dict set shared_gates $inst 1
+        }
+    }
+    puts "eco: [dict size $shared_gates] shared gates sized with the gated drivers"
+
     proc windows_of {drivers} {
         set windows {}
         dict for {inst pins} $drivers {
@@ -650,6 +682,7 @@ if {$balance_clocks} {
     }
     set worst_slew 0.0
     dict for {inst pins} $gated {
+        if {[dict exists $shared_gates $inst]} continue
         set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
         set worst_slew [expr {max($worst_slew, [load_slew $inst $pin])}]
     }
@@ -834,8 +867,44 @@ if {[info exists ::env(DECAP_PASS)] && $::env(DECAP_PASS) eq "1"} {
     source [file join [file dirname [info script]] decap.tcl]
 }
 
-# Route the touched nets
+# Route the touched nets, and again around what overflow the update left
+# On flow run F60 the first routed pass's update left 4 gcell edges a track over capacity ahead of
+# its detailed routing, and nothing reported it. As at global routing, more updates with nothing
+# changed reroute the nets at the edges left over capacity, up to ten, and the count is printed
+# for each pass.
+proc eco_overflow_edges {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    set marked [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+    set reported 0
+    if {[file exists $::eco_congestion_report]} {
+        set source [open $::eco_congestion_report]
+        set reported [regexp -all -line {^violation type:} [read $source]]
+        close $source
+    }
+    if {$marked != $reported} {
+        error "eco: the congestion markers count $marked gcell edges over capacity and the report $reported"
+    }
+    return $reported
+}
+proc eco_clear_overflow {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete -force $::eco_congestion_report
+}
+set eco_congestion_report $report_dir/eco_congestion.rpt
+grt::set_congestion_report_file $eco_congestion_report
+eco_clear_overflow
 global_route -end_incremental
+puts "eco: update leaves [eco_overflow_edges] gcell edges over capacity"
+for {set pass 1} {$pass <= 10 && [eco_overflow_edges] > 0} {incr pass} {
+    eco_clear_overflow
+    global_route -start_incremental
+    global_route -end_incremental
+    puts "eco: reroute pass $pass leaves [eco_overflow_edges] gcell edges over capacity"
+}
+puts "eco: global route overflow on [eco_overflow_edges] gcell edges"
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
 

@@ -39,6 +39,37 @@ foreach inst [$block getInsts] {
 }
 puts "global route: $spare_flops spare flops kept"
 
+# Wires from the shared gates to their part buffers
+# A gate whose registers lie wider than 80 um drives one buffer for each part of them from the
+# middle of the group, over wires of 20 to 40 um to each buffer. These nets reach no register,
+# so they take the clock layers, M4 to M7. On flow run F52 the one gcell edge left over capacity
+# lay in the south strip under the load channel, where M4 carries the strip's east-west wiring,
+# and on flow run F54 the router took one such wire 22 um round that strip (95 um against 73 um
+# on F52, 21 um of it on M4), so that the far part's buffer read 77.5 ps at its input at SS on
+# sign-off's parasitics against 60.6 ps, its registers came 13 ps later and the skew at SS read
+# 55.5 ps. These wires therefore keep to M6 and M7, whose wires are a third wider than those of
+# M4 and M5: with that rule flow runs F56 to F58 ended global routing with no edge over
+# capacity, and on F57 the wire of F54 ran 82 um, 61 of them on M6. The router's setting that
+# holds them there comes from GLOBAL_ROUTE_HOOKS.
+set shared_gate_nets {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set parts 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {[regexp {_drive\d*$} [[$iterm getInst] getName]]} {
+            incr parts
+        }
+    }
+    if {$parts < 2 || $parts != $loads} continue
+    lappend shared_gate_nets [[$output getNet] getName]
+}
+source $::env(GLOBAL_ROUTE_HOOKS)
+puts "global route: [llength $shared_gate_nets] wires from shared gates to their part buffers kept to M6 and M7"
+
 # Layers and their adjustments
 # Signals start at M2, as the cells' pins are reached by V1 vias. An M1 segment that the router
 # laid over a pin where a V0 cut sits widened the pin across the cut, which the design rule
