@@ -47,12 +47,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Arrival of the rising clock edge at the register nearest the mean clock arrival of the final
 # layout, early and late, in ps. Set timing_corner to SS, TT or FF before reading this file.
 array set clock_arrival {
-    SS,clk {544.632 626.769}
-    SS,ring_clk {475.333 539.242}
-    TT,clk {409.248 470.152}
-    TT,ring_clk {350.854 397.726}
-    FF,clk {333.315 380.350}
-    FF,ring_clk {277.113 313.208}
+    SS,clk {541.395 622.686}
+    SS,ring_clk {474.763 539.714}
+    TT,clk {406.798 469.018}
+    TT,ring_clk {350.833 397.697}
+    FF,clk {330.993 380.954}
+    FF,ring_clk {277.092 313.170}
 }
 if {![info exists ::timing_corner] || ![info exists clock_arrival($::timing_corner,clk)]} {
     error "fps_engine constraints: set timing_corner to SS, TT or FF before reading them"
