@@ -108,8 +108,8 @@ Change                                          Reason                          
 =============================================== =============================================== ===============================
 outline, macros and every pin placed from a     release 1.1 moved the die and all 348 signal    own ``footprint`` check and the
 committed footprint table                       pins with its netlist                           floorplan check
-850 spare cells in 25 clusters, ties, flops on  metal-only changes need cells within reach of   own ``spares`` check
-a tap                                           every register
+714 spare cells in 21 clusters, ties, flops on  metal-only changes need cells within reach of   own ``spares`` check
+a tap (850 in 25 clusters on F25 to F38)        every register
 decap in the free sites of the last routed      R12                                             own ``decap`` check, sign-off
 pass                                                                                            routing and drc
 stream pins float in the first placement and    with every pin fixed the same netlist placed    the placement's pin check
@@ -131,9 +131,18 @@ the balance on sign-off's extraction                                            
 a repeater on a tree input over 75 ps at SS in  a 101 um tree wire read 85 ps at SS (F33)       own clock slew check
 the first routed pass
 global route adjustments of M2 0.10, M3 0.25,   edges a track over at the load channel's mouth  the global route stage's
-M4 0 and up to ten reroutes                     and at a strap column (F21 to F25)              overflow count; one edge is
-                                                                                                left on the release layout
-                                                                                                (F52, known weaknesses)
+M4 0 and up to ten reroutes                     and at a strap column (F21 to F25)              overflow count; release 1.2
+                                                                                                (F52) left one edge, release
+                                                                                                1.2.1 (F61) none
+the shared gates' wires to their part buffers   one edge a track over in the south strip (F52); the global route stage's
+on M6 and M7                                    on F54 one such wire ran 22 um round the strip  overflow count; own skew check
+                                                and its registers came 13 ps late               on sign-off's parasitics
+shared gates sized with the gated drivers in    a part buffer with a slow input may not grow,   own skew check; sign-off setup
+the routed balance, within ICGx2 to ICGx5       so its registers set the late end (F54, F57);   (the stall path)
+                                                ICGx8DC cost the stall path its setup (F59)
+each routed pass reroutes what overflow its     F60's first pass left 4 edges over capacity     the pass's printed overflow
+update leaves, up to ten times                  ahead of its detailed routing, unreported       count, which fails where its
+                                                                                                markers and report disagree
 hold buffers on setup-critical paths removed    rows of them at one endpoint (F28)              sign-off setup and hold
 one at a time
 margins in the sign-off configuration and the   R15                                             the sign-off run of the release

@@ -35,12 +35,13 @@ south     M5      ``out_valid``, ``out_data[127:0]`` and ``out_ready`` from
                   of the width
 ========= ======= ================================================================
 
-Release 1.0's die was 492.48 x 123.12 um, and every signal pin of release
-1.1 and 1.2 lies elsewhere than in release 1.0's abstract: ``clk`` moved from
+Release 1.0's die was 492.48 x 123.12 um, and every signal pin of releases
+1.1, 1.2 and 1.2.1 lies elsewhere than in release 1.0's abstract: ``clk`` moved from
 y = 61.536 to 60.480 um, ``in_valid`` from x = 234.768 to 231.792 um,
 ``out_ready`` from x = 212.304 to 259.440 um and ``out_data[127]`` from
-x = 211.824 to 203.280 um. A floorplan made for release 1.0 takes release
-1.2's abstract in place of its own and is wired again once.
+x = 211.824 to 203.280 um. The abstracts of releases 1.1, 1.2 and 1.2.1 are
+the same file. A floorplan made for release 1.0 takes release 1.2.1's
+abstract in place of its own and is wired again once.
 
 Put the point DMA against the north edge and the MLP engine against the
 south edge. Every switching port has a buffer of its own within 6 um of its
@@ -59,11 +60,12 @@ its supply pins. M9 carries a 1.6 um ``VSS`` and a 1.6 um ``VDD`` strap every
 10 um across the whole height, ``VSS`` from x = 5.36 um and ``VDD`` from
 x = 8.96 um; join the chip's mesh to them on M9.
 
-On the sign-off workload release 1.2 draws 104.2 mW at TT (sign-off run
-10), of which 53.1 mW are the macros' stated power and Liberty's clock
-energy and 12.4 mW the clock network; release 1.1 drew 104.6 mW (sign-off
-run 8). The static drop of release 1.2, fed at every M9 strap, is 0.77%
-(5.37 mV) on ``VDD`` and 0.88% (6.19 mV) on ``VSS`` (sign-off run 10),
+On the sign-off workload release 1.2.1 draws 105.5 mW at TT (sign-off run
+11), of which 53.1 mW are the macros' stated power and Liberty's clock
+energy and 12.4 mW the clock network; release 1.2 drew 104.2 mW (sign-off
+run 10) and release 1.1 104.6 mW (sign-off run 8). The static drop of
+release 1.2.1, fed at every M9 strap, is 0.79% (5.52 mV) on ``VDD`` and
+0.82% (5.71 mV) on ``VSS`` (sign-off run 11),
 against a limit of 2% per rail. The chip's own drop to the M9 straps comes
 on top, so keep it within what is left of the 2%. The macros' power figures are estimates.
 
@@ -130,15 +132,15 @@ Spare cells
 -----------
 
 The block carries 714 spare cells in 21 clusters for metal-only changes,
-besides 105 tie cells that hold their inputs, 99.5 um2 in all (flow run F52,
-release 1.2). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four
+besides 105 tie cells that hold their inputs, 99.5 um2 in all (flow run F61,
+release 1.2.1, with the cells and places of release 1.2). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four
 NOR2x1, two AND2x2, two OR2x2, two AOI21x1, two OAI21x1, two AOI22x1, two
 XOR2x1, two XNOR2x1 and four SDFHx1, all RVT. Their names begin with
 ``spare_c`` and the cluster number. Every input is tied to its
 non-controlling value and every output is open. The spare flip-flops hang on
 ``clk`` from a tap of the tree like the block's own registers, with D, SI
 and SE tied low, and sit on no scan chain. Every register of the function
-lies within 50 um of a cluster, except 513 registers in the pin channels,
+lies within 50 um of a cluster, except 514 registers in the pin channels,
 the farthest 89 um away in the load channel (the build's ``spares`` check
 lists them). A change that uses a spare renames it, and the build's check
 then fails until the plan's inventory follows. The plan gives the cluster
@@ -150,8 +152,9 @@ Decap
 The free sites of the final layout hold the kit's RVT decap cells, placed
 in the last routed repair pass before its detailed route, nearest first to
 the clock drivers and the lane registers, with plain fill cells in the gaps
-under four sites. The final layout has 57,451 decap cells in 11,142 um2
-(flow run F52; the plan gives them by region). The kit gives its decap cells
+under four sites. The final layout has 56,855 decap cells in 11,034 um2
+(flow run F61, release 1.2.1; release 1.2 had 57,451 in 11,142 um2; the
+plan gives them by region). The kit gives its decap cells
 no Liberty, so their capacitance, their leakage and the dynamic drop that
 they take are not measured, and sign-off's power and drop figures count
 nothing for them. A change that routes the block again removes them with
@@ -240,7 +243,8 @@ the registers is 560 ps at SS, 423 ps at TT and 346 ps at FF (sign-off run
 8), against 524, 394 and 320 ps in release 1.0. Release 1.2 (flow run F52,
 sign-off run 10) reads 586, 440 and 357 ps, because the taps are aligned to
 the slowest tap's tree; its registers lie within 42.5 ps of each other at
-SS. A top level that balances its own tree against the
+SS. Release 1.2.1 (flow run F61, sign-off run 11) reads 593, 449 and 366 ps,
+within 42.1 ps at SS. A top level that balances its own tree against the
 block's takes the figures and hand-off constraints of the release that it
 places.
 
@@ -290,6 +294,24 @@ Check               Result on flow run F20
 ``sdc_shift_FF``    setup 4910.46 ps, hold 11.10 ps
 =================== ========================================================================
 
+On release 1.2.1 (flow run F61, commit 0e25c19) every check passes again:
+
+=================== ========================================================================
+Check               Result on flow run F61
+=================== ========================================================================
+``lef``             350 pins as in the layout, none off its track, M1 to M7 obstructed
+``read_SS/TT/FF``   342 ports with budgets, within 5.67, 3.72 and 3.03 ps of the block
+``sdc_func_SS``     setup 19.00 ps, hold 27.62 ps
+``sdc_func_TT``     setup 96.05 ps, hold 17.33 ps
+``sdc_func_FF``     setup 135.90 ps, hold 8.64 ps
+``sdc_shift_SS``    setup 4773.56 ps, hold 27.62 ps
+``sdc_shift_TT``    setup 4878.36 ps, hold 17.33 ps
+``sdc_shift_FF``    setup 4929.61 ps, hold 8.64 ps
+=================== ========================================================================
+
+``make check-views-bad`` on F61's views saw each of the four checks fail on
+its damaged view (the same damage as above).
+
 Limits of the timing models
 ---------------------------
 
@@ -309,11 +331,13 @@ Known weaknesses
 
 The README lists the block's known weaknesses. Those that concern the chip:
 
-* Setup at SS is met by 19.0 ps in release 1.2 (sign-off run 10) and by
-  10.8 ps in release 1.1 (sign-off run 8); the input ports keep 20.1 ps in
-  release 1.2, so the input budgets have little reserve at the block.
-* Hold at FF is met by 11.1 ps and 9.4 ps inside the block (sign-off runs 8
-  and 10); flat timing at the top may read a few ps less.
-* The footprint of release 1.1 and 1.2 differs from release 1.0's (Outline
+* Setup at SS is met by 19.0 ps in releases 1.2.1 and 1.2 (sign-off runs
+  11 and 10) and by 10.8 ps in release 1.1 (sign-off run 8); the input ports
+  keep 18.5 ps in release 1.2.1, so the input budgets have little reserve at
+  the block.
+* Hold at FF is met by 11.1, 9.4 and 8.6 ps inside the block in releases
+  1.1, 1.2 and 1.2.1 (sign-off runs 8, 10 and 11); flat timing at the top
+  may read a few ps less.
+* The footprint of releases 1.1, 1.2 and 1.2.1 differs from release 1.0's (Outline
   and pins), so their LEF replaces release 1.0's in the floorplan.
 * The static drop figures rest on the macros' stated power.

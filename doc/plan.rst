@@ -197,7 +197,11 @@ a group that spans over 80 um gets one buffer for each part of it within
 60 um, all behind its one gate, which is then sized too. Each driver is
 sized up until the slew at its registers is at most 55 ps at SS, timed on a
 clock of its own at the gates' clock pins before the taps are built, so that
-the builder balances the taps with the final drivers.
+the builder balances the taps with the final drivers. Such a shared gate's
+wires to its part buffers run 20 to 40 um each way; global routing keeps
+them to M6 and M7, whose wires are a third wider than M4's and M5's, since
+one of them routed partly on M4 and 22 um round the south strip brought its
+far part's registers 13 ps late (flow run F54, ``runs/route-1.2.1.rst``).
 
 The routed tree is balanced in the first two routed repair passes, on
 parasitics extracted as sign-off extracts them. A gated driver whose
@@ -210,6 +214,12 @@ The eight taps are then aligned, by delay buffers ahead of each tap's buffer
 on every tap at every size). The leaf buffers and the gated drivers whose
 registers lie at either end of the spread are then sized one step at a
 time, each step timed alone and kept only where its registers move inwards.
+A shared gate is sized with them (ICGx2 to ICGx5), its window being the
+registers of all its parts, because a part buffer whose input reads over
+70 ps may not be sized up and such a buffer's registers had set the late
+end (flow runs F54 and F57). ICGx8DC is left out there: it asks 95 ps of
+setup at its enable at SS, and took the stall register's path to one such
+gate to +6.8 ps on flow run F59.
 A resized tap buffer's net is routed again, which moves its tap by a few ps,
 so the second pass trims each tap by the size of its last delay buffer,
 whose net is short, and sizes the drivers once more. Both passes run before
@@ -283,6 +293,12 @@ drivers split by the routed passes. Its partial sign-off read 104.2 mW,
 register clock pin at TT, setup +19.0 ps and hold +9.4 ps; sign-off run 10
 rebuilt it from a clean checkout and read the same (``runs/clock-1.2.rst``
 gives F41 to F53).
+
+Release 1.2.1 (flow run F61) keeps the shared gates' wires to M6 and M7 and
+sizes the shared gates in the routed balance (Clock tree). Sign-off run 11
+read 105.5 mW, 42.1, 37.9 and 35.4 ps of skew at SS, TT and FF, 47.6 ps on
+the worst register clock pin at TT, setup +19.0 ps and hold +8.6 ps
+(``runs/route-1.2.1.rst`` gives F54 to F61).
 
 
 Clock slew limit
@@ -722,9 +738,13 @@ A spare cluster adds little wire: five tie nets of a few microns and four
 clock pins. With the spares in, global routing first left three horizontal
 edges a track over next to a cluster (flow run F25), at a column where the
 power straps leave fewer tracks; the layer adjustments of the global route
-stage left no edge over capacity on flow runs F26 to F48. The release layout
-(flow run F52) leaves one, under the load channel, among the clock nets of
-the split gated buffers (``runs/clock-1.2.rst``). Sign-off's
+stage left no edge over capacity on flow runs F26 to F48. Release 1.2's
+layout (flow run F52) left one, under the load channel, among the clock nets
+of the split gated buffers (``runs/clock-1.2.rst``). Release 1.2.1 (flow run
+F61) keeps the shared gates' wires to M6 and M7 and ends global routing with
+no edge over capacity; each routed pass reroutes what overflow its update
+leaves, up to ten times, and ends with none too (``runs/route-1.2.1.rst``).
+Sign-off's
 structure, equivalence, crossings, placement, electrical, routing, LVS and
 DRC checks read the release layout with the spares in, and none of them
 needs an entry for them (sign-off run 10).

@@ -62,6 +62,14 @@ F50 list fix     route+ECO +11.8    0        --    0        --  --         `cloc
 F51 list fix     route+ECO -6.6     -14.0    --    --       --  --         `clock-1.2`_
 F52 list fix     route+ECO +11.5    0        +9.3  1        0   16,790     `signoff-10`_
 F53 list fix     route+ECO -1.9     -2.7     +7.5  0        --  --         `clock-1.2`_
+F54 list fix     route+ECO -0.9     -0.9     +7.4  0        --  --         `route-1.2.1`_
+F55 list fix     route+ECO -0.8     -0.8     --    0        --  --         `route-1.2.1`_
+F56 list fix     route+ECO +5.6     0        --    0        --  --         `route-1.2.1`_
+F57 list fix     route+ECO +9.8     0        +9.0  0        --  --         `route-1.2.1`_
+F58 list fix     route+ECO +7.9     0        --    0        --  --         `route-1.2.1`_
+F59 list fix     route+ECO +3.6     0        +7.6  0        --  --         `route-1.2.1`_
+F60 list fix     route+ECO +14.1    0        +9.6  0        --  --         `route-1.2.1`_
+F61 list fix     route+ECO +15.9    0        +9.3  0        0   16,913     `signoff-11`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -91,6 +99,9 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-9: signoff-9.rst
 .. _signoff-10: signoff-10.rst
 .. _release-1.2: release-1.2.rst
+.. _route-1.2.1: route-1.2.1.rst
+.. _signoff-11: signoff-11.rst
+.. _release-1.2.1: release-1.2.1.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -126,3 +137,12 @@ DRC column is a count that was not read. Sign-off run 10 (`signoff-10`_)
 rebuilt F52 from a clean checkout and passed; the release run of 1.2
 (`release-1.2`_) read the same build.
 
+Runs F54 to F61 cleared the gcell edge that F52 left over capacity at
+global routing (`route-1.2.1`_): the shared gates' wires to their part
+buffers keep to M6 and M7, the routed balance sizes the shared gates, and
+each routed pass reroutes what overflow its update leaves. Their WNS, TNS
+and hold are the flow's own after the last routed pass; their overflow is
+that of global routing, and from F61 on every routed pass's update ends
+with none too. Sign-off run 11 (`signoff-11`_) rebuilt F61 from a clean
+checkout and passed; the release run of 1.2.1 (`release-1.2.1`_) read the
+same build.
