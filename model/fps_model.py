@@ -216,21 +216,120 @@ def ring_runs(flits):
             start = None
 
 
-def ring_forward(flits, registers, after_reset=False):
-    """Pass a stream of flits through the engine's ring node.
+# Command handshake, in ring_clk edges after the edge L that samples the
+# last flit of a start command that raises the request
+PENDING_SET = 2
+OUTCOME_EARLIEST = 8
+PENDING_CLEAR = 2
+RESET_SETTLE = 16
 
-    flits holds one entry a ring_clk cycle, a byte or None for an idle cycle.
-    registers maps addresses to the values of one snapshot. With after_reset
-    the list starts in the first cycle after a ring reset, so a run that is
-    already valid in that cycle is neither forwarded nor decoded.
+STATUS = 0x08
+PENDING_BIT = 0x40
+SNAPSHOT_DROPPED_BIT = 0x80
+CONFIG_ADDRESSES = (0x01, 0x02, 0x03, 0x04)
+SNAPSHOT_ADDRESSES = (0x08, 0x09, 0x0A, 0x0B, 0x0C)
 
-    Returns (forwarded, writes). forwarded[t] leaves on ring_out one cycle
-    after flits[t] entered, None with ring_out_valid low. writes lists
-    (cycle, address, value) for each write that acts, with value cut to the
-    register width and cycle the idle cycle that ends its run.
+
+def outcome_edge(flits, last):
+    """Return the edge that takes the snapshot with a start command's outcome.
+
+    It is the first edge from last + 8 whose previous edge sampled an idle
+    cycle, so a run that holds ring_in_valid high at last + 7 delays it to the
+    edge after the run's closing idle cycle.
     """
+    edge = last + OUTCOME_EARLIEST
+    while edge - 1 < len(flits) and flits[edge - 1] is not None:
+        edge += 1
+    return edge
+
+
+def start_outcome(before, points, centroids, first):
+    """Return the snapshot that carries a start command's outcome.
+
+    before is the snapshot before the command (STATUS bits 5:0 at 0x08 and
+    the counters, None where unknown). A refused command sets bit 3 and keeps
+    the rest. An accepted job is taken to wait in its load phase with no beat
+    offered, so LOAD_CYCLES is unknown and the other counters are 0.
+    """
+    status = before.get(STATUS)
+    if status is None:
+        return {}
+    if refusal(points, centroids, first, busy=status & 1) is not None:
+        after = dict(before)
+        after[STATUS] = (status | 0x08) & 0x3F
+        return after
+    return {0x08: 0x03, 0x09: None, 0x0A: 0, 0x0B: 0, 0x0C: 0}
+
+
+def read_register(config, held, pending, dropped, address):
+    """Return (value, mask) of a read, the mask holding the bits that are exact."""
+    _, access, width = REGISTERS.get(address, ("", "", 0))
+    if "R" not in access:
+        return 0, (1 << 8 * DATA_BYTES) - 1
+    if address == 0x0D:
+        return INFO_VALUE, (1 << 8 * DATA_BYTES) - 1
+    if address == STATUS:
+        status = held.get(STATUS)
+        value = int(pending) << 6
+        mask = PENDING_BIT | ~0xFF & ((1 << 8 * DATA_BYTES) - 1)
+        if status is not None:
+            value |= status & 0x3F
+            mask |= 0x3F
+        if dropped is not None:
+            value |= dropped << 7
+            mask |= SNAPSHOT_DROPPED_BIT
+        return value, mask
+    value = config.get(address) if address in CONFIG_ADDRESSES else held.get(address)
+    if value is None:
+        return 0, ~((1 << width) - 1) & ((1 << 8 * DATA_BYTES) - 1)
+    return unsigned(value, width), (1 << 8 * DATA_BYTES) - 1
+
+
+def ring_trace(flits, registers, outcomes=(), after_reset=False):
+    """Pass a stream of flits through the engine's ring node, with the command handshake.
+
+    flits holds one entry a ring_clk cycle, a byte or None for an idle cycle,
+    and entry t is the flit sampled at edge t. registers maps addresses to
+    their values in the first cycle (configuration registers, STATUS bits 5:0
+    and 7, counters), None or absent where unknown. Bit 6 is low in the first
+    cycle. outcomes holds, for each start command that raises a request, the
+    snapshot that carries its outcome (STATUS bits 5:0 and counters). The core
+    is taken as static otherwise, so the snapshot registers change only there.
+    With after_reset the list starts in the first cycle after a ring reset, so
+    a run that is already valid in that cycle is neither forwarded nor decoded.
+
+    Returns a dict of:
+      forwarded  one entry a cycle, leaving on ring_out one cycle after the
+                 flit entered, None with ring_out_valid low (unknown bits read 0)
+      writes     (cycle, address, value) of each write that acts, value cut to
+                 the register width and cycle the idle cycle that ends its run
+      ignored    the same for complete writes ignored because bit 6 was high
+      reads      (first flit cycle, address, value, mask) of each read taken,
+                 with mask holding the bits that the specification makes exact
+      pending    bit 6 after each edge
+      commands   (L, outcome edge, edge at which bit 6 clears) of each start
+    """
+    config = {address: registers.get(address) for address in CONFIG_ADDRESSES}
+    initial = {address: registers.get(address) for address in SNAPSHOT_ADDRESSES}
+    status = registers.get(STATUS)
+    dropped = None if status is None else status >> 7 & 1
+    commands = []
+    snapshots = []
+
+    def pending(edge):
+        return any(last + PENDING_SET <= edge < clear for last, _, clear in commands)
+
+    def held(edge):
+        current = dict(initial)
+        for (_, capture, _), snapshot in zip(commands, snapshots):
+            if capture <= edge:
+                current.update(snapshot)
+        return current
+
     forwarded = [None] * len(flits)
     writes = []
+    ignored = []
+    reads = []
     for start, run in ring_runs(flits):
         if after_reset and start == 0:
             continue
@@ -242,15 +341,18 @@ def ring_forward(flits, registers, after_reset=False):
         if route & 0x80 == 0:
             out[0] = 0x80 if taken else route - 1
 
-        # Substitute read data
+        # Substitute read data as it stands at flit 3
         header = run[1] if len(run) > 1 else None
         if taken and header is not None and header & 1 == 0 and len(run) > 3:
-            data = register_bytes(registers, run[2])
+            edge = start + 3
+            bit7 = 0 if any(last + PENDING_SET <= edge for last, _, _ in commands) else dropped
+            value, mask = read_register(config, held(edge), pending(edge), bit7, run[2])
+            reads.append((start, run[2], value, mask))
             for position in range(3, min(len(run), FLIT_COUNT)):
-                out[position] = data[position - 3]
+                out[position] = unsigned(value >> (8 * (position - 3)), 8)
         forwarded[start:start + len(run)] = out
 
-        # Decode a write that ended with an idle cycle
+        # Decode a write that ended with an idle cycle, checked against bit 6 at that cycle
         end = start + len(run)
         if not taken or header is None or header & 1 == 0 or end >= len(flits):
             continue
@@ -258,10 +360,33 @@ def ring_forward(flits, registers, after_reset=False):
             continue
         address = run[2]
         _, access, width = REGISTERS.get(address, ("", "", 0))
-        if "W" in access:
-            value = sum(run[3 + k] << (8 * k) for k in range(DATA_BYTES))
-            writes.append((end, address, unsigned(value, width)))
-    return forwarded, writes
+        if "W" not in access:
+            continue
+        value = unsigned(sum(run[3 + k] << (8 * k) for k in range(DATA_BYTES)), width)
+        if pending(end):
+            ignored.append((end, address, value))
+            continue
+        writes.append((end, address, value))
+        if address in CONFIG_ADDRESSES:
+            config[address] = value
+        if address == 0x00 and value & 1:
+            if after_reset and start < RESET_SETTLE:
+                raise ValueError("start command at cycle %d, within %d cycles of a reset" % (start, RESET_SETTLE))
+            last = end - 1
+            capture = outcome_edge(flits, last)
+            commands.append((last, capture, capture + PENDING_CLEAR))
+            snapshot = outcomes[len(snapshots)] if len(snapshots) < len(outcomes) else {}
+            snapshots.append({address: snapshot.get(address) for address in SNAPSHOT_ADDRESSES})
+
+    bits = [pending(edge) for edge in range(len(flits) + 1)]
+    return dict(forwarded=forwarded, writes=writes, ignored=ignored, reads=reads, pending=bits,
+                commands=commands)
+
+
+def ring_forward(flits, registers, after_reset=False, outcomes=()):
+    """Return (forwarded, writes) of ring_trace."""
+    trace = ring_trace(flits, registers, outcomes, after_reset)
+    return trace["forwarded"], trace["writes"]
 
 
 def ring_packet(hops, address, write=False, value=0, taken=False):

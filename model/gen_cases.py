@@ -122,6 +122,97 @@ def make_cases():
     return cases
 
 
+# Ring cases: a start command and the next packet at each edge from L + 2 to L + 9
+
+RING_FILE = "command_next.ring.hex"
+NEXT_OFFSETS = range(2, 10)
+NEXT_KINDS = ("write", "status", "start")
+RESET_LEAD = 20
+LATER_GAP = 12
+BASE_RADIUS = 0x1_0000_0000
+NEXT_RADIUS = 0x2_0000_0000
+
+
+def command_case(kind, offset, number, job):
+    """Return the packets of one ring case as (gap, flits, text), gap being
+    the idle cycles before the packet and 0 for the first one."""
+    write = model.ring_packet(0, 0x04, write=True, value=BASE_RADIUS | number)
+    start = model.ring_packet(0, 0x00, write=True, value=1)
+    if kind == "write":
+        following = model.ring_packet(0, 0x04, write=True, value=NEXT_RADIUS | number)
+    elif kind == "status":
+        following = model.ring_packet(0, 0x08)
+    else:
+        following = model.ring_packet(0, 0x00, write=True, value=1)
+    packets = [
+        (0, write, "RADIUS_SQ write"),
+        (1, start, "start command"),
+        (offset - 1, following, "%s at L + %d" % ({"write": "RADIUS_SQ write", "status": "STATUS read",
+                                                  "start": "second start"}[kind], offset)),
+        (1, model.ring_packet(0, 0x08), "STATUS read right after it"),
+        (LATER_GAP, model.ring_packet(0, 0x08), "STATUS read"),
+        (1, model.ring_packet(0, 0x04), "RADIUS_SQ read"),
+        (1, model.ring_packet(0, 0x0B), "QUERY_CYCLES read"),
+    ]
+    return dict(kind=kind, offset=offset, number=number, job=job, packets=packets)
+
+
+def make_ring_cases(cases):
+    job = [case for case in cases if case["name"] == "n1"][0]
+    ring_cases = []
+    for kind in NEXT_KINDS:
+        for offset in NEXT_OFFSETS:
+            ring_cases.append(command_case(kind, offset, len(ring_cases), job))
+    return ring_cases
+
+
+def trace_ring_case(case):
+    """Run a ring case through the model from a core just out of reset."""
+    flits = [None] * RESET_LEAD
+    for gap, packet, _ in case["packets"]:
+        flits += [None] * gap + packet
+    flits.append(None)
+    idle = {0x08: 0x00, 0x09: 0, 0x0A: 0, 0x0B: 0, 0x0C: 0}
+    job = case["job"]
+    accepted = model.start_outcome(idle, len(job["points"]), job["count"], job["first"])
+    second = model.start_outcome(accepted, len(job["points"]), job["count"], job["first"])
+    return model.ring_trace(flits, idle, [accepted, second])
+
+
+def check_ring_case(case, trace):
+    """Assert that a ring case shows the row of the table that it belongs to."""
+    inside = case["offset"] <= 7
+    name = "%s at L + %d" % (case["kind"], case["offset"])
+    last, _, clear = trace["commands"][0]
+    first = last + case["offset"]
+    assert clear == (first + 11 if inside else last + 10), name
+    values = [value for _, _, value, _ in trace["reads"]]
+    if case["kind"] == "write":
+        assert values[-2] == (BASE_RADIUS if inside else NEXT_RADIUS) | case["number"], name
+    if case["kind"] == "status":
+        assert values[0] == (0x40 if inside else 0x03), name
+    if case["kind"] == "start":
+        assert len(trace["commands"]) == (1 if inside else 2), name
+        assert values[-4:-2] == ([0x03, 0x03] if inside else [0x43, 0x0B]), name
+    else:
+        assert values[-4:-2] == [0x03, 0x03], name
+
+
+def ring_lines(ring_cases):
+    lines = []
+    for case in ring_cases:
+        trace = trace_ring_case(case)
+        check_ring_case(case, trace)
+        reads = iter(trace["reads"])
+        for gap, packet, text in case["packets"]:
+            value, mask = 0, 0
+            if packet[1] & 1 == 0:
+                _, _, value, mask = next(reads)
+            flits = sum(flit << (8 * (7 - k)) for k, flit in enumerate(packet))
+            lines.append("%02x %016x %010x %010x // case %d: %s\n" % (gap, flits, value, mask, case["number"], text))
+    return "".join(lines)
+
+
 def hit_counts(case):
     return [len(model.group_hits(case["points"], centroid, case["radius"])) for centroid in case["centroids"]]
 
@@ -211,7 +302,19 @@ def readme(cases):
             "======================= ==========================================================\n\n"
             "For odd N the ignored upper half of the last beat holds a point that would change\n"
             "the centroids or the records if the engine used it. Hits gives the range of the\n"
-            "number of hits in a group before the limit of 32.\n\n" + table)
+            "number of hits in a group before the limit of 32.\n\n" + table + "\n"
+            "Ring cases\n"
+            "----------\n\n"
+            "``" + RING_FILE + "`` holds %d cases of a start command followed by a packet\n"
+            "that begins at each edge from L + 2 to L + 9, where L is the edge that samples the\n"
+            "start's last flit. That packet is a RADIUS_SQ write, a STATUS read or a second\n"
+            "start. A STATUS read follows it after one idle cycle, and reads of STATUS, RADIUS_SQ\n"
+            "and QUERY_CYCLES follow 12 idle cycles later. Each line is one packet: the idle\n"
+            "cycles before it (0 for a case's first packet, which follows a core reset and %d\n"
+            "idle cycles), its eight flits with flit 0 first, and for a read the register value\n"
+            "that the model expects and the mask of its exact bits. The start uses the\n"
+            "configuration of case n1, written before the cases, and the job waits in its load\n"
+            "phase with no beat offered.\n" % (len(NEXT_KINDS) * len(NEXT_OFFSETS), RESET_LEAD))
 
 
 def render(progress=True):
@@ -230,6 +333,9 @@ def render(progress=True):
         files[name + ".beats.hex"] = MARK + "\n" + hex_lines(model.pack_beats(points, case["filler"]), 32)
         files[name + ".centroids.hex"] = MARK + "\n" + hex_lines(case["centroids"], 3)
         files[name + ".records.hex"] = MARK + "\n" + hex_lines(case["records"], 32)
+    if progress:
+        print("ring cases: %d" % (len(NEXT_KINDS) * len(NEXT_OFFSETS)), flush=True)
+    files[RING_FILE] = MARK + "\n" + ring_lines(make_ring_cases(cases))
     files["README.rst"] = readme(cases)
     return files
 

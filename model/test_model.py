@@ -164,8 +164,9 @@ def test_ring_hops():
 
 
 def test_ring_reads():
+    # STATUS bit 6 comes from the command handshake, not from the snapshot
     registers = {0x04: 2**40 - 1, 0x00: 1, 0x08: 0x1FF, 0x0D: model.INFO_VALUE}
-    for address, data in [(0x04, [0xFF] * 4 + [0x03]), (0x00, [0] * 5), (0x08, [0xFF] + [0] * 4),
+    for address, data in [(0x04, [0xFF] * 4 + [0x03]), (0x00, [0] * 5), (0x08, [0xBF] + [0] * 4),
                           (0x0D, [0x10, 0x01, 0, 0, 0]), (0x20, [0] * 5)]:
         forwarded, _ = model.ring_forward(model.ring_packet(0, address), registers)
         expect(forwarded[3:], data, "read of 0x%02x" % address)
@@ -207,6 +208,118 @@ def test_ring_after_reset():
     expect(forwarded[:6], [None] * 6, "rest of a run after reset")
     expect(forwarded[6], 0x00, "next run forwarded")
     expect(writes, [], "no write")
+
+
+# Command handshake
+
+IDLE_STATUS = {0x08: 0x20, 0x09: 7, 0x0A: 0, 0x0B: 40, 0x0C: 0}
+OLD_RADIUS = 0x1_2345_6789
+NEW_RADIUS = 0x2_0000_0042
+NEXT_KINDS = ("write", "status", "start")
+
+
+def next_packet(kind):
+    if kind == "write":
+        return model.ring_packet(0, 0x04, write=True, value=NEW_RADIUS)
+    if kind == "status":
+        return model.ring_packet(0, 0x08)
+    return model.ring_packet(0, 0x00, write=True, value=1)
+
+
+def start_then(kind, offset, later=(), lead=20, tail=30):
+    """Trace a start command whose last flit is at edge L, a next packet from
+    edge L + offset, and the later packets 20 idle cycles after it."""
+    start = model.ring_packet(0, 0x00, write=True, value=1)
+    flits = [None] * lead + start + [None] * (offset - 1) + next_packet(kind)
+    for packet in later:
+        flits += [None] * 20 + packet
+    flits += [None] * tail
+    registers = dict(IDLE_STATUS)
+    registers[0x04] = OLD_RADIUS
+    accepted = model.start_outcome(IDLE_STATUS, 17, 17, 16)
+    refused = model.start_outcome(accepted, 17, 17, 16)
+    return lead + 7, model.ring_trace(flits, registers, [accepted, refused])
+
+
+def clear_edge(trace, after):
+    return next(edge for edge in range(after, len(trace["pending"])) if not trace["pending"][edge])
+
+
+def check_next_packet(kind, offset, window):
+    """Check the packet right after a start against the table's rows, window
+    giving the offsets at which bit 6 is still high."""
+    last, trace = start_then(kind, offset)
+    first = last + offset
+    inside = window[0] <= offset <= window[1]
+    what = "%s at L + %d" % (kind, offset)
+    expect(trace["pending"][last + 1:last + 3], [False, True], what + ": bit 6 set at L + 2")
+    expect(clear_edge(trace, last + 2), first + 11 if inside else last + 10, what + ": edge at which bit 6 clears")
+    if kind == "write":
+        acted = [write for write in trace["writes"] if write[1] == 0x04]
+        expect(len(acted), 0 if inside else 1, what + ": writes that act")
+    elif kind == "status":
+        status = [value for start, address, value, _ in trace["reads"] if start == first][0]
+        expect(status, 0x60 if inside else 0x03, what + ": STATUS")
+    else:
+        starts = [write for write in trace["writes"] if write[1] == 0x00]
+        expect(len(starts), 1 if inside else 2, what + ": starts that raise a request")
+
+
+def test_command_idle_ring():
+    last, trace = start_then("status", 30)
+    expect(trace["commands"], [(last, last + 8, last + 10)], "outcome snapshot and clear edge")
+    expect([edge - last for edge, bit in enumerate(trace["pending"]) if bit], list(range(2, 10)), "bit 6 high")
+    reads = trace["reads"]
+    expect([(value, mask) for _, _, value, mask in reads], [(0x03, 2**40 - 1)], "STATUS with the outcome")
+
+
+def test_command_next_packet():
+    for kind in NEXT_KINDS:
+        for offset in range(2, 13):
+            check_next_packet(kind, offset, (2, 7))
+
+    # Read back what the next packet left: the radius, and bit 3 for a second start
+    later = [model.ring_packet(0, 0x08), model.ring_packet(0, 0x04)]
+    for offset, status, radius in [(7, 0x03, OLD_RADIUS), (8, 0x03, NEW_RADIUS)]:
+        _, trace = start_then("write", offset, later)
+        expect([value for _, _, value, _ in trace["reads"]], [status, radius], "reads after a write at L + %d" % offset)
+    for offset, status in [(7, 0x03), (8, 0x0B)]:
+        _, trace = start_then("start", offset, later)
+        expect([value for _, _, value, _ in trace["reads"]], [status, OLD_RADIUS],
+               "reads after a second start at L + %d" % offset)
+
+
+def test_command_long_run():
+    # A run that holds valid at L + 7 delays the outcome to the edge after its idle cycle
+    start = model.ring_packet(0, 0x00, write=True, value=1)
+    flits = [None] * 20 + start + [None] * 4 + [0x05] * 12 + [None] * 20
+    trace = model.ring_trace(flits, {})
+    last = 27
+    expect(trace["commands"], [(last, last + 18, last + 20)], "outcome after a 12-flit run from L + 5")
+
+
+def test_command_window_caught():
+    try:
+        check_next_packet("write", 8, (2, 8))
+    except AssertionError as error:
+        print("  caught as intended: %s" % error)
+    else:
+        raise AssertionError("a wrong window passed the check")
+
+
+def test_command_unknown_outcome():
+    # Without an outcome the snapshot bits of a read after the command are not exact
+    flits = [None] * 20 + model.ring_packet(0, 0x00, write=True, value=1) + [None] * 8 + model.ring_packet(0, 0x09)
+    reads = model.ring_trace(flits + [None], {0x09: 5})["reads"]
+    expect([(value, mask) for _, _, value, mask in reads], [(0, 0xFF_0000_0000)],
+           "LOAD_CYCLES unknown after the command")
+    try:
+        model.ring_trace([None] + model.ring_packet(0, 0x00, write=True, value=1) + [None], {},
+                        after_reset=True)
+    except ValueError as error:
+        print("  refused as intended: %s" % error)
+    else:
+        raise AssertionError("a start right after a reset was given exact counts")
 
 
 # Cycle figures

@@ -8,6 +8,8 @@ module fps_engine_tb;
   localparam real RING_PHASE = 3.141;
   localparam int MAX_BEATS = 2048;
   localparam int MAX_RECORDS = 32768;
+  localparam int RING_CASE_WORDS = 1024;
+  localparam int RING_CASE_LEAD = 20;
 
   typedef class bench;
 
@@ -123,6 +125,7 @@ module fps_engine_tb;
   fps_ring_agent ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .rst_n(rst_n),
     .scan_mode(scan_mode),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -251,6 +254,7 @@ module fps_engine_tb;
       if (error_count == 0) begin
         say($sformatf("run %s: %0d records and %0d beats checked, %0d flits forwarded",
                       test_name, sink.total_received, source.total_taken, ring.forwarded_flits));
+        say($sformatf("run %s: %s", test_name, ring.judged_text()));
         $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL %0d errors", error_count);
@@ -1275,6 +1279,130 @@ module fps_engine_tb;
 
       // The radius written during the last job serves the next one
       back_to_back_round("ties", 3, "ties");
+
+      // A write, a STATUS read or a second start at each edge from L + 2 to L + 9
+      command_next_cases();
+    endtask
+
+    static function automatic string flit_text(input logic [63:0] flits);
+      if (flits[48]) begin
+        return flits[47:40] == ADDRESS_CONTROL ? "start command" : $sformatf("write to 0x%02h", flits[47:40]);
+      end
+      return $sformatf("read of 0x%02h", flits[47:40]);
+    endfunction
+
+    // Run the generated cases of a start followed by another packet. Each
+    // case begins with a core reset, so the core is idle with its counters at
+    // 0, and the start's job waits in its load phase until the next reset.
+    static task automatic command_next_cases();
+      logic [63:0] words [RING_CASE_WORDS];
+      logic [7:0] flits [16];
+      int runs [$];
+      int lines [$];
+      int gaps [$];
+      int run;
+      int line;
+      int cases;
+      int judged;
+      string path;
+      string outcome;
+      logic [39:0] data;
+      logic [39:0] expected;
+      logic [39:0] mask;
+      path = "tests/cases/command_next.ring.hex";
+      say("start command followed by a packet at each edge from L + 2 to L + 9");
+      foreach (words[index]) begin
+        words[index] = '1;
+      end
+      if (!file_exists(path)) begin
+        fail($sformatf("case file %s is missing", path));
+        finish_run();
+      end
+      $readmemh(path, words);
+      if (words[RING_CASE_WORDS - 1] != '1) begin
+        fail($sformatf("case file %s holds more than %0d packets", path, RING_CASE_WORDS / 4 - 1));
+      end
+      read_case("n1");
+      configure(job_points, job_centroids, job_first, job_radius);
+      cases = 0;
+      judged = 0;
+      line = 0;
+      while (line < RING_CASE_WORDS / 4 && words[4 * line] != '1) begin
+
+        // Return to an idle core, then send the case's packets at their gaps
+        core_reset_pulse(4);
+        source.clear();
+        sink.clear();
+        source.arm(1);
+        sink.arm();
+        ring.idle(RING_CASE_LEAD);
+        runs.delete();
+        lines.delete();
+        gaps.delete();
+        do begin
+          for (int index = 0; index < 8; index++) begin
+            flits[index] = words[4 * line + 1][8 * (7 - index) +: 8];
+          end
+          if (words[4 * line] == 0) begin
+            ring.send_run(flits, 8, run);
+          end else begin
+            ring.send_after(flits, 8, int'(words[4 * line]), run);
+          end
+          runs.push_back(run);
+          lines.push_back(line);
+          gaps.push_back(int'(words[4 * line]));
+          line++;
+        end while (line < RING_CASE_WORDS / 4 && words[4 * line] != '1 && words[4 * line] != 0);
+        ring.wait_run(run);
+        if (runs.size() < 3) begin
+          fail($sformatf("case file %s: case %0d has fewer than three packets", path, cases));
+          break;
+        end
+
+        // Check the gaps and every read against the model
+        outcome = "";
+        foreach (runs[index]) begin
+          run = runs[index];
+          if (index > 0) begin
+            realtime gap;
+            gap = ring.run_start_time[run] - ring.run_idle_time[runs[index - 1]];
+            if (gap < gaps[index] * RING_PERIOD - 0.01 || gap > gaps[index] * RING_PERIOD + 0.01) begin
+              fail($sformatf("bench: command case %0d: packet %0d began %0.3f ns after the last idle edge, not %0d cycles",
+                             cases, index, gap, gaps[index]));
+            end
+          end
+          if (words[4 * lines[index] + 1][48]) begin
+            if (!ring.run_write_acted[run]) begin
+              fail($sformatf("ring: command case %0d: %s did not reach the node whole", cases,
+                             flit_text(words[4 * lines[index] + 1])));
+            end
+            continue;
+          end
+          data = ring.run_read_data[run];
+          expected = words[4 * lines[index] + 2][39:0];
+          mask = words[4 * lines[index] + 3][39:0];
+          if (ring.run_read_bytes[run] != 5) begin
+            fail($sformatf("ring: command case %0d: %s did not return five data flits", cases,
+                           flit_text(words[4 * lines[index] + 1])));
+          end else if ((data & mask) != (expected & mask)) begin
+            fail($sformatf("ring: command case %0d: %s after %0d idle cycles returned 0x%010h, the model gives 0x%010h in bits 0x%010h",
+                           cases, flit_text(words[4 * lines[index] + 1]), gaps[index], data, expected, mask));
+          end
+          judged++;
+          outcome = {outcome, $sformatf(" 0x%0h", data)};
+        end
+        say($sformatf("command case %0d: %s at L + %0d; reads%s", cases, flit_text(words[4 * lines[2] + 1]),
+                      gaps[2] + 1, outcome));
+        cases++;
+      end
+      if (cases == 0) begin
+        fail($sformatf("case file %s holds no case", path));
+      end
+      say($sformatf("command cases: %0d cases, %0d reads judged against the model", cases, judged));
+
+      // End the last case's job
+      core_reset_pulse(4);
+      after_core_reset("after the command cases");
     endtask
 
     // Refused start commands

@@ -4,6 +4,7 @@
 module fps_ring_agent (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic rst_n,
   input  logic scan_mode,
   output logic ring_in_valid,
   output logic [7:0] ring_in_data,
@@ -49,6 +50,50 @@ module fps_ring_agent (
   realtime run_idle_time [int];
   realtime run_start_time [int];
 
+  // STATUS bit 6 as the specification gives it: low, high from edge L + 2
+  // of the last start until two edges after its outcome snapshot, or unknown
+  // after a reset that met a command, until a STATUS read shows it low
+  localparam int PENDING_LOW = 0;
+  localparam int PENDING_HIGH = 1;
+  localparam int PENDING_UNKNOWN = 2;
+  localparam int PENDING_SET = 2;
+  localparam int OUTCOME_EARLIEST = 8;
+  localparam int PENDING_CLEAR = 2;
+
+  // A start keeps the exact counts from 16 cycles after both resets have
+  // ended, at edge B + 2, with one edge of margin for the core's reset
+  localparam int RESET_SETTLE = 19;
+
+  int ring_edge = 0;
+  int pending_state = PENDING_UNKNOWN;
+  int command_last = 0;
+  int command_capture = -1;
+  int settle_edge = 0;
+  int reset_events = 0;
+  bit command_sent = 1'b0;
+  bit core_reset_seen = 1'b0;
+
+  // Configuration registers as last written, where known
+  longint config_value [int];
+
+  // Decoded runs
+  int run_start_edge [int];
+  logic [7:0] run_address [int];
+  logic [39:0] run_write_data [int];
+  int run_pending [int];
+  bit run_config_known [int];
+  longint run_config_value [int];
+  bit run_resync [int];
+  int run_reset_events [int];
+
+  // Counts of reads judged exactly at the ports
+  int status_reads = 0;
+  int status_judged = 0;
+  int register_reads = 0;
+  int register_judged = 0;
+  int writes_ignored = 0;
+  int writes_unknown = 0;
+
   // Counts for the report
   int truncated_runs = 0;
   int forwarded_flits = 0;
@@ -72,6 +117,89 @@ module fps_ring_agent (
     ring_in_valid = valid_request;
     ring_in_data = data_request;
   end
+
+  // Catch a core reset pulse that falls between two ring_clk edges
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+  end
+
+  // Bit 6 after edge ring_edge: 0, 1, or -1 where unknown
+  function automatic int pending_now();
+    if (pending_state == PENDING_UNKNOWN) begin
+      return -1;
+    end
+    if (pending_state == PENDING_LOW || ring_edge < command_last + PENDING_SET) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Judge a complete read against the registers that the ports determine
+  function automatic void judge_read(int run);
+    logic [39:0] data;
+    logic [7:0] address;
+    data = run_read_data[run];
+    address = run_address[run];
+    register_reads = register_reads + 1;
+    if (address == ADDRESS_STATUS) begin
+      status_reads = status_reads + 1;
+      if (run_pending[run] >= 0) begin
+        status_judged = status_judged + 1;
+        if (data[STATUS_PENDING] != run_pending[run][0]) begin
+          fail($sformatf("ring: STATUS read of run %0d shows bit 6 %0d, the command handshake gives %0d (STATUS %s)",
+                         run, data[STATUS_PENDING], run_pending[run], status_text(data[7:0])));
+        end
+      end else if (run_resync[run] && !data[STATUS_PENDING] && reset_events == run_reset_events[run]
+                   && pending_state == PENDING_UNKNOWN) begin
+        // Bit 6 rises only after a start, and every earlier start has had
+        // its edge L + 2 before this read's flit 3
+        pending_state = PENDING_LOW;
+      end
+    end else if (run_config_known[run]) begin
+      register_judged = register_judged + 1;
+      if (longint'(data) != run_config_value[run]) begin
+        fail($sformatf("ring: read of run %0d returned 0x%010h from register 0x%02h, last written 0x%0h", run, data,
+                       address, run_config_value[run]));
+      end
+    end else if (address == ADDRESS_INFO || register_width(address) == 0 || address == ADDRESS_CONTROL) begin
+      register_judged = register_judged + 1;
+      if (data != (address == ADDRESS_INFO ? 40'(INFO_VALUE) : 40'd0)) begin
+        fail($sformatf("ring: read of run %0d returned 0x%010h from register 0x%02h", run, data, address));
+      end
+    end
+  endfunction
+
+  // Follow a start or configuration write that reached the node whole
+  function automatic void decode_write(int run);
+    logic [7:0] address;
+    logic [39:0] data;
+    int pending;
+    address = run_address[run];
+    data = run_write_data[run];
+    pending = pending_now();
+    if (pending == 1) begin
+      writes_ignored = writes_ignored + 1;
+    end else if (pending < 0) begin
+      writes_unknown = writes_unknown + 1;
+    end
+    if (address == ADDRESS_CONTROL && data[0]) begin
+      command_sent = 1'b1;
+      if (pending == 0 && run_start_edge[run] >= settle_edge) begin
+        pending_state = PENDING_HIGH;
+        command_last = ring_edge - 1;
+        command_capture = -1;
+      end else if (pending != 1) begin
+        pending_state = PENDING_UNKNOWN;
+      end
+    end
+    if (address >= ADDRESS_POINT_COUNT && address <= ADDRESS_RADIUS_SQ) begin
+      if (pending == 0) begin
+        config_value[address] = longint'(data) & width_mask(register_width(address));
+      end else if (pending < 0) begin
+        config_value.delete(address);
+      end
+    end
+  endfunction
 
   function automatic logic [7:0] forward_flit(int index, logic [7:0] flit);
     if (index == 0) begin
@@ -97,6 +225,29 @@ module fps_ring_agent (
     now_low = !ring_rst_n;
     if (low_history[1]) begin
       started = 1'b1;
+    end
+
+    // Follow bit 6 through resets and the outcome snapshot
+    ring_edge = ring_edge + 1;
+    if (pending_state == PENDING_HIGH && command_capture >= 0 && ring_edge >= command_capture + PENDING_CLEAR) begin
+      pending_state = PENDING_LOW;
+    end
+    if (now_low || !rst_n || core_reset_seen) begin
+      settle_edge = ring_edge + RESET_SETTLE;
+      reset_events = reset_events + 1;
+      if (pending_state == PENDING_HIGH) begin
+        pending_state = PENDING_UNKNOWN;
+      end
+
+      // Both resets together leave no handshake waiting when no command was ever sent
+      if (now_low && !rst_n && !command_sent) begin
+        pending_state = PENDING_LOW;
+      end
+    end
+    core_reset_seen = 1'b0;
+    if (pending_state == PENDING_HIGH && command_capture < 0 && ring_edge >= command_last + OUTCOME_EARLIEST
+        && !previous_valid) begin
+      command_capture = ring_edge;
     end
 
     // A flit sampled at this edge leaves at the next edge and is seen at the
@@ -131,6 +282,9 @@ module fps_ring_agent (
           run_read_data[expected.run] = run_read_data[expected.run]
                                       | (40'(ring_out_data) << (8 * (expected.position - 3)));
           run_read_bytes[expected.run] = run_read_bytes[expected.run] + 1;
+          if (run_read_bytes[expected.run] == 5) begin
+            judge_read(expected.run);
+          end
         end else if (ring_out_data !== expected.data) begin
           fail($sformatf("ring: flit %0d of run %0d forwarded as 0x%02h, expected 0x%02h",
                          expected.position, expected.run, ring_out_data, expected.data));
@@ -167,6 +321,12 @@ module fps_ring_agent (
         run_length[current_run] = 0;
         run_write_acted[current_run] = 1'b0;
         run_start_time[current_run] = $realtime;
+        run_start_edge[current_run] = ring_edge;
+        run_address[current_run] = 8'h00;
+        run_write_data[current_run] = '0;
+        run_pending[current_run] = -1;
+        run_config_known[current_run] = 1'b0;
+        run_resync[current_run] = 1'b0;
       end else begin
         position = position + 1;
       end
@@ -179,6 +339,23 @@ module fps_ring_agent (
       end
       if (position == 1) begin
         header = ring_in_data;
+      end
+      if (position == 2) begin
+        run_address[current_run] = ring_in_data;
+      end
+      if (position >= 3 && position <= 7) begin
+        run_write_data[current_run] = run_write_data[current_run] | (40'(ring_in_data) << (8 * (position - 3)));
+      end
+
+      // Note what a read must show, as it stands at the edge of flit 3
+      if (position == 3 && taken && !header[0]) begin
+        run_pending[current_run] = run_address[current_run] == ADDRESS_STATUS ? pending_now() : -1;
+        run_resync[current_run] = ring_edge >= settle_edge;
+        run_reset_events[current_run] = reset_events;
+        run_config_known[current_run] = config_value.exists(run_address[current_run]);
+        if (run_config_known[current_run]) begin
+          run_config_value[current_run] = config_value[run_address[current_run]];
+        end
       end
       run_length[current_run] = position + 1;
       if (run_ok) begin
@@ -196,6 +373,9 @@ module fps_ring_agent (
         // With scan_mode high a reset at the idle edge cuts the last flit
         run_write_acted[current_run] = run_ok && !(scan_mode && now_low) && taken && header[0]
                                      && header[7:4] == 4'd8 && position == 7;
+        if (run_write_acted[current_run]) begin
+          decode_write(current_run);
+        end
         if (run_forwarded[current_run] > 0 && run_forwarded[current_run] < run_length[current_run]) begin
           truncated_runs = truncated_runs + 1;
           if (run_forwarded[current_run] == 8) begin
@@ -231,6 +411,12 @@ module fps_ring_agent (
       data_request = random_next();
       -> flit_requested;
       sending = 1'b0;
+    endtask
+
+    // Send a run after exactly gap idle cycles, called as the last run's send returns
+    static task automatic send_after(input logic [7:0] flits [16], input int count, input int gap, output int run);
+      repeat (gap - 1) @(negedge ring_clk);
+      send_run(flits, count, run);
     endtask
 
     // Wait until the monitor has seen the whole run leave the node
@@ -336,9 +522,19 @@ module fps_ring_agent (
     access::send_run(flits, count, run);
   endtask
 
+  task automatic send_after(input logic [7:0] flits [16], input int count, input int gap, output int run);
+    access::send_after(flits, count, gap, run);
+  endtask
+
   task automatic wait_run(input int run);
     access::wait_run(run);
   endtask
+
+  function automatic string judged_text();
+    return $sformatf("bit 6 judged in %0d of %0d STATUS reads, %0d of %0d other reads judged, %0d writes ignored, %0d unknown",
+                     status_judged, status_reads, register_judged, register_reads - status_reads, writes_ignored,
+                     writes_unknown);
+  endfunction
 
   function automatic void build_packet(output logic [7:0] flits [16], input logic [7:0] route,
                                        input logic [7:0] header_flit, input logic [7:0] address_flit,
