@@ -148,7 +148,7 @@ doc/images/fps_engine_route.png: $(FINAL_DEF)
 	@mkdir -p doc/images $(LOG_DIR)
 	@{ $(foreach lef,$(LEF_FILES),echo "read_lef $(lef)";) \
 	   echo "read_def $(FINAL_DEF)"; \
-	   echo "save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(LAYOUT_DIR)/route_image_small.tcl
+	   echo "save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(LAYOUT_DIR)/route_image_small.tcl
 	$(call run_picture,$(LAYOUT_DIR)/route_image_small.tcl,$(LOG_DIR)/route_image_small.log)
 
 # Sign-off of the level: the layout to GDS, the sign-off command and the own checks
