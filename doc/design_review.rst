@@ -84,7 +84,8 @@ R13   high     a spare flop under dont_touch stops the      spare gates and ties
                                                             end of the clock tree stage on                 pins
 R14   high     a tap or gated driver change after the       the balance and the trim of the taps run in    sign-off hold in shift mode at
                shift hold pass left a ring-to-core path at  the first two routed passes, ahead of the      FF on every release 1.2
-               -1.9 ps at FF (flow run F12)                 shift pass; nothing after it changes the tree  layout (``runs/clock-1.2.rst``)
+               -1.9 ps at FF (flow run F12)                 shift pass; nothing after it changes the tree  layout (*Clock margin and
+                                                                                                           power runs: F21 to F52*)
 R15   medium   estimated clock slew at TT reads 0.7 to 0.8  screening aims come from the measured ratios;  skew, slew, setup (+10 ps)
                of the routed figure, and with sign-off's    the margins stand in the sign-off              and hold met with the
                limits at 60 ps and zero slack a layout with configuration (``clock_slew_ps`` 50, goals on  tightened configuration on
@@ -101,7 +102,7 @@ Release 1.2 changes
 ~~~~~~~~~~~~~~~~~~~
 
 Each change of release 1.2 and the run or check that covers it.
-``runs/clock-1.2.rst`` holds the clock runs.
+*Clock margin and power runs: F21 to F52* holds the clock runs.
 
 =============================================== =============================================== ===============================
 Change                                          Reason                                          Covered by
@@ -147,4 +148,23 @@ hold buffers on setup-critical paths removed    rows of them at one endpoint (F2
 one at a time
 margins in the sign-off configuration and the   R15                                             the sign-off run of the release
 own skew check
+=============================================== =============================================== ===============================
+
+Release 1.2.2 changes
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.2 changes the bench and the reference model, and neither the RTL
+nor the layout.
+
+=============================================== =============================================== ===============================
+Change                                          Reason                                          Covered by
+=============================================== =============================================== ===============================
+the model traces the ring side's command        the model took every complete write as acting,  the model's self-test (every
+handshake to the ``ring_clk`` edge, with STATUS so it could not give the outcome of a packet    row of the table for the packet
+bit 6 and a mask of each read's exact bits      right after a start                             after a start)
+24 generated cases put a configuration write, a the bench checked bit 6 only in the packet      ``back_to_back``; the snapshot
+STATUS read or a second start at each edge from right after a start and after 16 idle cycles,   capture mutant that survived
+L + 2 to L + 9 after a start                    and took either outcome of such a write         sign-off run 11 is caught
+bit 6 judged at the ports in every STATUS read  a change that moved the fall of bit 6 by a few  every bench run, on the RTL and
+whose count the interface gives                 cycles passed the bench                         on both netlists
 =============================================== =============================================== ===============================

@@ -6,7 +6,7 @@ These notes are for the team that places two ``fps_engine`` blocks in the
 SRAM macros, closed at 1.375 GHz (727 ps) on ``clk`` and 100 MHz on
 ``ring_clk``. The ports and registers are specified in *Interface of
 fps_engine*, and the structure in *fps_engine plan*. Figures below name the
-run that made them; ``runs/README.rst`` lists the runs.
+run that made them, and *Runs* lists the runs.
 
 Outline and pins
 ----------------
@@ -90,6 +90,17 @@ The clock uncertainty is 22 ps for setup and 8 ps for hold. ``clk`` and
 ``ring_clk`` are asynchronous to each other, and the block needs no relation
 between them in the functional mode.
 
+The project's path check and sign-off read a port delay with a reference pin
+in two ways. For setup at an output, the router's timer takes the reference
+register's early clock arrival with reconvergence credit, where sign-off's
+timer takes the late arrival. On sign-off run 6's parasitics the check read
+``out_data`` at +6.0 ps and sign-off at +61.0 ps. The path check now sets
+each such delay against the clock edge, moved by the arrival that sign-off
+takes, and agrees with sign-off (+61.0 ps on run 6). The flow's repair still
+times the outputs the router's way, 55 ps more strictly. The late arrival
+lies about 40 ps after the mean clock arrival, so measured from the mean,
+``out_data`` meets its 330 ps budget by about 21 ps less.
+
 Resets
 ------
 
@@ -168,8 +179,8 @@ Hand-off views
 abstract, the three timing views and the two constraint files are also
 committed in ``views/``, and sign-off compares the committed copies with the
 ones that it rebuilds. ``make views`` copies newly built views there. The
-layout, the netlist and the parasitics are built only, and the release notes
-list their sums.
+layout, the netlist and the parasitics are built only, and *Release notes of
+fps_engine* lists their sums.
 
 =========================== =================================================== ===========
 File                        Content                                             Committed
@@ -336,8 +347,13 @@ The README lists the block's known weaknesses. Those that concern the chip:
   keep 18.5 ps in release 1.2.1, so the input budgets have little reserve at
   the block.
 * Hold at FF is met by 11.1, 9.4 and 8.6 ps inside the block in releases
-  1.1, 1.2 and 1.2.1 (sign-off runs 8, 10 and 11); flat timing at the top
-  may read a few ps less.
+  1.1, 1.2 and 1.2.1 (sign-off runs 8, 10 and 11). Release 1.2.1's +8.6 ps
+  is 3.6 ps above the project's goal of +5 ps. The flow's own extraction
+  reads a few ps from the sign-off command's, in either direction, and flat
+  timing at the top may read a few ps less hold inside the block.
+* The routed repair removes hold buffers from setup-critical paths by the
+  flow's own timing, keeping its hold margin and 4 ps through each. The hold
+  figures above are sign-off's after that removal.
 * The footprint of releases 1.1, 1.2 and 1.2.1 differs from release 1.0's (Outline
   and pins), so their LEF replaces release 1.0's in the floorplan.
 * The static drop figures rest on the macros' stated power.

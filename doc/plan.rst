@@ -56,6 +56,23 @@ wrappers           ``fps_sram_*``, ``fps_clock_gate``,   macros with their clock
                    ``fps_sync``                          two-stage synchronizers
 ================== ===================================== =========================================
 
+Size
+----
+
+The size parameter ``LANES`` is 16, and the RTL is frozen at commit b0861f7.
+The first synthesis at 16 lanes gave 77,368 cells, the nearest to the
+planned 80,000. Eight lanes would remove about 29,000 lane cells, by the
+lane's own count of 3,647 cells, and are not built. At the 62% starting
+utilization the frozen design took a core of 488.16 x 118.80 um
+(57,993 um2) in a die of 492.48 x 123.12 um (60,634 um2) in release 1.0.
+Release 1.1 bounds synthesis to 32 registers a clock gate, which gives
+74,148 cells, and a core of 479.52 x 116.64 um (55,931 um2) in a die of
+483.84 x 120.96 um (58,525 um2). A later RTL change needs a reason from a
+report, a review or a failing test.
+
+``LANES`` may legally be 8, but that size is not built, and the RTL works
+at 16 lanes only.
+
 Memories
 --------
 
@@ -170,7 +187,8 @@ enable is tied to ``scan_en``. Synthesis infers these gates, with at most 32
 registers behind one gate, and each macro's gate is instantiated in the
 macro's wrapper. Of the 21,190 registers, 20,180 are behind gates. The
 macros are clocked only in cycles with their chip enable high, so a macro's
-clock edges equal its enable duty on the workload (``runs/power-1.0.rst``).
+clock edges equal its enable duty on the workload (*Power by group on
+release 1.0*).
 
 Clock tree
 ~~~~~~~~~~
@@ -201,7 +219,8 @@ the builder balances the taps with the final drivers. Such a shared gate's
 wires to its part buffers run 20 to 40 um each way; global routing keeps
 them to M6 and M7, whose wires are a third wider than M4's and M5's, since
 one of them routed partly on M4 and 22 um round the south strip brought its
-far part's registers 13 ps late (flow run F54, ``runs/route-1.2.1.rst``).
+far part's registers 13 ps late (flow run F54, *Global routing runs: F54 to
+F61*).
 
 The routed tree is balanced in the first two routed repair passes, on
 parasitics extracted as sign-off extracts them. A gated driver whose
@@ -291,14 +310,14 @@ over 80 um split behind its gate at the clock tree stage and the last slow
 drivers split by the routed passes. Its partial sign-off read 104.2 mW,
 42.5, 37.1 and 34.6 ps of skew at SS, TT and FF, 47.0 ps on the worst
 register clock pin at TT, setup +19.0 ps and hold +9.4 ps; sign-off run 10
-rebuilt it from a clean checkout and read the same (``runs/clock-1.2.rst``
-gives F41 to F53).
+rebuilt it from a clean checkout and read the same (*Clock margin and power
+runs: F21 to F52* gives F41 to F53).
 
 Release 1.2.1 (flow run F61) keeps the shared gates' wires to M6 and M7 and
 sizes the shared gates in the routed balance (Clock tree). Sign-off run 11
 read 105.5 mW, 42.1, 37.9 and 35.4 ps of skew at SS, TT and FF, 47.6 ps on
 the worst register clock pin at TT, setup +19.0 ps and hold +8.6 ps
-(``runs/route-1.2.1.rst`` gives F54 to F61).
+(*Global routing runs: F54 to F61* gives them).
 
 
 Clock slew limit
@@ -386,6 +405,27 @@ TT and 346 ps at FF (524, 394 and 320 ps in release 1.0). The arrival
 lies above the estimate by the delay buffers that even out the taps (15 at the
 clock tree stage and one in the first routed pass).
 
+Known limits of the tree
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock balance of the routed passes judges each resize on the wires
+before the pass routes its changes again. On flow run F57 the trim pass
+read its spread as 48.3 ps, and once routed the skew at SS was 54.6 ps,
+because a larger leaf buffer slowed its own input. The release layout's trim
+pass read 42.2 ps and sign-off 42.1 ps, but the step has no check after the
+routing.
+
+50 of the 218 shared gates of release 1.2.1 give their part buffers over
+60 ps at SS, up to 73.8 ps on sign-off run 11's parasitics (54 gates on
+flow run F57). Most of them are ICGx2 sized at the clock tree stage on
+estimated wires. The routed balance sizes only those at the ends of the
+spread, so their registers' arrivals depend on those wires.
+
+The first routed pass puts a repeater on any clock tree input over 75 ps at
+SS, and its registers then come later than the rest of their tap. Releases
+1.2 and 1.2.1 needed none. An earlier layout (flow run F38) needed one on a
+101 um wire.
+
 Resets
 ------
 
@@ -414,6 +454,10 @@ reset synchronizers are bypassed. The 32 chains each cover one column slice of
 the die, sized by flip-flop count, from ``scan_in[k]`` on the north edge to
 ``scan_out[k]`` on the south edge. The ring domain's flip-flops head chain 0
 behind a lockup latch.
+
+The scan enable tree's buffers are held at their size, because both modes
+hold ``scan_en`` by case analysis and repair would shrink them. Repair may
+still put buffers on its nets.
 
 Floorplan
 ---------
@@ -590,6 +634,18 @@ instances that run 3 does not have, and a scale to the same 121.6 mW. All of
 these figures rest on the stated macro powers and the typical-only SRAM models,
 so they are estimates until the sign-off ir check runs on the routed layout.
 
+Known limits of the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south strip under the load channel is the most crowded place of the
+die. Release 1.2.1 ends global routing there with no gcell edge over
+capacity only because the shared gates' wires keep to M6 and M7 (Clock
+tree). The first routed pass's update still leaves 4 edges a track over and
+needs six reroutes, and the second pass's update leaves two edges and needs
+three (flow run F61). Every reserve of M2 and M6 tried on release 1.2's
+layout moved the routes of the whole die and its clock arrivals by up to
+13 ps (*Global routing runs: F54 to F61*).
+
 Spare cells
 -----------
 
@@ -731,6 +787,12 @@ on them takes its spares from c10 and routes up the channel, with a spare
 buffer where the wire needs one. The build's ``spares`` check writes the
 list of these registers.
 
+Release 1.2.1 (flow run F61, sign-off run 11) keeps the clusters of release
+1.2 and leaves 514 registers inside the pin channels beyond 50 um, again up
+to 89.0 um away in the load channel, whose rows the load stream's buffers
+and the banks' pins need. The farthest register outside the channels still
+lies 44.8 um from a cluster.
+
 Routing and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -740,12 +802,11 @@ edges a track over next to a cluster (flow run F25), at a column where the
 power straps leave fewer tracks; the layer adjustments of the global route
 stage left no edge over capacity on flow runs F26 to F48. Release 1.2's
 layout (flow run F52) left one, under the load channel, among the clock nets
-of the split gated buffers (``runs/clock-1.2.rst``). Release 1.2.1 (flow run
-F61) keeps the shared gates' wires to M6 and M7 and ends global routing with
-no edge over capacity; each routed pass reroutes what overflow its update
-leaves, up to ten times, and ends with none too (``runs/route-1.2.1.rst``).
-Sign-off's
-structure, equivalence, crossings, placement, electrical, routing, LVS and
+of the split gated buffers (*Clock margin and power runs: F21 to F52*).
+Release 1.2.1 (flow run F61) keeps the shared gates' wires to M6 and M7 and
+ends global routing with no edge over capacity; each routed pass reroutes
+what overflow its update leaves, up to ten times, and ends with none too
+(*Global routing runs: F54 to F61*). Sign-off's structure, equivalence, crossings, placement, electrical, routing, LVS and
 DRC checks read the release layout with the spares in, and none of them
 needs an entry for them (sign-off run 10).
 
@@ -775,9 +836,9 @@ floorplan       on the placed design, as the chains, SLVT share and
 The spare flops add 84 clock pins to the tap trees. By the clock power table
 (about 1.3 fJ a cycle for each pin and flop), they draw about 0.15 mW at
 1.375 GHz.
-=======
+
 Decap
-~~~~~
+-----
 
 The free sites of the rows hold the kit's RVT decap cells (DECAPx10,
 DECAPx6, DECAPx4, DECAPx2 and DECAPx1, 22 to 4 sites wide), and plain
@@ -838,4 +899,6 @@ The kit gives its decap cells no Liberty view. Their capacitance is therefore
 not measured, and neither the dynamic drop that they are placed against nor
 their leakage enters any figure of this document. Sign-off's power and static
 drop checks count no power for them, the final netlist leaves them out like
-the other fill, and sign-off's LVS traces their supply pins only.
+the other fill, and sign-off's LVS traces their supply pins only. The decap
+cells are RVT throughout, also beside LVT and SLVT cells, and the drc deck
+checks no implant width.

@@ -102,6 +102,9 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _route-1.2.1: route-1.2.1.rst
 .. _signoff-11: signoff-11.rst
 .. _release-1.2.1: release-1.2.1.rst
+.. _signoff-12: signoff-12.rst
+.. _release-1.2.2: release-1.2.2.rst
+.. _slvt-1.2.1: slvt-1.2.1.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -146,3 +149,10 @@ that of global routing, and from F61 on every routed pass's update ends
 with none too. Sign-off run 11 (`signoff-11`_) rebuilt F61 from a clean
 checkout and passed; the release run of 1.2.1 (`release-1.2.1`_) read the
 same build.
+
+Release 1.2.2 changed the bench and the model, not the layout. Sign-off run
+12 (`signoff-12`_) rebuilt F61 from a clean checkout with the new bench,
+gave the same final DEF and GDS and passed; the release run of 1.2.2
+(`release-1.2.2`_) read the same build. The SLVT cells of F52 and F61 were
+traced by stage, unit and path class on those runs' databases, with no new
+flow run (`slvt-1.2.1`_).

@@ -227,5 +227,5 @@ place of a tenth cleared it (F53), but the trim pass then left the gated
 drivers 55.7 ps apart and the flow's setup at -1.9 ps; M6 reserving none
 left two edges, and a region under the channel where M2 reserves none left
 23. The release layout keeps F52's edge, which detailed routing clears, and
-the README lists it as a known weakness.
+*Release notes of fps_engine* (Release 1.2) lists it as a known weakness.
 

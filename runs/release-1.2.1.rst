@@ -29,7 +29,7 @@ hold +8.6 ps (worst of both modes and every corner), register clock slew
 check compared them with ``runs/signoff.csv``.
 
 ``make handoff`` in the same build then wrote the hand-off files whose sizes
-and SHA-256 sums the README lists; the LEF, Liberty and SDC files equal
+and SHA-256 sums *Release notes of fps_engine* lists; the LEF, Liberty and SDC files equal
 those committed in ``views/`` byte for byte, and the GDS sum equals that of
 F61 in the working build.
 

@@ -29,7 +29,7 @@ hold +9.4 ps (worst of both modes and every corner), register clock slew
 check compared them with ``runs/signoff.csv``.
 
 ``make handoff`` in the same build then wrote the hand-off files whose sizes
-and SHA-256 sums the README lists; the LEF, Liberty and SDC sums equal those
+and SHA-256 sums *Release notes of fps_engine* lists; the LEF, Liberty and SDC sums equal those
 of the files committed in ``views/``.
 
 The drc deck drew the same 128 windows as sign-off run 10 (the default
