@@ -33,3 +33,10 @@ endef
 define run_gate_sim
 poppy sim -f $(1) --top $(2) --seed 1 -nospecify --threads 8 > $(3) 2>&1
 endef
+
+# Check script in OpenROAD, the timer that sign-off uses, its output shown and kept
+# The router's timer reads some paths apart from it, so a timing check runs in both.
+# $(call run_signoff_timer_script,script,log)
+define run_signoff_timer_script
+openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1; status=$$?; grep -v -E '^(read |\[INFO|\[WARNING|generated-by)' $(2); exit $$status
+endef
