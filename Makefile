@@ -17,6 +17,15 @@ LEF_FILES = $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(LEF_DIR)/$(macro).lef)
 
+# Layout that sign-off judges and the hand-off carries: ECO 1 on the flow's final database
+SIGNOFF_NAME = fps_engine_eco1
+SIGNOFF_RUN_DIR = $(BUILD)/signoff/$(SIGNOFF_NAME)
+SIGNED_DIR = $(BUILD)/eco1
+SIGNED_DB = $(SIGNED_DIR)/6_final.odb
+SIGNED_DEF = $(SIGNED_DIR)/6_final.def
+SIGNED_GDS = $(SIGNED_DIR)/6_final.gds
+SIGNED_NETLIST = $(SIGNED_DIR)/6_final.v
+
 # RTL as design.json lists it
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -138,27 +147,30 @@ doc/images/fps_engine_place.png: $(LAYOUT_DIR)/place.png
 # Back-end stages, from the placed design to GDS and the own checks
 include flow/backend.mk
 
-# Equivalence of the routed netlist with the RTL
-equiv-final: $(FINAL_NETLIST)
-	$(call run_equivalence,$(LAYOUT_DIR)/equiv,$(FINAL_NETLIST),$(SYNTH_DIR)/hints,$(RTL_FILES),$(LAYOUT_DIR)/equiv.log)
-	@grep -h "Verdict" $(LAYOUT_DIR)/equiv.log | tail -1
+# Equivalence of the signed-off netlist with the RTL
+equiv-final: $(SIGNED_NETLIST)
+	$(call run_equivalence,$(SIGNED_DIR)/equiv,$(SIGNED_NETLIST),$(SYNTH_DIR)/hints,$(RTL_FILES),$(SIGNED_DIR)/equiv.log)
+	@grep -h "Verdict" $(SIGNED_DIR)/equiv.log | tail -1
 
-# Small picture of the routed design for the README
-doc/images/fps_engine_route.png: $(FINAL_DEF)
-	@mkdir -p doc/images $(LOG_DIR)
+# Small picture of the signed-off layout for the README
+doc/images/fps_engine_route.png: $(SIGNED_DEF)
+	@mkdir -p doc/images $(SIGNED_DIR)/logs
 	@{ $(foreach lef,$(LEF_FILES),echo "read_lef $(lef)";) \
-	   echo "read_def $(FINAL_DEF)"; \
-	   echo "save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(LAYOUT_DIR)/route_image_small.tcl
-	$(call run_picture,$(LAYOUT_DIR)/route_image_small.tcl,$(LOG_DIR)/route_image_small.log)
+	   echo "read_def $(SIGNED_DEF)"; \
+	   echo "save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(SIGNED_DIR)/route_image_small.tcl
+	$(call run_picture,$(SIGNED_DIR)/route_image_small.tcl,$(SIGNED_DIR)/logs/route_image_small.log)
 
 # Sign-off of the level: the layout to GDS, the sign-off command and the own checks
 # Both halves run even when the first fails, and either failure fails the target.
 # SIGNOFF_FLAGS passes options such as --record or --release to the sign-off command.
-signoff: $(FINAL_GDS) timing-views
+signoff: $(SIGNED_GDS)
 	status=0; \
-	signoff run signoff/fps_engine.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration, their checks and the committed copies
 include flow/handoff.mk
+
+# ECO 1 on the flow's final database
+include eco/eco1.mk

@@ -130,15 +130,18 @@ $(VIEWS_DIR)/fps_engine_%.lib: $(FINAL_DB) flow/timing_view.tcl
 # GDS: the routed DEF streamed with the cells' layouts and the platform's layer map
 # The technology file names its LEF relative to the DEF's folder, so a run-time copy of the
 # platform's LEF and layer files is laid out beside the DEF.
-STREAM_DIR = $(LAYOUT_DIR)/platforms/asap7
+# $(call stream_gds,folder of the DEF,DEF,GDS,log)
+define stream_gds
+@mkdir -p $(1)/platforms/asap7/lef $(1)/platforms/asap7/KLayout
+cp $(LEF_FILES) $(1)/platforms/asap7/lef/
+cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp $(1)/platforms/asap7/KLayout/
+STREAM_DEF=$(2) STREAM_GDS=$(3) STREAM_TECH=$(1)/platforms/asap7/KLayout/asap7.lyt \
+    STREAM_CELLS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+    $(call run_stream,scripts/def_to_gds.py,$(4)) || { tail -30 $(4); exit 1; }
+@tail -3 $(4)
+endef
 $(FINAL_GDS): $(FINAL_DB) scripts/def_to_gds.py
-	@mkdir -p $(STREAM_DIR)/lef $(STREAM_DIR)/KLayout
-	cp $(LEF_FILES) $(STREAM_DIR)/lef/
-	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp $(STREAM_DIR)/KLayout/
-	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ STREAM_TECH=$(STREAM_DIR)/KLayout/asap7.lyt \
-	    STREAM_CELLS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	    $(call run_stream,scripts/def_to_gds.py,$(LOG_DIR)/6_gds.log) || { tail -30 $(LOG_DIR)/6_gds.log; exit 1; }
-	@tail -3 $(LOG_DIR)/6_gds.log
+	$(call stream_gds,$(LAYOUT_DIR),$(FINAL_DEF),$@,$(LOG_DIR)/6_gds.log)
 
 # Picture of the routed layout
 route-image: $(LAYOUT_DIR)/route.png
@@ -151,7 +154,7 @@ $(LAYOUT_DIR)/route.png: $(FINAL_DEF)
 
 # Checks of the project's own targets
 # Each prints its figure and fails on a miss; own-checks runs them all and counts.
-CHECK_DIR = $(LAYOUT_DIR)/checks
+CHECK_DIR = $(SIGNED_DIR)/checks
 CELL_MODELS = $(CHECK_DIR)/cells.v
 MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(wildcard sim/*.sv)
@@ -175,21 +178,30 @@ endef
 # Clock slew reads the sign-off run's parasitics of its corner, because the flow's own extraction
 # reads less slew on long clock wires (26 ps less on the worst pin of flow run F9).
 define check_clock_slew
-CHECK_DEF=$(3) CHECK_SPEF=$(BUILD)/signoff/fps_engine/parasitics/$(1).spef CHECK_SDC=$(4) CHECK_CORNER=$(1) CHECK_MODE=$(2) \
+CHECK_DEF=$(3) CHECK_SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$(1).spef CHECK_SDC=$(4) CHECK_CORNER=$(1) CHECK_MODE=$(2) \
     $(call run_check_script,scripts/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$(2)_$(1).log)
 endef
 check_utilization = python3 scripts/layout_figures.py utilization --def $(1) --netlist $(2) $(LAYOUT_LEFS)
-check_slvt = python3 scripts/layout_figures.py slvt --def $(1) $(LAYOUT_LEFS)
+# ECO 1 holds the SLVT share to 6%, its target (the specification allows 35%)
+SLVT_LIMIT_PCT = 6
+check_slvt = python3 scripts/layout_figures.py slvt --def $(1) --limit $(SLVT_LIMIT_PCT) $(LAYOUT_LEFS)
 check_outline = python3 scripts/layout_figures.py outline --def $(1) $(LAYOUT_LEFS)
 check_decap = python3 scripts/layout_figures.py decap --def $(1) $(LAYOUT_LEFS)
 check_chains = python3 scripts/scan_chains.py --def $(1) --map $(2) --testbench-include $(CHECK_DIR)/scan_chains.svh
 check_footprint = python3 scripts/check_footprint.py --footprint flow/footprint.txt --lef $(1) --def $(2)
 check_spares = python3 scripts/spare_cells.py --def $(1) $(LAYOUT_LEFS) --list $(2)
+# Path classes in the router's timer and in sign-off's, which read some paths apart; each must
+# keep its floor. ECO 1 keeps each class within 1 ps of release 1.2.2 by the stricter reading
+# (broadcast +30.6, macro read +31.4, argmax +27.2, input ports +18.5 ps), or at 40 ps.
+PATH_FLOORS_PS = broadcast=29.6 stall=40 macro_read=30.4 argmax=26.2 input_port=17.5 output_port=40
 define check_paths
-CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) $(call run_check_script,scripts/path_slack.tcl,$(CHECK_DIR)/paths.log)
+( CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) PATH_FLOORS_PS="$(3)" \
+    $(call run_check_script,scripts/path_slack.tcl,$(CHECK_DIR)/paths.log) ) && \
+( CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) PATH_FLOORS_PS="$(3)" PATH_FIGURE_PREFIX=signoff_timer_ \
+    $(call run_signoff_timer_script,scripts/path_slack.tcl,$(CHECK_DIR)/paths_signoff_timer.log) )
 endef
 define check_scan_shift
-{ echo "+incdir+$(1)"; echo "$(CELL_MODELS)"; for file in $(MACRO_MODELS) $(FINAL_NETLIST) tests/scan/scan_tb.sv; do echo $$file; done; } \
+{ echo "+incdir+$(1)"; echo "$(CELL_MODELS)"; for file in $(MACRO_MODELS) $(SIGNED_NETLIST) tests/scan/scan_tb.sv; do echo $$file; done; } \
     > $(CHECK_DIR)/scan_shift.f; \
     $(call run_gate_sim,$(CHECK_DIR)/scan_shift.f,scan_tb,$(CHECK_DIR)/scan_shift.log); status=$$?; \
     grep -E "scan shift|^FIGURE" $(CHECK_DIR)/scan_shift.log; exit $$status
@@ -205,31 +217,31 @@ CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt
     $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner))) scan_shift reset_x
 # Skew reads the sign-off run's parasitics too, so that the figure and the timing agree
 $(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = \
-    test -s $(BUILD)/signoff/fps_engine/parasitics/$(corner).spef || \
+    test -s $(SIGNOFF_RUN_DIR)/parasitics/$(corner).spef || \
     { echo "clock skew: FAIL, no sign-off parasitics for $(corner)"; exit 1; }; \
-    $$(call check_skew,$(corner),$$(FINAL_DEF),$(BUILD)/signoff/fps_engine/parasitics/$(corner).spef)))
+    $$(call check_skew,$(corner),$$(SIGNED_DEF),$(SIGNOFF_RUN_DIR)/parasitics/$(corner).spef)))
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-    $(eval check_command_clock_slew_$(mode)_$(corner) = $$(call check_clock_slew,$(corner),$(mode),$$(FINAL_DEF),$$(MODE_SDC_$(mode))))))
-check_command_utilization = $(call check_utilization,$(FINAL_DEF),$(NETLIST))
-check_command_slvt = $(call check_slvt,$(FINAL_DEF))
-check_command_outline = $(call check_outline,$(FINAL_DEF))
-check_command_footprint = $(call check_footprint,$(HANDOFF_DIR)/fps_engine.lef,$(FINAL_DEF))
-check_command_decap = $(call check_decap,$(FINAL_DEF))
-check_command_chains = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP))
-check_command_spares = $(call check_spares,$(FINAL_DEF),$(CHECK_DIR)/spare_reach.txt)
+    $(eval check_command_clock_slew_$(mode)_$(corner) = $$(call check_clock_slew,$(corner),$(mode),$$(SIGNED_DEF),$$(MODE_SDC_$(mode))))))
+check_command_utilization = $(call check_utilization,$(SIGNED_DEF),$(NETLIST))
+check_command_slvt = $(call check_slvt,$(SIGNED_DEF))
+check_command_outline = $(call check_outline,$(SIGNED_DEF))
+check_command_footprint = $(call check_footprint,$(HANDOFF_DIR)/fps_engine.lef,$(SIGNED_DEF))
+check_command_decap = $(call check_decap,$(SIGNED_DEF))
+check_command_chains = $(call check_chains,$(SIGNED_DEF),$(CHAIN_MAP))
+check_command_spares = $(call check_spares,$(SIGNED_DEF),$(CHECK_DIR)/spare_reach.txt)
 # Broadcast and stall slack on the sign-off run's slow-corner parasitics
-SIGNOFF_SS_SPEF = $(BUILD)/signoff/fps_engine/parasitics/SS.spef
+SIGNOFF_SS_SPEF = $(SIGNOFF_RUN_DIR)/parasitics/SS.spef
 check_command_paths = test -s $(SIGNOFF_SS_SPEF) || { echo "path slack: FAIL, no sign-off parasitics at $(SIGNOFF_SS_SPEF)"; exit 1; }; \
-    $(call check_paths,$(FINAL_DEF),$(SIGNOFF_SS_SPEF))
-check_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/null; $(call check_scan_shift,$(CHECK_DIR))
+    $(call check_paths,$(SIGNED_DEF),$(SIGNOFF_SS_SPEF),$(PATH_FLOORS_PS))
+check_command_scan_shift = $(call check_chains,$(SIGNED_DEF),$(CHAIN_MAP)) > /dev/null; $(call check_scan_shift,$(CHECK_DIR))
 check_command_reset_x = $(call check_reset_x,)
 
 # One target a check
 .PHONY: own-checks own-checks-bad $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
-$(foreach name,$(CHECK_NAMES),$(eval check-$(subst _,-,$(name)): $$(FINAL_DB) $$(CELL_MODELS) ; @$$(check_command_$(name))))
+$(foreach name,$(CHECK_NAMES),$(eval check-$(subst _,-,$(name)): $$(SIGNED_DB) $$(CELL_MODELS) ; @$$(check_command_$(name))))
 
 # All checks, one line each and a count
-own-checks: $(FINAL_DB) $(CELL_MODELS)
+own-checks: $(SIGNED_DB) $(CELL_MODELS)
 	@passed=0; failed=0; \
 	$(foreach name,$(CHECK_NAMES),\
 	    if ( $(check_command_$(name)) ) > $(CHECK_DIR)/$(name).out 2>&1; then verdict=PASS; passed=$$((passed + 1)); \
@@ -240,43 +252,45 @@ own-checks: $(FINAL_DB) $(CELL_MODELS)
 	test $$failed -eq 0
 
 # Each check once on a bad input, where it must fail
-# skew and paths: the placed design, which has no clock tree; utilization: the final netlist in
-# place of the synthesized one; slvt: every RVT cell turned SLVT; outline: the die made twice as
-# tall; footprint: out_ready moved one track east in a copy of the abstract; decap: the final
-# DEF without its decap cells; chains: two flops swapped in the chain map; spares: the last
-# cluster taken out of the inventory by a new name, and one flop of the first cluster likewise;
-# clock slew: a limit of 1 ps, and the shift constraints without their limit; scan shift: the
-# polarity of chain 0 inverted; reset: a run with both resets held high.
+# skew and paths: the placed design, which has no clock tree; paths_floor: a broadcast floor of
+# 100 ps; utilization: the final netlist in place of the synthesized one; slvt: every RVT cell
+# turned SLVT; outline: the die made twice as tall; footprint: out_ready moved one track east in a
+# copy of the abstract; decap: the final DEF without its decap cells; chains: two flops swapped in
+# the chain map; spares: the last cluster taken out of the inventory by a new name, and one flop
+# of the first cluster likewise; clock slew: a limit of 1 ps, and the shift constraints without
+# their limit; scan shift: the polarity of chain 0 inverted; reset: a run with both resets held
+# high.
 BAD_DIR = $(CHECK_DIR)/bad
 BAD_DEF = $(LAYOUT_DIR)/3_place.def
 bad_command_skew = $(call check_skew,SS,$(BAD_DEF),)
-bad_command_paths = $(call check_paths,$(BAD_DEF),)
-bad_command_utilization = $(call check_utilization,$(FINAL_DEF),$(FINAL_NETLIST))
-bad_command_slvt = sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_DEF) > $(BAD_DIR)/slvt.def; $(call check_slvt,$(BAD_DIR)/slvt.def)
-bad_command_outline = awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(FINAL_DEF) > $(BAD_DIR)/outline.def; \
+bad_command_paths = $(call check_paths,$(BAD_DEF),,)
+bad_command_paths_floor = $(call check_paths,$(SIGNED_DEF),$(SIGNOFF_SS_SPEF),broadcast=100)
+bad_command_utilization = $(call check_utilization,$(SIGNED_DEF),$(SIGNED_NETLIST))
+bad_command_slvt = sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SIGNED_DEF) > $(BAD_DIR)/slvt.def; $(call check_slvt,$(BAD_DIR)/slvt.def)
+bad_command_outline = awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(SIGNED_DEF) > $(BAD_DIR)/outline.def; \
     $(call check_outline,$(BAD_DIR)/outline.def)
 MOVE_OUT_READY = $$pin = 1 if /^\s*PIN out_ready$$/; $$pin = 0 if /^\s*END out_ready$$/; s/RECT (\S+) (\S+) (\S+) (\S+)/sprintf("RECT %.3f %s %.3f %s", $$1 + 0.048, $$2, $$3 + 0.048, $$4)/e if $$pin;
 bad_command_footprint = perl -pe '$(MOVE_OUT_READY)' $(HANDOFF_DIR)/fps_engine.lef > $(BAD_DIR)/fps_engine.lef; \
-    $(call check_footprint,$(BAD_DIR)/fps_engine.lef,$(FINAL_DEF))
-bad_command_decap = grep -v -E ' DECAPx[0-9]+_ASAP7_75t_' $(FINAL_DEF) > $(BAD_DIR)/decap.def; $(call check_decap,$(BAD_DIR)/decap.def)
+    $(call check_footprint,$(BAD_DIR)/fps_engine.lef,$(SIGNED_DEF))
+bad_command_decap = grep -v -E ' DECAPx[0-9]+_ASAP7_75t_' $(SIGNED_DEF) > $(BAD_DIR)/decap.def; $(call check_decap,$(BAD_DIR)/decap.def)
 bad_command_chains = awk '$$1 == 5 && $$2 == 10 { held = $$0; next } { print } $$1 == 5 && $$2 == 11 { print held }' \
-    $(CHAIN_MAP) > $(BAD_DIR)/scan_chains.txt; $(call check_chains,$(FINAL_DEF),$(BAD_DIR)/scan_chains.txt)
-bad_command_spares = last=$$(grep -o 'spare_c[0-9]*_' $(FINAL_DEF) | sort -u | tail -1); \
-    sed "s/$$last/moved_/g" $(FINAL_DEF) > $(BAD_DIR)/spares.def; \
+    $(CHAIN_MAP) > $(BAD_DIR)/scan_chains.txt; $(call check_chains,$(SIGNED_DEF),$(BAD_DIR)/scan_chains.txt)
+bad_command_spares = last=$$(grep -o 'spare_c[0-9]*_' $(SIGNED_DEF) | sort -u | tail -1); \
+    sed "s/$$last/moved_/g" $(SIGNED_DEF) > $(BAD_DIR)/spares.def; \
     $(call check_spares,$(BAD_DIR)/spares.def,$(BAD_DIR)/spare_reach.txt)
-bad_command_spares_kit = sed 's/spare_c00_flop_0\b/moved_flop/g' $(FINAL_DEF) > $(BAD_DIR)/spares_kit.def; \
+bad_command_spares_kit = sed 's/spare_c00_flop_0\b/moved_flop/g' $(SIGNED_DEF) > $(BAD_DIR)/spares_kit.def; \
     $(call check_spares,$(BAD_DIR)/spares_kit.def,$(BAD_DIR)/spare_reach_kit.txt)
 bad_command_clock_slew = { cat $(FUNC_SDC); echo "set_max_transition -clock_path 1 [all_clocks]"; } > $(BAD_DIR)/slew.sdc; \
-    $(call check_clock_slew,SS,func,$(FINAL_DEF),$(BAD_DIR)/slew.sdc)
+    $(call check_clock_slew,SS,func,$(SIGNED_DEF),$(BAD_DIR)/slew.sdc)
 bad_command_clock_slew_unset = grep -v "set_max_transition -clock_path" $(SHIFT_SDC) > $(BAD_DIR)/slew_unset.sdc; \
-    $(call check_clock_slew,SS,shift,$(FINAL_DEF),$(BAD_DIR)/slew_unset.sdc)
-bad_command_scan_shift = $(call check_chains,$(FINAL_DEF),$(CHAIN_MAP)) > /dev/null; \
+    $(call check_clock_slew,SS,shift,$(SIGNED_DEF),$(BAD_DIR)/slew_unset.sdc)
+bad_command_scan_shift = $(call check_chains,$(SIGNED_DEF),$(CHAIN_MAP)) > /dev/null; \
     sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
     $(call check_scan_shift,$(BAD_DIR))
 bad_command_reset_x = $(call check_reset_x,+no_reset)
-BAD_NAMES = skew paths utilization slvt outline footprint decap chains spares spares_kit clock_slew clock_slew_unset scan_shift reset_x
+BAD_NAMES = skew paths paths_floor utilization slvt outline footprint decap chains spares spares_kit clock_slew clock_slew_unset scan_shift reset_x
 
-own-checks-bad: $(FINAL_DB) $(CELL_MODELS)
+own-checks-bad: $(SIGNED_DB) $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR); missed=0; \
 	$(foreach name,$(BAD_NAMES),\
 	    if ( $(bad_command_$(name)) ) > $(BAD_DIR)/$(name).out 2>&1; then missed=$$((missed + 1)); \

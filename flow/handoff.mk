@@ -4,7 +4,7 @@
 include tools/handoff_tools.mk
 
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_WORK = $(LAYOUT_DIR)/handoff
+HANDOFF_WORK = $(SIGNED_DIR)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_SPEF = $(HANDOFF_WORK)/fps_engine.spef
@@ -39,20 +39,20 @@ signoff: handoff-views
 own-checks own-checks-bad check-footprint: $(HANDOFF_DIR)/fps_engine.lef
 
 # Layout and netlist as the flow wrote them
-$(HANDOFF_DIR)/fps_engine.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/fps_engine.gds: $(SIGNED_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/fps_engine.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/fps_engine.v: $(SIGNED_NETLIST)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # Parasitics by the sign-off command's extraction, one file for every corner
-$(HANDOFF_WORK)/parasitics.sha256: $(FINAL_DEF) flow/parasitics.tcl tools/handoff_tools.mk
+$(HANDOFF_WORK)/parasitics.sha256: $(SIGNED_DEF) flow/parasitics.tcl tools/handoff_tools.mk
 $(HANDOFF_SPEF): $(HANDOFF_WORK)/parasitics.sha256
 	@mkdir -p $(LOG_DIR)
 	@echo "hand-off: parasitics"
-	DESIGN_DEF=$(FINAL_DEF) HANDOFF_SPEF=$@ \
+	DESIGN_DEF=$(SIGNED_DEF) HANDOFF_SPEF=$@ \
 	    $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/7_parasitics.log) || { tail -30 $(LOG_DIR)/7_parasitics.log; exit 1; }
 
 $(HANDOFF_DIR)/fps_engine_%.spef: $(HANDOFF_SPEF)
@@ -60,21 +60,21 @@ $(HANDOFF_DIR)/fps_engine_%.spef: $(HANDOFF_SPEF)
 	cp $< $@
 
 # Layout abstract
-$(HANDOFF_WORK)/abstract.sha256: $(FINAL_DEF) flow/abstract.tcl
+$(HANDOFF_WORK)/abstract.sha256: $(SIGNED_DEF) flow/abstract.tcl
 $(HANDOFF_DIR)/fps_engine.lef: $(HANDOFF_WORK)/abstract.sha256
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	@echo "hand-off: abstract"
-	DESIGN_DEF=$(FINAL_DEF) ABSTRACT_LEF=$@ \
+	DESIGN_DEF=$(SIGNED_DEF) ABSTRACT_LEF=$@ \
 	    $(call run_backend,flow/abstract.tcl,$(LOG_DIR)/7_abstract.log) || { tail -30 $(LOG_DIR)/7_abstract.log; exit 1; }
 	@grep "^abstract:" $(LOG_DIR)/7_abstract.log
 
 # Liberty view of each corner, in a session of its own
 define timing_view_rule
-$(HANDOFF_WORK)/view_$(1).sha256: $(FINAL_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) $(SDC_HELPER) flow/timing_view.tcl
+$(HANDOFF_WORK)/view_$(1).sha256: $(SIGNED_DEF) $(HANDOFF_SPEF) $(FUNC_SDC) $(SDC_HELPER) flow/timing_view.tcl
 $(HANDOFF_DIR)/fps_engine_$(1).lib: $(HANDOFF_WORK)/view_$(1).sha256
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@echo "hand-off: timing view at $(1)"
-	DESIGN_DEF=$(FINAL_DEF) DESIGN_SPEF=$(HANDOFF_SPEF) DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$(1) VIEW_LIB=$$@ VIEW_WORK_DIR=$(HANDOFF_WORK) \
+	DESIGN_DEF=$(SIGNED_DEF) DESIGN_SPEF=$(HANDOFF_SPEF) DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$(1) VIEW_LIB=$$@ VIEW_WORK_DIR=$(HANDOFF_WORK) \
 	    $$(call run_backend,flow/timing_view.tcl,$(LOG_DIR)/7_view_$(1).log) || { tail -30 $(LOG_DIR)/7_view_$(1).log; exit 1; }
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view_rule,$(corner))))
@@ -94,11 +94,11 @@ $(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 
 # Clock arrival that the port budgets count from, one session a mode and corner as at sign-off
 define clock_arrival_rule
-$(HANDOFF_WORK)/arrival_$(1)_$(2).sha256: $(FINAL_NETLIST) $(HANDOFF_SPEF) $(SDC_$(1)) $(SDC_HELPER) $(call gate_libs,$(2)) \
+$(HANDOFF_WORK)/arrival_$(1)_$(2).sha256: $(SIGNED_NETLIST) $(HANDOFF_SPEF) $(SDC_$(1)) $(SDC_HELPER) $(call gate_libs,$(2)) \
     flow/timing_setup.tcl flow/slack_table.tcl flow/clock_arrival.tcl
 $(HANDOFF_WORK)/arrival_$(1)_$(2).tsv: $(HANDOFF_WORK)/arrival_$(1)_$(2).sha256
 	@echo "hand-off: clock arrival, $(1) mode at $(2)"
-	TIMING_CORNER=$(2) ARRIVAL_MODE=$(1) DESIGN_NETLIST=$(FINAL_NETLIST) DESIGN_SPEF=$(HANDOFF_SPEF) \
+	TIMING_CORNER=$(2) ARRIVAL_MODE=$(1) DESIGN_NETLIST=$(SIGNED_NETLIST) DESIGN_SPEF=$(HANDOFF_SPEF) \
 	    SEQ_LIB_DIR=$(GATE_LIB_DIR) DESIGN_SDC=$(SDC_$(1)) ARRIVAL_TABLE=$$@ \
 	    $$(call run_openroad,flow/clock_arrival.tcl,$(LOG_DIR)/7_arrival_$(1)_$(2).log) || { tail -30 $(LOG_DIR)/7_arrival_$(1)_$(2).log; exit 1; }
 	@grep "^clock arrival:" $(LOG_DIR)/7_arrival_$(1)_$(2).log
@@ -127,7 +127,7 @@ VIEW_TOLERANCE_PS = 8.0
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 
 define check_lef
-python3 scripts/check_lef.py --lef $(1) --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --gds $(HANDOFF_DIR)/fps_engine.gds
+python3 scripts/check_lef.py --lef $(1) --def $(SIGNED_DEF) --tech-lef $(TECH_LEF) --gds $(HANDOFF_DIR)/fps_engine.gds
 endef
 define check_read
 python3 scripts/handoff_wrapper.py $(HANDOFF_DIR)/fps_engine.v $(4)_wrapper.v > /dev/null && \
@@ -143,7 +143,7 @@ TIMING_CORNER=$(2) TIMING_MODE=$(1) DESIGN_NETLIST=$(HANDOFF_DIR)/fps_engine.v D
     $(call run_openroad,scripts/handoff_timing.tcl,$(4).log); status=$$?; grep "^handoff timing:" $(4).log; \
     test $$status -eq 0 && python3 scripts/check_views.py sdc --sdc $(3) --handoff $(4).tsv \
     --committed $(HANDOFF_WORK)/arrival_$(1)_$(2).tsv --tolerance $(SLACK_TOLERANCE_PS) \
-    $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT) --final-def $(FINAL_DEF))
+    $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT) --final-def $(SIGNED_DEF))
 endef
 
 VIEW_CHECK_NAMES = lef $(foreach corner,$(HANDOFF_CORNERS),read_$(corner)) \

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # Outline, utilization, threshold mix and decap
-"""Usage: layout_figures.py CHECK --def DEF --lef LEF... [--netlist NETLIST]
+"""Usage: layout_figures.py CHECK --def DEF --lef LEF... [--netlist NETLIST] [--limit PERCENT]
 
 CHECK is outline, utilization, slvt or decap. Each prints its figure and exits 1 on a miss. The
 final utilization counts the spare cells (named spare_*) and their tie cells as placed area; the
 starting utilization is the synthesized netlist's, which has none. The SLVT share is judged on the
-function's cells alone and also printed with the spares counted.
+function's cells alone, against --limit (35% by default), and also printed with the spares counted.
 """
 import argparse
 import re
@@ -316,6 +316,7 @@ def main():
     parser.add_argument("--def", dest="definition", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--netlist")
+    parser.add_argument("--limit", type=float, default=SLVT_LIMIT, help="SLVT share allowed, in percent")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -390,10 +391,10 @@ def main():
     print(f"slvt: with the {len(cells) - len(logic)} spare and tie cells counted, "
           f"{100.0 * (len(slvt) + spare_slvt) / len(cells):.1f}%")
     print(f"FIGURE slvt_share_pct {share:.1f}")
-    if share > SLVT_LIMIT:
-        print(f"slvt: FAIL, {share:.1f}% is over {SLVT_LIMIT:.0f}%")
+    if share > arguments.limit:
+        print(f"slvt: FAIL, {share:.1f}% is over {arguments.limit:g}%")
         return 1
-    print(f"slvt: PASS, {share:.1f}% within {SLVT_LIMIT:.0f}%")
+    print(f"slvt: PASS, {share:.1f}% within {arguments.limit:g}%")
     return 0
 
 

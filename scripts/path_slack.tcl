@@ -1,5 +1,6 @@
 # Slack of the main path classes at the slow corner
-# Environment: CHECK_DEF, CHECK_SPEF (optional), CHECK_SDC.
+# Environment: CHECK_DEF, CHECK_SPEF (optional), CHECK_SDC, and optionally PATH_FLOORS_PS (CLASS=PS
+# pairs, 0 ps where none is given) and PATH_FIGURE_PREFIX.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
@@ -161,25 +162,40 @@ foreach {group pattern} {load_in {in_valid in_data[*]} load_out in_ready output_
     lappend port_figures $group $slack
 }
 
-puts [format "FIGURE broadcast_slack_ps %.1f" $broadcast]
-puts [format "FIGURE stall_slack_ps %.1f" $stall]
-puts [format "FIGURE macro_read_slack_ps %.1f" $macro_read]
-puts [format "FIGURE argmax_slack_ps %.1f" $argmax]
-puts [format "FIGURE input_port_slack_ps %.1f" $ports_in]
-puts [format "FIGURE output_port_slack_ps %.1f" $ports_out]
+set prefix [expr {[info exists ::env(PATH_FIGURE_PREFIX)] ? $::env(PATH_FIGURE_PREFIX) : ""}]
+puts [format "FIGURE %sbroadcast_slack_ps %.1f" $prefix $broadcast]
+puts [format "FIGURE %sstall_slack_ps %.1f" $prefix $stall]
+puts [format "FIGURE %smacro_read_slack_ps %.1f" $prefix $macro_read]
+puts [format "FIGURE %sargmax_slack_ps %.1f" $prefix $argmax]
+puts [format "FIGURE %sinput_port_slack_ps %.1f" $prefix $ports_in]
+puts [format "FIGURE %soutput_port_slack_ps %.1f" $prefix $ports_out]
 foreach {group slack} $port_figures {
-    puts [format "FIGURE port_%s_slack_ps %.1f" $group $slack]
+    puts [format "FIGURE %sport_%s_slack_ps %.1f" $prefix $group $slack]
+}
+
+# Floors of the classes
+set floors {broadcast 0 stall 0 macro_read 0 argmax 0 input_port 0 output_port 0}
+if {[info exists ::env(PATH_FLOORS_PS)]} {
+    foreach pair $::env(PATH_FLOORS_PS) {
+        if {![regexp {^(\w+)=(-?[0-9.]+)$} $pair -> class floor] || ![dict exists $floors $class]} {
+            puts "path slack: FAIL, unknown floor $pair"
+            exit 1
+        }
+        dict set floors $class $floor
+    }
 }
 
 # Judge each class
 set failed 0
-foreach {label slack} [list broadcast $broadcast stall $stall "macro read" $macro_read argmax $argmax \
-        "input port" $ports_in "output port" $ports_out] {
-    if {$slack < 0} {
-        puts [format "path slack: FAIL, %s paths miss by %.1f ps" $label [expr {-$slack}]]
+foreach {class slack} [list broadcast $broadcast stall $stall macro_read $macro_read argmax $argmax \
+        input_port $ports_in output_port $ports_out] {
+    set label [string map {_ " "} $class]
+    set floor [dict get $floors $class]
+    if {$slack < $floor} {
+        puts [format "path slack: FAIL, %s paths at %.1f ps, under their floor of %s ps" $label $slack $floor]
         set failed 1
     } else {
-        puts [format "path slack: PASS, %s paths meet with %.1f ps" $label $slack]
+        puts [format "path slack: PASS, %s paths meet with %.1f ps (floor %s ps)" $label $slack $floor]
     }
 }
 exit $failed
