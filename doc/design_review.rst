@@ -168,3 +168,26 @@ L + 2 to L + 9 after a start                    and took either outcome of such 
 bit 6 judged at the ports in every STATUS read  a change that moved the fall of bit 6 by a few  every bench run, on the RTL and
 whose count the interface gives                 cycles passed the bench                         on both netlists
 =============================================== =============================================== ===============================
+
+Release 1.3 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ECO 1 on flow run F61's final database and changes neither
+the RTL nor the flow.
+
+=============================================== =============================================== ===============================
+Change                                          Reason                                          Covered by
+=============================================== =============================================== ===============================
+10,916 SLVT cells to the LVT master of the same global routing's repair made 8,444 cells SLVT   sign-off's frozen check (only
+footprint, chosen where each keeps its worst    on paths that already met, for 1.3 mW more      threshold voltages change);
+path at its slack or at 40 ps, in both timers   (*SLVT trace of release 1.2.1*)                 own SLVT check at 6%; power
+                                                                                                goal at 104.9 mW
+registers, port buffers and the clock network   a list that swapped 660 scan flops moved the    sign-off setup goal (+18.5 ps);
+keep their masters                              port budgets' reference register and cost the   own skew check
+                                                input ports 0.85 ps
+the path check reads both timers and judges     the router's timer read the broadcast class     own path check, which failed on
+each class on a floor                           4.9 ps under sign-off's (*Timing reading of     a 100 ps floor
+                                                release 1.2.2*)
+the start database's sums are committed         ECO 1 must start from F61 bit for bit           own check ``eco1_start``, which
+                                                                                                failed on a changed sum
+=============================================== =============================================== ===============================

@@ -174,8 +174,12 @@ the fill and must place them again before its detailed route.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the block from the final layout into
-``build/handoff`` and ends with the size and SHA-256 of each file. The
+``make handoff`` builds the views of the block from the signed-off layout
+into ``build/handoff`` and ends with the size and SHA-256 of each file. From
+release 1.3 on, that layout is ECO 1's (*fps_engine plan*, ECO 1). ECO 1
+changes only the threshold voltage of 10,916 cells, so the abstract and both
+constraint files equal release 1.2.2's byte for byte, and the three timing
+views change. The
 abstract, the three timing views and the two constraint files are also
 committed in ``views/``, and sign-off compares the committed copies with the
 ones that it rebuilds. ``make views`` copies newly built views there. The
@@ -323,6 +327,23 @@ Check               Result on flow run F61
 ``make check-views-bad`` on F61's views saw each of the four checks fail on
 its damaged view (the same damage as above).
 
+On release 1.3 (ECO 1, views equal to those of sign-off run 13) every check
+passes, and ``make check-views-bad`` saw each check fail on its damaged view
+again:
+
+=================== ========================================================================
+Check               Result on ECO 1
+=================== ========================================================================
+``lef``             350 pins as in the layout, none off its track, M1 to M7 obstructed
+``read_SS/TT/FF``   342 ports with budgets, within 5.67, 3.72 and 3.03 ps of the block
+``sdc_func_SS``     setup 18.94 ps, hold 27.62 ps
+``sdc_func_TT``     setup 96.04 ps, hold 17.33 ps
+``sdc_func_FF``     setup 135.90 ps, hold 8.64 ps
+``sdc_shift_SS``    setup 4773.56 ps, hold 27.62 ps
+``sdc_shift_TT``    setup 4878.36 ps, hold 17.33 ps
+``sdc_shift_FF``    setup 4929.61 ps, hold 8.64 ps
+=================== ========================================================================
+
 Limits of the timing models
 ---------------------------
 
@@ -342,13 +363,17 @@ Known weaknesses
 
 The README lists the block's known weaknesses. Those that concern the chip:
 
-* Setup at SS is met by 19.0 ps in releases 1.2.1 and 1.2 (sign-off runs
-  11 and 10) and by 10.8 ps in release 1.1 (sign-off run 8); the input ports
-  keep 18.5 ps in release 1.2.1, so the input budgets have little reserve at
-  the block.
+* Setup at SS is met by 18.9 ps in release 1.3 (sign-off run 13), by
+  19.0 ps in releases 1.2.1 and 1.2 (sign-off runs 11 and 10) and by 10.8 ps
+  in release 1.1 (sign-off run 8); the input ports keep 18.4 ps in release
+  1.3 by the stricter of the two timers, so the input budgets have little
+  reserve at the block.
+* ECO 1 lets paths of no class fall to 40 ps of setup at SS by sign-off's
+  extraction. The flow's own extraction reads some of them up to 41 ps lower
+  (*fps_engine plan*, Figures).
 * Hold at FF is met by 11.1, 9.4 and 8.6 ps inside the block in releases
-  1.1, 1.2 and 1.2.1 (sign-off runs 8, 10 and 11). Release 1.2.1's +8.6 ps
-  is 3.6 ps above the project's goal of +5 ps. The flow's own extraction
+  1.1, 1.2 and 1.2.1 (sign-off runs 8, 10 and 11), and by 8.6 ps in release
+  1.3 (sign-off run 13). That is 3.6 ps above the project's goal of +5 ps. The flow's own extraction
   reads a few ps from the sign-off command's, in either direction, and flat
   timing at the top may read a few ps less hold inside the block.
 * The routed repair removes hold buffers from setup-critical paths by the

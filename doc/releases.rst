@@ -438,3 +438,89 @@ the model's self-test alone, not at the ports.
 
 The drc deck drew the same 128 of 637 windows in sign-off run 12 and its
 release run (the default seed).
+
+Release 1.3
+-----------
+
+Release 1.3 is flow run F61 with ECO 1, rebuilt by sign-off run 13 from a
+clean checkout of commit 9fc59b9 (*Sign-off run 13*). Its release run read
+the same build (*Release run of 1.3*). It is the block's first ECO.
+
+ECO 1 returns 10,916 SLVT cells to the LVT masters of the same footprint on
+F61's final database, where each keeps its worst path at its slack as built
+or at 40 ps, whichever is less, at SS in both modes and in the router's
+timer and sign-off's (*fps_engine plan*, ECO 1). Registers, port buffers and
+the clock network keep their masters. Nothing else changes: sign-off's
+frozen check found the ports, pins, outline, placement, clock tree, logic
+and every wire and via as in F61. The SLVT share falls from 13.6% to 3.3%,
+and the workload's power from 105.5 to 104.8 mW. The release also records
+why the two timers read the broadcast class 4.9 ps apart (*Timing reading of
+release 1.2.2*), and runs the drc deck in five draws (*DRC draws of release
+1.3*).
+
+The LEF and both SDC files equal release 1.2.2's byte for byte. The netlist
+equals release 1.2.2's with the swapped cells' masters renamed, and the
+SPEF files equal it in every value, with the masters renamed in their
+connection lists and a new date line. The three Liberty views change, and
+the committed copies in ``views/`` are the new ones.
+
+=========================== ============ ================================================================
+File                        Bytes        SHA-256
+=========================== ============ ================================================================
+``fps_engine.gds``          153,192,656  17fd50ea1f18635d061119236ca75727e442cd909358cc620af7c612ab90c6d5
+``fps_engine.v``            13,640,867   59e5e23e6a25019994800a9ae629011093f62f27a8220084fe544a98f0a02ed5
+``fps_engine_SS.spef``      188,924,408  ba2ea0b6c97962e1241d9a2696aa9a43cc79a41c0cd43af0a062d134819de2ef
+``fps_engine_TT.spef``      188,924,408  ba2ea0b6c97962e1241d9a2696aa9a43cc79a41c0cd43af0a062d134819de2ef
+``fps_engine_FF.spef``      188,924,408  ba2ea0b6c97962e1241d9a2696aa9a43cc79a41c0cd43af0a062d134819de2ef
+``fps_engine.lef``          74,916       d5c5efda76ce0992a792ea3511fefb5e1272c3224520f76c6aa3b2b0713b0db7
+``fps_engine_SS.lib``       887,558      3dc286a239ad57e019d08fea75f07217a3ede9bd9921f909f41905b8fc899eb6
+``fps_engine_TT.lib``       873,140      11039321b6d8742329e7c8727333482c44dafa82198556662d31dd85465f47c6
+``fps_engine_FF.lib``       864,526      10a084138c2e051b5058170f925ad67e0f767ed1b9a8455c6999c83d8abde14a
+``fps_engine.func.sdc``     6,180        1fd61c5a34a21f31fec6cf722599a04503cf1dec25fcff47fef68f144c0a2d5b
+``fps_engine.shift.sdc``    4,507        d665045b55fbc6df1e1351e97658ab6dfe131ad2f094a1230b8abe0c65615c5d
+=========================== ============ ================================================================
+
+Release 1.2.2 against release 1.3 (sign-off runs 12 and 13 and their
+release runs):
+
+============================== ======================== ========================
+Figure                         Release 1.2.2 (run 12)   Release 1.3 (run 13)
+============================== ======================== ========================
+layout                         F61                      F61 with ECO 1
+SLVT share                     13.6%                    3.3%
+power on the workload          105.5 mW                 104.8 mW
+leakage / internal / switching 1.93 / 52.56 / 22.02 mW  1.81 / 52.04 / 21.98 mW
+setup, SS / hold, FF           +19.0 / +8.6 ps          +18.9 / +8.6 ps
+skew, SS / TT / FF             42.1 / 37.9 / 35.4 ps    42.1 / 37.9 / 35.4 ps
+register clock slew, TT        47.6 ps                  47.6 ps
+static drop, VDD / VSS         0.79% / 0.82%            0.79% / 0.81%
+broadcast / stall              +30.6 / +59.0 ps         +30.7 / +45.0 ps
+macro read / argmax            +31.4 / +27.2 ps         +31.7 / +27.1 ps
+input / output ports           +18.5 / +83.1 ps         +18.4 / +83.2 ps
+drc draws                      1 (128 windows)          5 (320 windows)
+whole sign-off run             2,916 s                  2,510 s 
+release run                    1,140 s                  1,189 s
+============================== ======================== ========================
+
+The path classes are the stricter of the router's timer and sign-off's on
+sign-off's parasitics (*Timing reading of release 1.2.2*); release 1.2.2's
+row takes the lower of each class from that record.
+
+To rebuild release 1.3, check out its release commit in a clean clone and
+run ``make signoff``, which rebuilds F61, checks it against the sums in
+``eco/eco1_start.sha256`` and runs ECO 1, then ``make handoff`` for the
+files. The rebuilt GDS has the sum above. ``signoff/fps_engine.toml`` still
+signs F61 itself, without the view comparison. Release 1.2.2 and the
+releases before it rebuild from their own commits (12bbe2b, 4691a37,
+b5f1cb1 and cce3142) with ``make signoff``, since each commit's Makefile
+builds and signs its own layout.
+
+Known limits of the checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drc deck checks no implant width or spacing, and ECO 1 changes the
+implant layers of 10,916 cells. Five draws of the deck passed on ECO 1's
+GDS and together checked 320 of the die's 637 windows; the rest were
+not checked. The timing of the flow's own extraction was not brought to
+sign-off's, and reads some of ECO 1's paths up to 41 ps lower (*fps_engine
+plan*, Figures).

@@ -70,6 +70,7 @@ F58 list fix     route+ECO +7.9     0        --    0        --  --         `rout
 F59 list fix     route+ECO +3.6     0        +7.6  0        --  --         `route-1.2.1`_
 F60 list fix     route+ECO +14.1    0        +9.6  0        --  --         `route-1.2.1`_
 F61 list fix     route+ECO +15.9    0        +9.3  0        0   16,913     `signoff-11`_
+E1  list fix     ECO 1     +8.8     0        +9.3  --       0   16,913     `signoff-13`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -105,6 +106,10 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-12: signoff-12.rst
 .. _release-1.2.2: release-1.2.2.rst
 .. _slvt-1.2.1: slvt-1.2.1.rst
+.. _timing-reading-1.2.2: timing-reading-1.2.2.rst
+.. _signoff-13: signoff-13.rst
+.. _release-1.3: release-1.3.rst
+.. _drc-1.3: drc-1.3.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -156,3 +161,13 @@ gave the same final DEF and GDS and passed; the release run of 1.2.2
 (`release-1.2.2`_) read the same build. The SLVT cells of F52 and F61 were
 traced by stage, unit and path class on those runs' databases, with no new
 flow run (`slvt-1.2.1`_).
+
+E1 is ECO 1 on F61's final database (release 1.3): 10,916 SLVT cells to
+LVT, with placement and wires unchanged. Its WNS and hold are those of the
+flow's own final stage, on the flow's extraction, which reads some of its
+paths up to 41 ps under sign-off's. The two timers' readings of F61 are
+compared in `timing-reading-1.2.2`_. Sign-off run 13 (`signoff-13`_)
+rebuilt F61 bit for bit from a clean checkout, ran ECO 1 and passed on
+ECO 1's configuration; the release run of 1.3 (`release-1.3`_) read the
+same build, and the drc deck ran in five draws on ECO 1's GDS
+(`drc-1.3`_).
