@@ -1026,9 +1026,8 @@ lower: the final stage of ECO 1 reads +8.8 ps of setup at SS at
 ``u_compaction.g_buffer[0].g_slot[10].stored[21]``, which sign-off reads at
 +49.8 ps (+88.2 ps on F61). The path starts at
 ``u_compaction.middle_swap[0][5]``, and the two extractions part by 41 ps on
-it, which was not traced. No figure of record comes from the flow's
-extraction, but a later change that repairs the layout by it will see
-those paths first.
+it. No figure of record comes from the flow's extraction. The cause, and the
+extraction that the next layout repairs by, are given below.
 
 A change of threshold voltage alters the implant layers of each swapped
 cell, so LVT cells now abut SLVT and RVT cells in new places. The drc deck
@@ -1044,3 +1043,25 @@ high-effort repair sizes every cell together to mend the last endpoints
 under its 10 ps margin, and ECO 1 takes most of them back on the final
 database. A change that holds that repair to the failing paths opens the
 layout, and is left for the next change that does.
+
+Extraction of the routed stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed stages (the route stage's timing, the routed repair passes and
+the final stage) time the router's own extraction, and only the clock
+balance reads sign-off's. Both use the kit's rules and cut resistances,
+but the router's extraction also counts the metal of layers beyond the
+nearest one above and below a wire, which the rules' patterns already
+bound. On ECO 1 it reads 8.4% more capacitance over the block (24% more on
+nets mostly on M2), the worst setup at SS 10.2 ps lower and most hold
+figures higher, and the path above 41 ps lower (*Extraction correlation of
+release 1.3*).
+
+The repair trusts sign-off's extraction. The next layout therefore times
+every routed stage on the SPEF of ``flow/parasitics.tcl``, which is
+sign-off's extraction of the stage's DEF, as the clock balance already
+does, and no routed stage reads the router's own extraction. The routed
+repair's setup margin of 10 ps, which covered a gap between the two
+extractions, is then set again from that layout's first routed pass. F61
+and ECO 1 keep the router's extraction in their stages, because the change
+would alter their rebuilt files.

@@ -1,18 +1,22 @@
 # Slack of the main path classes at the slow corner
 # Environment: CHECK_DEF, CHECK_SPEF (optional), CHECK_SDC, and optionally PATH_FLOORS_PS (CLASS=PS
-# pairs, 0 ps where none is given) and PATH_FIGURE_PREFIX.
+# pairs, 0 ps where none is given) and PATH_FIGURE_PREFIX. With CHECK_TABLE the script writes the
+# slack of every endpoint instead, on side CHECK_SIDE (max or min), at CHECK_CORNER (SS by default),
+# with the sequential libraries from CHECK_SEQ_DIR where given.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set macro_cells {fakeram7_256x256 fakeram_256x128 fakeram_256x64}
 
-# Slow libraries alone
+# Libraries of one corner, the slow one unless named
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
+set seq_dir [expr {[info exists ::env(CHECK_SEQ_DIR)] ? $::env(CHECK_SEQ_DIR) : $lib_dir}]
 foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
 foreach macro $macro_cells {
     read_liberty $lib_dir/$macro.lib
@@ -96,6 +100,27 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 
 # Constraints and derates on these wires, so that the port delays count from the mean arrival on them
 read_sdc $::env(CHECK_SDC)
+
+# Table of every endpoint, for comparing two readings
+if {[info exists ::env(CHECK_TABLE)]} {
+    set side $::env(CHECK_SIDE)
+    set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        puts "path slack: FAIL, no endpoint on side $side"
+        exit 1
+    }
+    set table [open $::env(CHECK_TABLE) w]
+    set worst 1e9
+    foreach end $ends {
+        set slack [expr {[get_property $end slack] * 1.0}]
+        set worst [expr {min($worst, $slack)}]
+        puts $table [format "%s\t%.4f\t%s" [get_full_name [get_property $end endpoint]] $slack \
+            [get_full_name [get_property $end startpoint]]]
+    }
+    close $table
+    puts [format "path slack: %d endpoints at %s, side %s, worst %.4f ps" [llength $ends] $corner $side $worst]
+    exit 0
+}
 
 # Worst path between two sets, or fail when a set is empty
 proc worst_path {label from to} {
