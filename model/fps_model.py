@@ -394,3 +394,73 @@ def ring_packet(hops, address, write=False, value=0, taken=False):
     route = hops | (0x80 if taken else 0)
     header = FLIT_COUNT << 4 | int(write)
     return [route, header, address] + [unsigned(value >> (8 * k), 8) for k in range(DATA_BYTES)]
+
+
+# Commands during a job
+#
+# A job is watched in one phase at a time. stall is the query phase with the
+# output stream held by out_ready low. FINAL marks a counter that has stopped
+# at the figure that the job's own load and output streams give, which the
+# same job run undisturbed shows too.
+
+JOB_PHASES = ("load", "sampling", "query", "stall")
+PHASE_FIELD = {"load": 1, "sampling": 2, "query": 3, "stall": 3}
+COUNTER_ADDRESSES = (0x09, 0x0A, 0x0B, 0x0C)
+REFUSED_BIT = 0x08
+DONE_BIT = 0x20
+FINAL = "final"
+
+
+def phase_status(phase, refused=False):
+    """Return STATUS bits 5:0 while a job is in a phase."""
+    return 0x01 | PHASE_FIELD[phase] << 1 | int(refused) << 3
+
+
+def phase_snapshot(phase, points, centroids, refused=False):
+    """Return the snapshot registers while a job is in a phase.
+
+    A counter that still counts is None. ITERATION_MAX is taken after the
+    first sampling iteration, and it has its final value from then on.
+    """
+    counters = {
+        "load": (None, 0, 0, 0),
+        "sampling": (FINAL, None, 0, iteration_max(points, centroids)),
+        "query": (FINAL, FINAL, None, iteration_max(points, centroids)),
+        "stall": (FINAL, FINAL, None, iteration_max(points, centroids)),
+    }[phase]
+    snapshot = {STATUS: phase_status(phase, refused)}
+    snapshot.update(zip(COUNTER_ADDRESSES, counters))
+    return snapshot
+
+
+def phase_command(before, kind, points, centroids, first):
+    """Return the snapshot after a start command or a configuration write
+    that the engine takes while a job runs.
+
+    A start is refused, which sets bit 3 and leaves the counters counting. A
+    write changes only the register, so the snapshot is as before.
+    """
+    if kind == "write":
+        return dict(before)
+    return start_outcome(before, points, centroids, first)
+
+
+def job_end_snapshot(phase, points, centroids, refused):
+    """Return the snapshot after a job whose phase saw commands has ended.
+
+    A load held back by the testbench lengthens LOAD_CYCLES, and a held
+    output stream QUERY_CYCLES, so those two are not the undisturbed figures.
+    """
+    counters = [FINAL, FINAL, FINAL, iteration_max(points, centroids)]
+    if phase == "load":
+        counters[0] = None
+    if phase == "stall":
+        counters[2] = None
+    snapshot = {STATUS: DONE_BIT | int(refused) << 3}
+    snapshot.update(zip(COUNTER_ADDRESSES, counters))
+    return snapshot
+
+
+def exact_registers(snapshot):
+    """Return the snapshot with FINAL counters as unknown, for ring_trace."""
+    return {address: None if value == FINAL else value for address, value in snapshot.items()}

@@ -119,6 +119,19 @@ def make_cases():
     rng = random.Random(3)
     add("short_load_n3", [random_point(rng, -500, 500) for _ in range(3)], 2, 0, 0x40000,
         "two beats, loads back to back")
+
+    # A job long enough in sampling and query to hold a phase case, and the
+    # jobs that the configuration written in each phase gives
+    rng = random.Random(256)
+    points = [random_point(rng, -256, 256) for _ in range(PHASE_POINTS)]
+    add(PHASE_JOB, points, PHASE_CENTROIDS, PHASE_FIRST, PHASE_RADIUS,
+        "commands in every phase, groups below and above 32 hits")
+    for phase in model.JOB_PHASES:
+        name, address, value, _ = PHASE_WRITES[phase]
+        config = {0x01: PHASE_POINTS, 0x02: PHASE_CENTROIDS, 0x03: PHASE_FIRST, 0x04: PHASE_RADIUS}
+        config[address] = value
+        add(name, points[:config[0x01]], config[0x02], config[0x03], config[0x04],
+            "%s written in %s, run by the next command" % (model.REGISTERS[address][0], phase))
     return cases
 
 
@@ -210,6 +223,193 @@ def ring_lines(ring_cases):
                 _, _, value, mask = next(reads)
             flits = sum(flit << (8 * (7 - k)) for k, flit in enumerate(packet))
             lines.append("%02x %016x %010x %010x // case %d: %s\n" % (gap, flits, value, mask, case["number"], text))
+    return "".join(lines)
+
+
+# Phase cases: start commands, configuration writes and long runs while a job runs
+
+PHASE_FILE = "phase_commands.ring.hex"
+PHASE_JOB = "phase"
+PHASE_POINTS = 256
+PHASE_CENTROIDS = 160
+PHASE_FIRST = 100
+PHASE_RADIUS = 0x6000
+PHASE_LEAD = 20
+CASE_HEADER = 0x100
+AFTER_END = 0x200
+RUN_FILL = 0x30
+
+# Register written in each phase: next job, address, value, value of the write that bit 6 blocks
+PHASE_WRITES = {
+    "load": ("phase_first", 0x03, 7, 200),
+    "sampling": ("phase_radius", 0x04, 0x3000, 0x1_0000_0000),
+    "query": ("phase_centroids", 0x02, 12, 50),
+    "stall": ("phase_points", 0x01, 200, 230),
+}
+
+# Offsets from L of the second start and of the blocked write, and the runs
+# over edge L + 7 after a further start: (offset, route, header, address, length)
+PHASE_PLANS = {
+    "load": (4, 6, [(5, 0x01, 0x80, 0x08, 8), (2, 0x00, 0x80, 0x08, 16)]),
+    "sampling": (2, 3, [(7, 0x00, 0x80, 0x08, 16), (6, 0x00, 0x81, 0x04, 8)]),
+    "query": (7, 2, [(7, 0x02, 0x81, 0x04, 8), (4, 0x05, 0x80, 0x0B, 16)]),
+    "stall": (5, 7, [(3, 0x00, 0x81, 0x01, 16), (6, 0x03, 0x81, 0x00, 16), (7, 0x00, 0x80, 0x08, 8)]),
+}
+
+
+def run_flits(route, header, address, length, value=0):
+    """Return a run of length flits that begins as a packet, with filler past flit 7."""
+    flits = [route, header, address] + [model.unsigned(value >> (8 * k), 8) for k in range(model.DATA_BYTES)]
+    return flits + [(RUN_FILL + k) & 0xFF for k in range(model.FLIT_COUNT, length)]
+
+
+def run_text(route, header, address, length):
+    kind = "write" if header & 1 else "read"
+    target = "this node" if route == 0 else "hop %d" % route
+    return "%d-flit %s of 0x%02x for %s" % (length, kind, address, target)
+
+
+def phase_case(phase, number, job):
+    """Return the packets of one phase case as (gap, flits, text) before
+    and after the job's end, gap being the idle cycles before the packet."""
+    second, blocked, runs = PHASE_PLANS[phase]
+    _, address, value, wrong = PHASE_WRITES[phase]
+    name = model.REGISTERS[address][0]
+    status = model.ring_packet(0, model.STATUS)
+    start = model.ring_packet(0, 0x00, write=True, value=1)
+    first_start = "start command, accepted" if phase == "load" else "start command, refused"
+    during = [
+        (0, status, "STATUS read before the start" if phase == "load" else "STATUS read in " + phase),
+        (1, start, first_start),
+        (second - 1, start, "second start at L + %d" % second),
+        (1, status, "STATUS read right after it"),
+        (1, start, "start command after bit 6 fell, refused"),
+        (blocked - 1, model.ring_packet(0, address, write=True, value=wrong), "%s write at L + %d" % (name, blocked)),
+        (1, status, "STATUS read right after it"),
+        (1, model.ring_packet(0, address), name + " read"),
+        (1, model.ring_packet(0, address, write=True, value=value), name + " write"),
+        (1, model.ring_packet(0, address), name + " read"),
+        (1, status, "STATUS read"),
+    ]
+    during += [(1, model.ring_packet(0, counter), model.REGISTERS[counter][0] + " read")
+               for counter in model.COUNTER_ADDRESSES]
+    for offset, route, header, run_address, length in runs:
+        during.append((1, start, "start command, refused"))
+        during.append((offset - 1, run_flits(route, header, run_address, length),
+                       "%s at L + %d" % (run_text(route, header, run_address, length), offset)))
+        during.append((1, status, "STATUS read right after the run"))
+    after = [(AFTER_END, status, "STATUS read after the job")]
+    after += [(1, model.ring_packet(0, counter), model.REGISTERS[counter][0] + " read after the job")
+              for counter in model.COUNTER_ADDRESSES]
+    after += [(1, model.ring_packet(0, config), model.REGISTERS[config][0] + " read after the job")
+              for config in model.CONFIG_ADDRESSES]
+    return dict(phase=phase, number=number, job=job, during=during, after=after)
+
+
+def packet_flits(packets, lead):
+    flits = [None] * lead
+    for gap, packet, _ in packets:
+        flits += [None] * (0 if gap >= CASE_HEADER else gap) + packet
+    return flits + [None] * 30
+
+
+def trace_phase_case(case):
+    """Run a phase case through the model: (trace during the phase, trace after the job)."""
+    job = case["job"]
+    points, centroids, first = len(job["points"]), job["count"], job["first"]
+    config = {0x01: points, 0x02: centroids, 0x03: first, 0x04: job["radius"]}
+    if case["phase"] == "load":
+        before = {model.STATUS: model.DONE_BIT, 0x09: None, 0x0A: None, 0x0B: None, 0x0C: None}
+    else:
+        before = model.phase_snapshot(case["phase"], points, centroids)
+    outcomes = []
+    current = before
+    for _ in range(1 + len(PHASE_PLANS[case["phase"]][2]) + 1):
+        current = model.phase_command(current, "start", points, centroids, first)
+        outcomes.append(model.exact_registers(current))
+    registers = dict(config)
+    registers.update(model.exact_registers(before))
+    during = model.ring_trace(packet_flits(case["during"], PHASE_LEAD), registers, outcomes)
+
+    # Configuration as the writes during the phase left it
+    for _, address, value in during["writes"]:
+        if address in model.CONFIG_ADDRESSES:
+            config[address] = value
+    refused = bool(current[model.STATUS] & model.REFUSED_BIT)
+    end = model.job_end_snapshot(case["phase"], points, centroids, refused)
+    registers = dict(config)
+    registers.update(model.exact_registers(end))
+    after = model.ring_trace(packet_flits(case["after"], 1), registers)
+    return during, after, end
+
+
+def taken_read(packet):
+    return packet[0] == 0 and packet[1] & 1 == 0
+
+
+def check_phase_case(case, during, after):
+    """Assert that a phase case shows what the specification gives."""
+    phase = case["phase"]
+    second, blocked, runs = PHASE_PLANS[phase]
+    _, address, value, wrong = PHASE_WRITES[phase]
+    status = model.phase_status(phase)
+    statuses = [read[2] for read in during["reads"] if read[1] == model.STATUS]
+    starts = [write for write in during["writes"] if write[1] == 0x00]
+    name = "phase case %s" % phase
+
+    # Every start raises a request but the second, sent inside the first's window
+    assert len(starts) == 2 + len(runs), name
+    blocked_runs = [(run_address, 0) for _, route, header, run_address, length in runs
+                    if route == 0 and header & 1 and length == model.FLIT_COUNT]
+    assert [(a, v) for _, a, v in during["ignored"]] == [(0x00, 1), (address, wrong)] + blocked_runs, name
+    assert (address, value) in [(a, v) for _, a, v in during["writes"]], name
+
+    # STATUS with the job in its phase, then refused. Bit 6 is high only in a
+    # STATUS read that is itself the run over L + 7.
+    in_run = [route == 0 and header & 1 == 0 and run_address == model.STATUS
+              for _, route, header, run_address, _ in runs]
+    expected = [model.DONE_BIT if phase == "load" else status]
+    expected.append(0x03 if phase == "load" else status | model.REFUSED_BIT)
+    expected += [status | model.REFUSED_BIT] * 2
+    for pending in in_run:
+        expected += [status | model.REFUSED_BIT | model.PENDING_BIT] if pending else []
+        expected.append(status | model.REFUSED_BIT)
+    assert statuses == expected, (name, statuses, expected)
+
+    # Bit 6 of a start before a run over L + 7 falls two edges after the edge after the run's idle cycle
+    flits = packet_flits(case["during"], PHASE_LEAD)
+    for (last, capture, clear), (offset, _, _, _, length) in zip(during["commands"][2:], runs):
+        idle = last + offset + length
+        assert flits[idle - 1] is not None and flits[idle] is None, name
+        assert capture == idle + 1 and clear == idle + 3, (name, last, capture, clear, idle)
+    register_reads = [read[2] for read in during["reads"] if read[1] == address]
+    config = {0x01: PHASE_POINTS, 0x02: PHASE_CENTROIDS, 0x03: PHASE_FIRST, 0x04: PHASE_RADIUS}
+    assert register_reads == [config[address], value], name
+    assert [read[2] for read in after["reads"]][0] == model.DONE_BIT | model.REFUSED_BIT, name
+
+
+def phase_lines(cases):
+    job = [case for case in cases if case["name"] == PHASE_JOB][0]
+    lines = []
+    for number, phase in enumerate(model.JOB_PHASES):
+        case = phase_case(phase, number, job)
+        during, after, end = trace_phase_case(case)
+        check_phase_case(case, during, after)
+        lines.append("%03x %02x %016x %010x %010x %x // case %d: %s, then %s\n" % (
+            CASE_HEADER, model.JOB_PHASES.index(phase) + 1, 0, 0, 0, 0, number, phase, PHASE_WRITES[phase][0]))
+        during_snapshot = job_snapshot = None
+        for packets, trace, snapshot in [(case["during"], during, None), (case["after"], after, end)]:
+            if snapshot is None:
+                snapshot = model.phase_snapshot(phase, len(job["points"]), job["count"])
+            reads = iter(trace["reads"])
+            for gap, packet, text in packets:
+                value, mask, final = 0, 0, 0
+                if taken_read(packet):
+                    _, address, value, mask = next(reads)
+                    final = int(snapshot.get(address) == model.FINAL)
+                head = sum(flit << (8 * (7 - k)) for k, flit in enumerate(packet[:model.FLIT_COUNT]))
+                lines.append("%03x %02x %016x %010x %010x %x // %s\n" % (gap, len(packet), head, value, mask, final,
+                                                                         text))
     return "".join(lines)
 
 
@@ -314,7 +514,45 @@ def readme(cases):
             "idle cycles), its eight flits with flit 0 first, and for a read the register value\n"
             "that the model expects and the mask of its exact bits. The start uses the\n"
             "configuration of case n1, written before the cases, and the job waits in its load\n"
-            "phase with no beat offered.\n" % (len(NEXT_KINDS) * len(NEXT_OFFSETS), RESET_LEAD))
+            "phase with no beat offered.\n" % (len(NEXT_KINDS) * len(NEXT_OFFSETS), RESET_LEAD)
+            + "\n"
+            "Phase cases\n"
+            "-----------\n\n"
+            "``" + PHASE_FILE + "`` holds one case for each phase of a job of case " + PHASE_JOB + ": load,\n"
+            "sampling, query, and query with the output stream held by out_ready low (stall). In\n"
+            "the phase the testbench sends a start command, a second start inside its bit 6\n"
+            "window, a start once bit 6 has fallen, a configuration write inside that start's\n"
+            "window and one after it, reads of STATUS, the register and the counters, and for each\n"
+            "run of the phase's list a start followed by that run over edge L + 7 and a STATUS\n"
+            "read. After the job it reads STATUS, the counters and the configuration, and the next\n"
+            "command must run the job of the written configuration.\n\n"
+            "A case begins with a header line, ``100``, the phase (1 load to 4 stall) and zeros.\n"
+            "Each packet line holds the idle cycles before the packet (0 for the first packet,\n"
+            "sent once the phase is reached, and ``200`` for the first packet after the job has\n"
+            "ended), the run length, flits 0 to 7 with flit 0 first, for a read the value that the\n"
+            "model expects and the mask of its exact bits, and 1 where the counter must equal the\n"
+            "figure of the job run undisturbed. Flit k of a run longer than eight is 0x30 + k.\n"
+            "In the load case the case's own first start runs the job, whose beats are held back\n"
+            "until the packets are done.\n\n" + phase_table())
+
+
+def phase_table():
+    rows = [("Phase", "Written", "Next job", "Second start", "Blocked write", "Runs over L + 7")]
+    for phase in model.JOB_PHASES:
+        second, blocked, runs = PHASE_PLANS[phase]
+        name, address, value, _ = PHASE_WRITES[phase]
+        text = ", ".join("%s at L + %d" % (run_text(route, header, run_address, length), offset)
+                         for offset, route, header, run_address, length in runs)
+        rows.append((phase, "%s = 0x%x" % (model.REGISTERS[address][0], value), name, "L + %d" % second,
+                     "L + %d" % blocked, text))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = " ".join("=" * width for width in widths) + "\n"
+    table = rule
+    for number, row in enumerate(rows):
+        table += " ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n"
+        if number == 0:
+            table += rule
+    return table + rule
 
 
 def render(progress=True):
@@ -336,6 +574,9 @@ def render(progress=True):
     if progress:
         print("ring cases: %d" % (len(NEXT_KINDS) * len(NEXT_OFFSETS)), flush=True)
     files[RING_FILE] = MARK + "\n" + ring_lines(make_ring_cases(cases))
+    if progress:
+        print("phase cases: %d" % len(model.JOB_PHASES), flush=True)
+    files[PHASE_FILE] = MARK + "\n" + phase_lines(cases)
     files["README.rst"] = readme(cases)
     return files
 

@@ -322,6 +322,87 @@ def test_command_unknown_outcome():
         raise AssertionError("a start right after a reset was given exact counts")
 
 
+# Commands during a job
+
+def test_phase_status():
+    expect([model.phase_status(phase) for phase in model.JOB_PHASES], [0x03, 0x05, 0x07, 0x07], "busy and phase")
+    expect(model.phase_status("sampling", refused=True), 0x0D, "refused in sampling")
+    expect(model.phase_snapshot("load", 256, 160), {0x08: 0x03, 0x09: None, 0x0A: 0, 0x0B: 0, 0x0C: 0}, "load")
+    expect(model.phase_snapshot("sampling", 256, 160),
+           {0x08: 0x05, 0x09: model.FINAL, 0x0A: None, 0x0B: 0, 0x0C: 28}, "sampling")
+    expect(model.phase_snapshot("stall", 17, 1, refused=True),
+           {0x08: 0x0F, 0x09: model.FINAL, 0x0A: model.FINAL, 0x0B: None, 0x0C: 0}, "stall, M = 1")
+
+
+def test_phase_command():
+    for phase in model.JOB_PHASES:
+        before = model.phase_snapshot(phase, 256, 160)
+        after = model.phase_command(before, "start", 256, 160, 100)
+        want = dict(before)
+        want[0x08] |= model.REFUSED_BIT
+        expect(after, want, "start in %s refused, counters kept" % phase)
+        expect(model.phase_command(before, "write", 256, 160, 100), before, "write in %s" % phase)
+    expect(model.job_end_snapshot("load", 256, 160, True),
+           {0x08: 0x28, 0x09: None, 0x0A: model.FINAL, 0x0B: model.FINAL, 0x0C: 28}, "end after a held load")
+    expect(model.job_end_snapshot("stall", 256, 160, False)[0x0B], None, "end after a held output stream")
+    expect(model.exact_registers({0x09: model.FINAL, 0x0C: 28}), {0x09: None, 0x0C: 28}, "FINAL is not exact")
+
+
+def phase_trace(run, offset):
+    """Trace a refused start in query, a run from edge L + offset and a STATUS read after one idle cycle."""
+    before = model.phase_snapshot("query", 256, 160)
+    start = model.ring_packet(0, 0x00, write=True, value=1)
+    flits = [None] * 20 + start + [None] * (offset - 1) + run + [None] + model.ring_packet(0, 0x08) + [None] * 20
+    outcome = model.exact_registers(model.phase_command(before, "start", 256, 160, 100))
+    return model.ring_trace(flits, model.exact_registers(before), [outcome])
+
+
+def test_phase_long_run():
+    # A 16-flit STATUS read from L + 7 reads bit 6 high at L + 10 and holds the outcome off until L + 24
+    run = model.ring_packet(0, 0x08) + [0x55] * 8
+    trace = phase_trace(run, 7)
+    last = 27
+    expect(trace["commands"], [(last, last + 24, last + 26)], "outcome after the run's idle cycle at L + 23")
+    expect([value for _, _, value, _ in trace["reads"]], [0x47, 0x0F], "STATUS in the run, then after it")
+
+    # A packet for another node delays it too. After a run that ends at L + 5
+    # the STATUS read from L + 7 is the run over L + 7.
+    trace = phase_trace(model.ring_packet(2, 0x04, write=True, value=5), 7)
+    expect(trace["commands"][0][1:], (last + 16, last + 18), "packet for hop 2 from L + 7")
+    trace = phase_trace([0x33] * 4, 2)
+    expect(trace["commands"][0][1:], (last + 16, last + 18), "STATUS read from L + 7")
+    expect([value for _, _, value, _ in trace["reads"]], [0x47], "STATUS read from L + 7")
+
+
+def test_phase_wrong_caught():
+    before = model.phase_snapshot("query", 256, 160)
+    after = model.phase_command(before, "start", 256, 160, 100)
+    wrong = {0x08: 0x07, 0x09: 0, 0x0A: 0, 0x0B: 0, 0x0C: 0}
+    try:
+        expect(after, wrong, "deliberately wrong: a refused start in query that clears the counters")
+    except AssertionError as error:
+        print("  caught as intended: %s" % error)
+    else:
+        raise AssertionError("a refused start that clears the counters passed")
+
+
+def test_phase_claim_caught():
+    cases = gen_cases.make_cases()
+    job = [case for case in cases if case["name"] == gen_cases.PHASE_JOB][0]
+    saved = gen_cases.PHASE_PLANS["query"]
+    gen_cases.PHASE_PLANS["query"] = (8,) + saved[1:]
+    try:
+        case = gen_cases.phase_case("query", 2, job)
+        during, after, _ = gen_cases.trace_phase_case(case)
+        gen_cases.check_phase_case(case, during, after)
+    except AssertionError:
+        print("  caught as intended: a second start at L + 8 is not inside the window")
+    else:
+        raise AssertionError("a phase case that misses its claim passed")
+    finally:
+        gen_cases.PHASE_PLANS["query"] = saved
+
+
 # Cycle figures
 
 def test_cycle_figures():
