@@ -10,6 +10,14 @@ module fps_engine_tb;
   localparam int MAX_RECORDS = 32768;
   localparam int RING_CASE_WORDS = 1024;
   localparam int RING_CASE_LEAD = 20;
+  localparam int PHASE_CASE_WORDS = 2048;
+  localparam int PHASE_LINE_WORDS = 6;
+  localparam int PHASE_CASE_HEADER = 'h100;
+  localparam int PHASE_AFTER_END = 'h200;
+  localparam int PHASE_LOAD = 1;
+  localparam int PHASE_SAMPLING = 2;
+  localparam int PHASE_QUERY = 3;
+  localparam int PHASE_STALL = 4;
 
   typedef class bench;
 
@@ -805,6 +813,9 @@ module fps_engine_tb;
       sink.set_mode(SINK_RANDOM, 75);
       run_job("small64", result);
       source.gap_percent = 0;
+
+      // Start commands, writes and runs over edge L + 7 with the output stream held
+      phase_command_cases(1 << PHASE_STALL);
     endtask
 
     static function automatic void compare_sampling(input job_result_t reference, input job_result_t result,
@@ -1282,6 +1293,9 @@ module fps_engine_tb;
 
       // A write, a STATUS read or a second start at each edge from L + 2 to L + 9
       command_next_cases();
+
+      // Start commands, writes and runs over edge L + 7 in load, sampling and query
+      phase_command_cases(1 << PHASE_LOAD | 1 << PHASE_SAMPLING | 1 << PHASE_QUERY);
     endtask
 
     static function automatic string flit_text(input logic [63:0] flits);
@@ -1403,6 +1417,277 @@ module fps_engine_tb;
       // End the last case's job
       core_reset_pulse(4);
       after_core_reset("after the command cases");
+    endtask
+
+    // Commands while a job runs
+
+    static function automatic string phase_name(input int phase);
+      case (phase)
+        PHASE_LOAD: return "load";
+        PHASE_SAMPLING: return "sampling";
+        PHASE_QUERY: return "query";
+        default: return "stall";
+      endcase
+    endfunction
+
+    // Job that the configuration written in each phase gives
+    static function automatic string phase_next_job(input int phase);
+      case (phase)
+        PHASE_LOAD: return "phase_first";
+        PHASE_SAMPLING: return "phase_radius";
+        PHASE_QUERY: return "phase_centroids";
+        default: return "phase_points";
+      endcase
+    endfunction
+
+    static function automatic longint reference_counter(input job_result_t reference, input logic [7:0] address);
+      case (address)
+        ADDRESS_LOAD_CYCLES: return reference.load_cycles;
+        ADDRESS_SAMPLE_CYCLES: return reference.sample_cycles;
+        ADDRESS_QUERY_CYCLES: return reference.query_cycles;
+        default: return reference.iteration_max;
+      endcase
+    endfunction
+
+    // Send the packets of lines first to last at their gaps, the first one at once
+    static task automatic phase_send(ref logic [63:0] words [PHASE_CASE_WORDS], input int first, input int last,
+                                     ref int runs [$]);
+      logic [7:0] flits [16];
+      int count;
+      int gap;
+      int run;
+      runs.delete();
+      for (int line = first; line <= last; line++) begin
+        count = int'(words[PHASE_LINE_WORDS * line + 1]);
+        for (int index = 0; index < 16; index++) begin
+          flits[index] = index < 8 ? words[PHASE_LINE_WORDS * line + 2][8 * (7 - index) +: 8] : 8'h30 + index;
+        end
+        gap = int'(words[PHASE_LINE_WORDS * line]);
+        if (line == first) begin
+          ring.send_run(flits, count, run);
+        end else begin
+          ring.send_after(flits, count, gap, run);
+        end
+        runs.push_back(run);
+      end
+      ring.wait_run(run);
+    endtask
+
+    // Check the gaps, the writes that must reach the node and every read
+    // against the model, and a FINAL counter against the undisturbed job
+    static task automatic phase_judge(ref logic [63:0] words [PHASE_CASE_WORDS], input int first, ref int runs [$],
+                                      input job_result_t reference, input string context_text, inout int judged,
+                                      inout string outcome);
+      logic [63:0] head;
+      logic [39:0] data;
+      logic [39:0] expected;
+      logic [39:0] mask;
+      longint final_value;
+      int line;
+      int run;
+      int count;
+      bit taken;
+      foreach (runs[index]) begin
+        line = first + index;
+        run = runs[index];
+        head = words[PHASE_LINE_WORDS * line + 2];
+        count = int'(words[PHASE_LINE_WORDS * line + 1]);
+        taken = head[63:56] == 8'h00;
+        if (index > 0) begin
+          realtime gap;
+          gap = ring.run_start_time[run] - ring.run_idle_time[runs[index - 1]];
+          if (gap < words[PHASE_LINE_WORDS * line] * RING_PERIOD - 0.01
+              || gap > words[PHASE_LINE_WORDS * line] * RING_PERIOD + 0.01) begin
+            fail($sformatf("bench: %s: packet %0d began %0.3f ns after the last idle edge, not %0d cycles", context_text,
+                           index, gap, words[PHASE_LINE_WORDS * line]));
+          end
+        end
+        if (!taken) begin
+          continue;
+        end
+        if (head[48]) begin
+          if (ring.run_write_acted[run] != (count == 8)) begin
+            fail($sformatf("ring: %s: %0d-flit %s reached the node whole %0d", context_text, count, flit_text(head),
+                           ring.run_write_acted[run]));
+          end
+          continue;
+        end
+        data = ring.run_read_data[run];
+        expected = words[PHASE_LINE_WORDS * line + 3][39:0];
+        mask = words[PHASE_LINE_WORDS * line + 4][39:0];
+        if (ring.run_read_bytes[run] != 5) begin
+          fail($sformatf("ring: %s: %s did not return five data flits", context_text, flit_text(head)));
+          continue;
+        end
+        if ((data & mask) != (expected & mask)) begin
+          fail($sformatf("ring: %s: packet %0d, %s, returned 0x%010h, the model gives 0x%010h in bits 0x%010h",
+                         context_text, index, flit_text(head), data, expected, mask));
+        end
+        if (words[PHASE_LINE_WORDS * line + 5][0]) begin
+          final_value = reference_counter(reference, head[47:40]);
+          if (longint'(data[31:0]) != final_value) begin
+            fail($sformatf("ring: %s: packet %0d, %s, returned %0d, the job run undisturbed ends with %0d",
+                           context_text, index, flit_text(head), data[31:0], final_value));
+          end
+        end
+        judged++;
+        outcome = {outcome, $sformatf(" 0x%0h", data)};
+      end
+    endtask
+
+    // Run the generated cases of start commands, configuration writes and
+    // runs over edge L + 7 while a job is in one phase, for the phases in
+    // the mask (bit 1 load to bit 4 stall). Each job must end with the
+    // records of its own configuration, and the next command must run the
+    // configuration written in the phase.
+    static task automatic phase_command_cases(input int phases);
+      logic [63:0] words [PHASE_CASE_WORDS];
+      job_result_t reference;
+      job_result_t result;
+      int runs [$];
+      int line;
+      int first;
+      int ends;
+      int last;
+      int phase;
+      int number;
+      int cases;
+      int judged;
+      longint total;
+      longint sampling_cycles;
+      string path;
+      string context_text;
+      string outcome;
+      path = "tests/cases/phase_commands.ring.hex";
+      foreach (words[index]) begin
+        words[index] = '1;
+      end
+      if (!file_exists(path)) begin
+        fail($sformatf("case file %s is missing", path));
+        finish_run();
+      end
+      $readmemh(path, words);
+      if (words[PHASE_CASE_WORDS - 1] != '1) begin
+        fail($sformatf("case file %s holds more than %0d packets", path, PHASE_CASE_WORDS / PHASE_LINE_WORDS - 1));
+      end
+      set_watchdog($realtime + 400000.0);
+
+      // The job undisturbed, which sets the FINAL counters
+      say("phase cases: the job run undisturbed");
+      sink.set_mode(SINK_ALWAYS);
+      source.gap_percent = 0;
+      run_job("phase", reference);
+
+      cases = 0;
+      judged = 0;
+      line = 0;
+      number = -1;
+      while (line < PHASE_CASE_WORDS / PHASE_LINE_WORDS && words[PHASE_LINE_WORDS * line] != '1) begin
+        number++;
+        if (words[PHASE_LINE_WORDS * line] != PHASE_CASE_HEADER) begin
+          fail($sformatf("case file %s: line %0d is not a case header", path, line));
+          break;
+        end
+        phase = int'(words[PHASE_LINE_WORDS * line + 1]);
+
+        // Find the packets during the phase and after the job
+        first = line + 1;
+        ends = -1;
+        line = first;
+        while (line < PHASE_CASE_WORDS / PHASE_LINE_WORDS && words[PHASE_LINE_WORDS * line] != '1
+               && words[PHASE_LINE_WORDS * line] != PHASE_CASE_HEADER) begin
+          if (words[PHASE_LINE_WORDS * line] == PHASE_AFTER_END) begin
+            ends = line;
+          end
+          line++;
+        end
+        last = line - 1;
+        if (ends <= first || ends > last) begin
+          fail($sformatf("case file %s: case %0d has no packets during or after the job", path, number));
+          break;
+        end
+        if (!phases[phase]) begin
+          continue;
+        end
+        context_text = $sformatf("phase case %0d (%s)", number, phase_name(phase));
+        say($sformatf("%s: start command and writes in %s, then job %s", context_text, phase_name(phase),
+                      phase_next_job(phase)));
+
+        // Start the job, holding its beats back in the load case, where the case sends the start
+        read_case("phase");
+        configure(job_points, job_centroids, job_first, job_radius);
+        source.clear();
+        sink.clear();
+        sink.set_mode(phase == PHASE_STALL ? SINK_LOW : SINK_ALWAYS);
+        if (phase == PHASE_LOAD) begin
+          push_case_records("phase");
+          source.arm(beat_count(job_points));
+          sink.arm();
+        end else begin
+          job_begin("phase", 1'b0);
+        end
+        total = longint'(job_centroids) * GROUP_SIZE;
+        sampling_cycles = longint'(job_centroids - 1) * (word_count(job_points) + ITERATION_OVERHEAD);
+
+        // Wait for the phase, and let its status reach the ring
+        while ((phase == PHASE_SAMPLING && source.allowed > 0) || (phase == PHASE_QUERY && sink.first_record_cycle < 0)
+               || (phase == PHASE_STALL && !out_valid)) begin
+          @(posedge clk);
+        end
+        ring.idle(SNAPSHOT_LATENCY + 4);
+
+        outcome = "";
+        phase_send(words, first, ends - 1, runs);
+
+        // The job must still be in the phase after the last packet
+        case (phase)
+          PHASE_LOAD: begin
+            if (source.first_ready_cycle < 0 || source.taken != 0) begin
+              fail($sformatf("bench: %s: the job left its load phase or never started", context_text));
+            end
+          end
+          PHASE_SAMPLING: begin
+            if (core_cycle - source.last_beat_cycle >= sampling_cycles || sink.first_record_cycle >= 0) begin
+              fail($sformatf("bench: %s: the packets took %0d cycles from the last beat, sampling takes %0d",
+                             context_text, core_cycle - source.last_beat_cycle, sampling_cycles));
+            end
+          end
+          PHASE_QUERY: begin
+            if (sink.received >= total) begin
+              fail($sformatf("bench: %s: the job ended before the last packet", context_text));
+            end
+          end
+          default: begin
+            if (sink.received != 0 || !out_valid) begin
+              fail($sformatf("bench: %s: the output stream moved during the packets", context_text));
+            end
+          end
+        endcase
+        phase_judge(words, first, runs, reference, context_text, judged, outcome);
+
+        // Let the job finish, with the records of its own configuration
+        if (phase == PHASE_LOAD) begin
+          push_case_beats("phase");
+        end
+        sink.set_mode(SINK_ALWAYS);
+        job_end(result, 1'b1);
+        phase_send(words, ends, last, runs);
+        phase_judge(words, ends, runs, reference, context_text, judged, outcome);
+        say($sformatf("%s: reads%s", context_text, outcome));
+
+        // The next command runs the configuration written in the phase
+        job_begin(phase_next_job(phase), 1'b0);
+        job_end(result);
+        shadow_points = job_points;
+        shadow_centroids = job_centroids;
+        shadow_first = job_first;
+        shadow_radius = job_radius;
+        cases++;
+      end
+      if (cases == 0) begin
+        fail($sformatf("case file %s holds no case for the phases 0x%0h", path, phases));
+      end
+      say($sformatf("phase cases: %0d cases, %0d reads judged against the model", cases, judged));
     endtask
 
     // Refused start commands
