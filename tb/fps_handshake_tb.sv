@@ -50,4 +50,26 @@ module fps_handshake_tb;
            bench.dut.u_ring_node.held_iteration_max})
   );
 
+  // STATUS bit 6 at every ring_clk edge against the ring agent's model. A
+  // STATUS read shows the bit at its flit 3 only, so this pins the edges at
+  // which it rises and falls, after a run over edge L + 7 too. The read data
+  // leave one edge after flit 3, so the bit that a read shows is the node's
+  // value between its flit 3 edge and the next.
+  int pending_edges = 0;
+
+  always @(negedge bench.ring_clk) begin
+    int expected;
+    logic pending;
+    expected = bench.ring.pending_now();
+    pending = bench.dut.u_ring_node.command_pending;
+    if (expected >= 0 && pending !== expected[0]) begin
+      fps_tb_pkg::fail($sformatf("ring: bit 6 is %b after the last edge, the command handshake gives %0d", pending,
+                                 expected));
+    end
+    if (expected >= 0 && pending_edges == 0) begin
+      fps_tb_pkg::say("bit 6 checker: first edge judged");
+    end
+    pending_edges = pending_edges + (expected >= 0 ? 1 : 0);
+  end
+
 endmodule
