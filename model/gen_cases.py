@@ -397,10 +397,8 @@ def phase_lines(cases):
         check_phase_case(case, during, after)
         lines.append("%03x %02x %016x %010x %010x %x // case %d: %s, then %s\n" % (
             CASE_HEADER, model.JOB_PHASES.index(phase) + 1, 0, 0, 0, 0, number, phase, PHASE_WRITES[phase][0]))
-        during_snapshot = job_snapshot = None
-        for packets, trace, snapshot in [(case["during"], during, None), (case["after"], after, end)]:
-            if snapshot is None:
-                snapshot = model.phase_snapshot(phase, len(job["points"]), job["count"])
+        running = model.phase_snapshot(phase, len(job["points"]), job["count"])
+        for packets, trace, snapshot in [(case["during"], during, running), (case["after"], after, end)]:
             reads = iter(trace["reads"])
             for gap, packet, text in packets:
                 value, mask, final = 0, 0, 0
