@@ -131,6 +131,7 @@ module fps_engine_tb;
   );
 
   fps_ring_agent ring (
+    .clk(clk),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .rst_n(rst_n),
@@ -1949,6 +1950,10 @@ module fps_engine_tb;
         fail($sformatf("bench: command idle cycle at %0.3f, expected %0.3f", ring.run_idle_time[run], idle_time));
       end
 
+      // Read STATUS once while the handshake settles, at a point that moves with the offset
+      ring.idle((offset + 12) % 12);
+      read_status(status);
+
       // The request rises with the idle cycle or one or two ring cycles later
       request_earliest = idle_time;
       request_latest = idle_time + 2 * RING_PERIOD;
@@ -2291,6 +2296,8 @@ module fps_engine_tb;
         join
         ring.wait_run(run);
         acted = ring.run_write_acted[run];
+        ring.idle(flit % 8);
+        read_status(status);
         ring.idle(24);
         outcomes = {outcomes, acted ? "R" : "-"};
         if (acted) begin
@@ -2392,6 +2399,8 @@ module fps_engine_tb;
           end
         join
         ring.wait_run(run);
+        ring.idle((offset + 40) % 12);
+        read_status(status);
         ring.idle(24);
 
         // A request can still rise after the core's reset ends, when the

@@ -2,6 +2,7 @@
 `timescale 1ns / 1ps
 
 module fps_ring_agent (
+  input  logic clk,
   input  logic ring_clk,
   input  logic ring_rst_n,
   input  logic rst_n,
@@ -85,10 +86,78 @@ module fps_ring_agent (
   longint run_config_value [int];
   bit run_resync [int];
   int run_reset_events [int];
+  int run_free_reason [int];
+  bit run_low_known [int];
+  logic [5:0] run_low_status [int];
+  int run_top [int];
+
+  // Command and snapshot handshakes as the specification gives them, in two
+  // copies. Copy 0 sees a change of the other domain at the first edge after
+  // it, and copy 1 misses a change less than SAMPLE_WINDOW before that edge,
+  // as a synchronizer may. A bit on which they disagree is free.
+  localparam int COPIES = 2;
+  localparam realtime SAMPLE_WINDOW = 0.1;
+  localparam int SETTLE_CYCLES = 63;
+
+  // Reset synchronizers and the node's input register
+  bit ring_stage [2] = '{1'b0, 1'b0};
+  bit core_stage [2] = '{1'b0, 1'b0};
+  bit input_valid = 1'b1;
+  bit random_start = 1'b0;
+  bit model_started = 1'b0;
+
+  // Ring side of each copy
+  bit request [COPIES];
+  bit acknowledge_first [COPIES];
+  bit acknowledge_seen [COPIES];
+  bit snapshot_first [COPIES];
+  bit snapshot_seen [COPIES];
+  bit snapshot_acknowledge [COPIES];
+  bit discard_check [COPIES];
+  bit snapshot_dropped [COPIES];
+  bit held_known [COPIES];
+  logic [5:0] held_status [COPIES];
+  bit start_go [COPIES];
+  bit start_due = 1'b0;
+
+  // Core side of each copy
+  bit request_first [COPIES];
+  bit request_seen [COPIES];
+  bit drop_check [COPIES];
+  bit acknowledge [COPIES];
+  bit checking [COPIES];
+  bit deciding [COPIES];
+  bit outcome_first [COPIES];
+  bit outcome_second [COPIES];
+  bit report_waiting [COPIES];
+  bit report_sent [COPIES];
+  int settle_count [COPIES];
+  bit snapshot_request [COPIES];
+  bit snapshot_ack_first [COPIES];
+  bit snapshot_ack_seen [COPIES];
+  bit core_status_known [COPIES];
+  logic [5:0] core_status [COPIES];
+  bit snapshot_known [COPIES];
+  logic [5:0] snapshot_status [COPIES];
+
+  // Last change of each signal that crosses, for the late copy
+  bit request_before [COPIES];
+  realtime request_changed [COPIES];
+  bit snapshot_acknowledge_before [COPIES];
+  realtime snapshot_acknowledge_changed [COPIES];
+  bit acknowledge_before [COPIES];
+  realtime acknowledge_changed [COPIES];
+  bit snapshot_request_before [COPIES];
+  realtime snapshot_request_changed [COPIES];
 
   // Counts of reads judged exactly at the ports
   int status_reads = 0;
   int status_judged = 0;
+  int status_free_synchronizer = 0;
+  int status_free_start = 0;
+  int status_low_judged = 0;
+  int status_top_judged = 0;
+  int model_disagreements = 0;
   int register_reads = 0;
   int register_judged = 0;
   int writes_ignored = 0;
@@ -123,8 +192,269 @@ module fps_ring_agent (
     core_reset_seen = 1'b1;
   end
 
-  // Bit 6 after edge ring_edge: 0, 1, or -1 where unknown
+  // Value of a signal of the other domain as a synchronizer sees it now
+  function automatic bit sampled(int copy, bit value, bit earlier, realtime changed);
+    realtime window;
+    window = copy == 0 ? 0.0 : SAMPLE_WINDOW;
+    if ($realtime - changed <= window) begin
+      return earlier;
+    end
+    return value;
+  endfunction
+
+  // Start every copy idle, or after power-up with both pins high, with copy 0
+  // holding the request and bit 7 that a random start state may hold
+  function automatic void model_start(bit unknown);
+    random_start = unknown;
+    ring_stage = '{unknown, unknown};
+    core_stage = '{unknown, unknown};
+    for (int copy = 0; copy < COPIES; copy++) begin
+      request[copy] = unknown && copy == 0;
+      acknowledge_first[copy] = 1'b0;
+      acknowledge_seen[copy] = 1'b0;
+      snapshot_first[copy] = 1'b0;
+      snapshot_seen[copy] = 1'b0;
+      snapshot_acknowledge[copy] = 1'b0;
+      discard_check[copy] = 1'b0;
+      snapshot_dropped[copy] = request[copy];
+      held_known[copy] = 1'b0;
+      held_status[copy] = '0;
+      start_go[copy] = 1'b0;
+      request_first[copy] = request[copy];
+      request_seen[copy] = request[copy];
+      drop_check[copy] = 1'b0;
+      acknowledge[copy] = 1'b0;
+      checking[copy] = 1'b0;
+      deciding[copy] = 1'b0;
+      outcome_first[copy] = 1'b0;
+      outcome_second[copy] = 1'b0;
+      report_waiting[copy] = 1'b0;
+      report_sent[copy] = 1'b0;
+      settle_count[copy] = 0;
+      snapshot_request[copy] = 1'b0;
+      snapshot_ack_first[copy] = 1'b0;
+      snapshot_ack_seen[copy] = 1'b0;
+      core_status_known[copy] = 1'b0;
+      core_status[copy] = '0;
+      snapshot_known[copy] = 1'b0;
+      snapshot_status[copy] = '0;
+      request_before[copy] = request[copy];
+      request_changed[copy] = 0.0;
+      snapshot_acknowledge_before[copy] = 1'b0;
+      snapshot_acknowledge_changed[copy] = 0.0;
+      acknowledge_before[copy] = 1'b0;
+      acknowledge_changed[copy] = 0.0;
+      snapshot_request_before[copy] = 1'b0;
+      snapshot_request_changed[copy] = 0.0;
+    end
+    model_started = 1'b1;
+  endfunction
+
+  // Bit 6 of one copy
+  function automatic bit copy_pending(int copy);
+    return request[copy] || acknowledge_seen[copy];
+  endfunction
+
+  // Step the ring side of the handshakes at a ring_clk edge
+  function automatic void ring_model_edge();
+    bit in_reset;
+    bit capture;
+    bit start;
+    bit acknowledge_sample;
+    bit snapshot_sample;
+    bit next_request;
+    bit next_snapshot_acknowledge;
+    in_reset = scan_mode ? !ring_rst_n : !ring_stage[1];
+    for (int copy = 0; copy < COPIES; copy++) begin
+      acknowledge_sample = sampled(copy, acknowledge[copy], acknowledge_before[copy], acknowledge_changed[copy]);
+      snapshot_sample = sampled(copy, snapshot_request[copy], snapshot_request_before[copy],
+                                snapshot_request_changed[copy]);
+      capture = !in_reset && !discard_check[copy] && snapshot_seen[copy] && !snapshot_acknowledge[copy]
+                && !input_valid;
+      start = !in_reset && start_due && start_go[copy];
+
+      // Request, withdrawn by the reset and cleared once the acknowledge is seen
+      next_request = request[copy];
+      if (in_reset) begin
+        next_request = 1'b0;
+      end else if (start) begin
+        next_request = 1'b1;
+      end else if (acknowledge_seen[copy]) begin
+        next_request = 1'b0;
+      end
+
+      // Snapshot acknowledge, with a request left from before a reset discarded
+      next_snapshot_acknowledge = snapshot_acknowledge[copy];
+      if (in_reset) begin
+        next_snapshot_acknowledge = 1'b0;
+      end else if ((discard_check[copy] && snapshot_seen[copy]) || capture) begin
+        next_snapshot_acknowledge = 1'b1;
+      end else if (!snapshot_seen[copy]) begin
+        next_snapshot_acknowledge = 1'b0;
+      end
+
+      if (in_reset) begin
+        snapshot_dropped[copy] = 1'b0;
+      end else if (discard_check[copy] && snapshot_seen[copy]) begin
+        snapshot_dropped[copy] = 1'b1;
+      end else if (start) begin
+        snapshot_dropped[copy] = 1'b0;
+      end
+      if (capture) begin
+        held_known[copy] = snapshot_known[copy];
+        held_status[copy] = snapshot_status[copy];
+      end
+      discard_check[copy] = in_reset;
+
+      if (next_request != request[copy]) begin
+        request_before[copy] = request[copy];
+        request_changed[copy] = $realtime;
+        request[copy] = next_request;
+      end
+      if (next_snapshot_acknowledge != snapshot_acknowledge[copy]) begin
+        snapshot_acknowledge_before[copy] = snapshot_acknowledge[copy];
+        snapshot_acknowledge_changed[copy] = $realtime;
+        snapshot_acknowledge[copy] = next_snapshot_acknowledge;
+      end
+      acknowledge_seen[copy] = acknowledge_first[copy];
+      acknowledge_first[copy] = acknowledge_sample;
+      snapshot_seen[copy] = snapshot_first[copy];
+      snapshot_first[copy] = snapshot_sample;
+    end
+    start_due = 1'b0;
+    input_valid = in_reset ? 1'b1 : ring_in_valid;
+    ring_stage[1] = ring_stage[0];
+    ring_stage[0] = ring_rst_n;
+  endfunction
+
+  // Step the core side of the handshakes at a clk edge
+  function automatic void core_model_edge();
+    bit in_reset;
+    bit request_sample;
+    bit acknowledge_sample;
+    bit drop;
+    bit capture;
+    bit enabled;
+    bit start_snapshot;
+    bit finish_snapshot;
+    bit release_command;
+    bit next_acknowledge;
+    bit next_snapshot_request;
+    in_reset = scan_mode ? !rst_n : !core_stage[1];
+    for (int copy = 0; copy < COPIES; copy++) begin
+      request_sample = sampled(copy, request[copy], request_before[copy], request_changed[copy]);
+      acknowledge_sample = sampled(copy, snapshot_acknowledge[copy], snapshot_acknowledge_before[copy],
+                                   snapshot_acknowledge_changed[copy]);
+      drop = drop_check[copy] && request_seen[copy];
+      capture = !drop_check[copy] && request_seen[copy] && !acknowledge[copy];
+      enabled = settle_count[copy] == SETTLE_CYCLES;
+      start_snapshot = enabled && !snapshot_request[copy] && !snapshot_ack_seen[copy];
+      finish_snapshot = snapshot_request[copy] && snapshot_ack_seen[copy];
+      release_command = !request_seen[copy] && !checking[copy] && !deciding[copy] && !outcome_first[copy]
+                        && !outcome_second[copy] && !report_waiting[copy] && !report_sent[copy];
+      if (in_reset) begin
+        next_acknowledge = 1'b0;
+        next_snapshot_request = 1'b0;
+        drop_check[copy] = 1'b1;
+        checking[copy] = 1'b0;
+        deciding[copy] = 1'b0;
+        outcome_first[copy] = 1'b0;
+        outcome_second[copy] = 1'b0;
+        report_waiting[copy] = 1'b0;
+        report_sent[copy] = 1'b0;
+        settle_count[copy] = 0;
+        core_status_known[copy] = 1'b1;
+        core_status[copy] = '0;
+      end else begin
+        next_acknowledge = acknowledge[copy];
+        if (drop || capture) begin
+          next_acknowledge = 1'b1;
+        end else if (release_command) begin
+          next_acknowledge = 1'b0;
+        end
+        next_snapshot_request = snapshot_request[copy];
+        if (start_snapshot) begin
+          next_snapshot_request = 1'b1;
+        end else if (finish_snapshot) begin
+          next_snapshot_request = 1'b0;
+        end
+        if (start_snapshot) begin
+          snapshot_known[copy] = core_status_known[copy];
+          snapshot_status[copy] = core_status[copy];
+        end
+        if (start_snapshot && report_waiting[copy]) begin
+          report_sent[copy] = 1'b1;
+        end else if (finish_snapshot) begin
+          report_sent[copy] = 1'b0;
+        end
+        if (outcome_second[copy]) begin
+          report_waiting[copy] = 1'b1;
+        end else if (start_snapshot) begin
+          report_waiting[copy] = 1'b0;
+        end
+        outcome_second[copy] = outcome_first[copy];
+        outcome_first[copy] = deciding[copy] || drop;
+        deciding[copy] = checking[copy];
+        checking[copy] = capture;
+        drop_check[copy] = 1'b0;
+        if (!enabled) begin
+          settle_count[copy] = settle_count[copy] + 1;
+        end
+
+        // A dropped command sets bit 4, and a decided one leaves bits 5:0 to the job
+        if (drop) begin
+          core_status[copy][4] = 1'b1;
+        end
+        if (capture) begin
+          core_status_known[copy] = 1'b0;
+        end
+      end
+      if (next_acknowledge != acknowledge[copy]) begin
+        acknowledge_before[copy] = acknowledge[copy];
+        acknowledge_changed[copy] = $realtime;
+        acknowledge[copy] = next_acknowledge;
+      end
+      if (next_snapshot_request != snapshot_request[copy]) begin
+        snapshot_request_before[copy] = snapshot_request[copy];
+        snapshot_request_changed[copy] = $realtime;
+        snapshot_request[copy] = next_snapshot_request;
+      end
+      request_seen[copy] = request_first[copy];
+      request_first[copy] = request_sample;
+      snapshot_ack_seen[copy] = snapshot_ack_first[copy];
+      snapshot_ack_first[copy] = acknowledge_sample;
+    end
+    core_stage[1] = core_stage[0];
+    core_stage[0] = rst_n;
+  endfunction
+
+  // Once the copies agree after a random start, only a synchronizer can part them
+  function automatic void model_settle();
+    if (random_start && request[0] == request[1] && acknowledge[0] == acknowledge[1]
+        && request_seen[0] == request_seen[1] && acknowledge_seen[0] == acknowledge_seen[1]
+        && report_waiting[0] == report_waiting[1] && report_sent[0] == report_sent[1]
+        && outcome_first[0] == outcome_first[1] && outcome_second[0] == outcome_second[1]
+        && core_status_known[0] && core_status_known[1] && core_status[0] == core_status[1]) begin
+      random_start = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (model_started) begin
+      core_model_edge();
+    end
+  end
+
+  // Bit 6 after edge ring_edge: 0, 1, or -1 where the copies disagree
   function automatic int pending_now();
+    if (copy_pending(0) != copy_pending(1)) begin
+      return -1;
+    end
+    return int'(copy_pending(0));
+  endfunction
+
+  // Bit 6 after edge ring_edge by the command table alone: 0, 1, or -1 where it gives none
+  function automatic int table_pending();
     if (pending_state == PENDING_UNKNOWN) begin
       return -1;
     end
@@ -149,8 +479,27 @@ module fps_ring_agent (
           fail($sformatf("ring: STATUS read of run %0d shows bit 6 %0d, the command handshake gives %0d (STATUS %s)",
                          run, data[STATUS_PENDING], run_pending[run], status_text(data[7:0])));
         end
-      end else if (run_resync[run] && !data[STATUS_PENDING] && reset_events == run_reset_events[run]
-                   && pending_state == PENDING_UNKNOWN) begin
+      end else if (run_free_reason[run] == 1) begin
+        status_free_start = status_free_start + 1;
+      end else begin
+        status_free_synchronizer = status_free_synchronizer + 1;
+      end
+      if (run_low_known[run]) begin
+        status_low_judged = status_low_judged + 1;
+        if (data[5:0] != run_low_status[run]) begin
+          fail($sformatf("ring: STATUS read of run %0d shows bits 5:0 0x%02h, the last snapshot gives 0x%02h (STATUS %s)",
+                         run, data[5:0], run_low_status[run], status_text(data[7:0])));
+        end
+      end
+      if (run_top[run] >= 0) begin
+        status_top_judged = status_top_judged + 1;
+        if (data[STATUS_SNAPSHOT_DROPPED] != run_top[run][0]) begin
+          fail($sformatf("ring: STATUS read of run %0d shows bit 7 %0d, the snapshot handshake gives %0d (STATUS %s)",
+                         run, data[STATUS_SNAPSHOT_DROPPED], run_top[run], status_text(data[7:0])));
+        end
+      end
+      if (run_resync[run] && !data[STATUS_PENDING] && reset_events == run_reset_events[run]
+          && pending_state == PENDING_UNKNOWN) begin
         // Bit 6 rises only after a start, and every earlier start has had
         // its edge L + 2 before this read's flit 3
         pending_state = PENDING_LOW;
@@ -174,14 +523,23 @@ module fps_ring_agent (
     logic [7:0] address;
     logic [39:0] data;
     int pending;
+    int model_pending;
     address = run_address[run];
     data = run_write_data[run];
     pending = pending_now();
+    model_pending = pending;
     if (pending == 1) begin
       writes_ignored = writes_ignored + 1;
     end else if (pending < 0) begin
       writes_unknown = writes_unknown + 1;
     end
+    if (address == ADDRESS_CONTROL && data[0]) begin
+      start_due = 1'b1;
+      for (int copy = 0; copy < COPIES; copy++) begin
+        start_go[copy] = !copy_pending(copy);
+      end
+    end
+    pending = table_pending();
     if (address == ADDRESS_CONTROL && data[0]) begin
       command_sent = 1'b1;
       if (pending == 0 && run_start_edge[run] >= settle_edge) begin
@@ -193,9 +551,9 @@ module fps_ring_agent (
       end
     end
     if (address >= ADDRESS_POINT_COUNT && address <= ADDRESS_RADIUS_SQ) begin
-      if (pending == 0) begin
+      if (model_pending == 0) begin
         config_value[address] = longint'(data) & width_mask(register_width(address));
-      end else if (pending < 0) begin
+      end else if (model_pending < 0) begin
         config_value.delete(address);
       end
     end
@@ -226,6 +584,13 @@ module fps_ring_agent (
     if (low_history[1]) begin
       started = 1'b1;
     end
+
+    // Step the handshake model, from an unknown state if both pins start high
+    if (!model_started) begin
+      model_start(ring_rst_n && rst_n);
+    end
+    ring_model_edge();
+    model_settle();
 
     // Follow bit 6 through resets and the outcome snapshot
     ring_edge = ring_edge + 1;
@@ -350,6 +715,16 @@ module fps_ring_agent (
       // Note what a read must show, as it stands at the edge of flit 3
       if (position == 3 && taken && !header[0]) begin
         run_pending[current_run] = run_address[current_run] == ADDRESS_STATUS ? pending_now() : -1;
+        run_free_reason[current_run] = random_start ? 1 : 0;
+        run_low_known[current_run] = held_known[0] && held_known[1] && held_status[0] == held_status[1];
+        run_low_status[current_run] = held_status[0];
+        run_top[current_run] = snapshot_dropped[0] == snapshot_dropped[1] ? int'(snapshot_dropped[0]) : -1;
+        if (run_address[current_run] == ADDRESS_STATUS && run_pending[current_run] >= 0 && table_pending() >= 0
+            && table_pending() != run_pending[current_run]) begin
+          model_disagreements = model_disagreements + 1;
+          fail($sformatf("ring: STATUS read of run %0d: the handshake model gives bit 6 %0d, the command table %0d",
+                         current_run, run_pending[current_run], table_pending()));
+        end
         run_resync[current_run] = ring_edge >= settle_edge;
         run_reset_events[current_run] = reset_events;
         run_config_known[current_run] = config_value.exists(run_address[current_run]);
@@ -531,9 +906,12 @@ module fps_ring_agent (
   endtask
 
   function automatic string judged_text();
-    return $sformatf("bit 6 judged in %0d of %0d STATUS reads, %0d of %0d other reads judged, %0d writes ignored, %0d unknown",
-                     status_judged, status_reads, register_judged, register_reads - status_reads, writes_ignored,
-                     writes_unknown);
+    return {$sformatf("bit 6 judged in %0d of %0d STATUS reads, free in %0d (%0d synchronizer, %0d start state); ",
+                      status_judged, status_reads, status_free_synchronizer + status_free_start,
+                      status_free_synchronizer, status_free_start),
+            $sformatf("bits 5:0 judged in %0d, bit 7 in %0d; ", status_low_judged, status_top_judged),
+            $sformatf("%0d of %0d other reads judged, %0d writes ignored, %0d unknown",
+                      register_judged, register_reads - status_reads, writes_ignored, writes_unknown)};
   endfunction
 
   function automatic void build_packet(output logic [7:0] flits [16], input logic [7:0] route,
