@@ -274,7 +274,8 @@ refuse the command and then completes a four-phase handshake. STATUS bit 6 is
 high from the write until the handshake has completed on the ring side. The
 core holds its acknowledge until a snapshot taken after its decision has
 reached the ring side, so when bit 6 reads 0, bits 5:0 already show the
-command's outcome.
+command's outcome. A reset that meets the command breaks this link, as
+*Bit 6 across resets* below gives.
 
 The core sends a snapshot of its status bits and counters to the ring side
 continuously: it starts a new snapshot handshake whenever the previous one
@@ -320,6 +321,8 @@ are exact, not bounds, because the core answers every handshake step within a
 few ``clk`` cycles, well inside one ``ring_clk`` cycle, so the ring side never
 samples a handshake signal close to its change. They hold when the start
 packet begins at least 16 ``ring_clk`` cycles after both resets have ended.
+For an earlier start, and for a reset that meets a command in flight, bit 6
+follows the rules of *Bit 6 across resets*.
 
 Resets
 ------
@@ -396,6 +399,85 @@ reset took effect may still run, as with a ring reset alone, when the core's
 reset has ended by the time the request reaches it. Otherwise both domains
 are idle once both resets have ended.
 
+Bit 6 across resets
+~~~~~~~~~~~~~~~~~~~
+
+A command is in flight from edge ``L + 2`` until bit 6 clears. When a reset
+meets it, or when the start packet begins less than 16 ``ring_clk`` cycles
+after a reset has ended, bit 6 follows the handshake itself. Bit 6 is high
+while the ring side's request is high or while the core's acknowledge,
+sampled by two ``ring_clk`` flip-flops, is high.
+
+For a core edge ``X``, edge ``X'`` is the first ``ring_clk`` edge after it.
+A change of the acknowledge at core edge ``X`` shows in bit 6 from edge
+``X' + 1``, and a snapshot started at core edge ``X`` reaches the ring side
+at edge ``X' + 1``. The handshake signals behave as follows.
+
+* The request rises at edge ``L + 2``. It falls at the second edge after the
+  ring side first samples the acknowledge high, and at edge ``A + 2`` of a
+  ring reset.
+* The acknowledge rises at the third core edge after the request rises. After
+  a core reset it rises at core edge ``B + 2`` if the request was high at
+  core edge ``B``, and the command is dropped. It is low from core edge
+  ``A + 2`` to core edge ``B + 1`` of a core reset.
+* The core decides within 4 core edges after it acknowledges. The outcome
+  snapshot is the first snapshot that the core starts 6 or more core edges
+  after the acknowledge rises. The
+  acknowledge falls within one ``ring_clk`` cycle of the edge at which the
+  ring side takes or discards that snapshot, once the core has seen the
+  request fall, so bit 6 clears two edges after that edge.
+* After a core reset the core starts its first snapshot at core edge
+  ``B + 65``, and every later one when it sees the ring side's acknowledge
+  of the last one fall.
+* The ring side takes a snapshot that reached it at edge ``E`` at edge
+  ``E + 1`` if ``ring_in_valid`` was low at edge ``E``, and otherwise at the
+  edge after the idle cycle that ends the run. At edge ``B + 2`` of a ring
+  reset it discards a snapshot that is waiting and sets bit 7.
+
+Let edge ``T`` be the edge at which the ring side takes the first snapshot
+after a core reset. On an idle ring ``T`` is ``(B + 65)' + 2``. A reset that
+meets a command then gives the following.
+
+============================================ =================== ================================ ===========================
+Case                                         Command             Bit 6                            Bits 5:0 while bit 6 is 0
+============================================ =================== ================================ ===========================
+Core reset, request high at core edge B      dropped (bit 4)     high, clears at ``T + 2``        show the drop
+Core reset, request low at core edge B       ended by the reset  clears at ``(A + 2)' + 1``       last snapshot before the
+                                                                                                  reset, until edge ``T``
+Start less than 16 cycles after a core reset runs or is refused  clears two edges after the       show the outcome
+                                                                 outcome snapshot, not before
+                                                                 ``T + 2``
+Ring reset at edge A + 2 up to L + 2         never raised        stays low                        unchanged
+Ring reset from L + 3 until the ring side    runs or is refused  clears at ``B + 4``              last snapshot before the
+takes the outcome snapshot                                                                        reset, until the next one
+Ring reset after the outcome snapshot        runs or is refused  as without the reset             show the outcome
+============================================ =================== ================================ ===========================
+
+In the first row, when the ring side had sampled the acknowledge high before
+core edge ``A + 2`` and withdrew the request, bit 6 also reads 0 from edge
+``(A + 2)' + 1`` to edge ``(B + 2)'`` and high again until ``T + 2``. In the
+fifth row the outcome snapshot is discarded at edge ``B + 2``, so bits 5:0
+show the outcome only from the next snapshot, which the ring side takes from
+edge ``B + 8`` on an idle ring. Note that in the second and fifth rows bit 6
+reads 0 before bits 5:0 show the command's outcome.
+
+With both resets the ring reset withdraws the request, and after it bit 6 is
+the acknowledge alone. When the core neither drops nor takes the command, bit
+6 is low by the end of the ring reset. When it drops or takes it, bit 6
+clears at edge ``B + 4`` of the ring reset if the outcome snapshot is waiting
+when the ring side leaves reset, and otherwise two edges after the ring side
+takes it, which is not before ``T + 2``.
+
+Two of these edges can be decided by the synchronizers rather than by the
+rules above. When core edge ``X`` lies less than 100 ps before a ``ring_clk``
+edge, ``X'`` may be that edge or the next one. When the request rises within
+100 ps of a core edge, the core may see it one core cycle later, which
+decides between a drop and a normal run when the request rises close to core
+edge ``B``. A STATUS bit whose value depends on such a choice is free, and
+the testbench counts it apart with its reason. After power-up from a random
+state, bit 6 and bit 7 are free until the first core reset has ended with the
+request known to be low.
+
 Where requests meet
 -------------------
 
@@ -409,8 +491,11 @@ Write in the packet right after a start command      ignored when it begins 1 to
                                                      the start, since bit 6 is still high
 Configuration write while a job runs                 takes effect, used by the next command only
 Ring read of a counter that is changing              one consistent snapshot for the whole packet
-Core reset during the command handshake              handshake completes, command dropped (bit 4)
-Ring reset during the command handshake              request withdrawn; job runs only if the core had seen it
+Core reset during the command handshake              handshake completes, command dropped (bit 4) if the
+                                                     request was still high at core edge ``B``, otherwise
+                                                     ended by the reset
+Ring reset during the command handshake              request withdrawn, job runs only if the core had seen
+                                                     it, bit 6 clears at ``B + 4``
 Ring reset during a snapshot handshake               snapshot discarded (bit 7), next one follows
 Output stall at a group boundary or in a group       records continue in order, none lost
 ``out_ready`` low during load or sampling            no effect on those phases
