@@ -416,9 +416,10 @@ at edge ``X' + 1``. The handshake signals behave as follows.
 * The request rises at edge ``L + 2``. It falls at the second edge after the
   ring side first samples the acknowledge high, and at edge ``A + 2`` of a
   ring reset.
-* The acknowledge rises at the third core edge after the request rises. After
-  a core reset it rises at core edge ``B + 2`` if the request was high at
-  core edge ``B``, and the command is dropped. It is low from core edge
+* The acknowledge rises at the third core edge after the request rises, and
+  not before core edge ``B + 3`` of a core reset. After a core reset it rises
+  at core edge ``B + 2`` if the request was high at core edge ``B``, and the
+  command is dropped. It is low from core edge
   ``A + 2`` to core edge ``B + 1`` of a core reset.
 * The core decides within 4 core edges after it acknowledges. The outcome
   snapshot is the first snapshot that the core starts 6 or more core edges
@@ -428,7 +429,8 @@ at edge ``X' + 1``. The handshake signals behave as follows.
   request fall, so bit 6 clears two edges after that edge.
 * After a core reset the core starts its first snapshot at core edge
   ``B + 65``, and every later one when it sees the ring side's acknowledge
-  of the last one fall.
+  of the last one fall. On an idle ring a later one therefore reaches the
+  ring side at the fifth edge after the edge that took the last one.
 * The ring side takes a snapshot that reached it at edge ``E`` at edge
   ``E + 1`` if ``ring_in_valid`` was low at edge ``E``, and otherwise at the
   edge after the idle cycle that ends the run. At edge ``B + 2`` of a ring
@@ -466,7 +468,8 @@ the acknowledge alone. When the core neither drops nor takes the command, bit
 6 is low by the end of the ring reset. When it drops or takes it, bit 6
 clears at edge ``B + 4`` of the ring reset if the outcome snapshot is waiting
 when the ring side leaves reset, and otherwise two edges after the ring side
-takes it, which is not before ``T + 2``.
+takes it, which is not before ``T + 2`` when the core decided after its
+reset.
 
 Two of these edges can be decided by the synchronizers rather than by the
 rules above. When core edge ``X`` lies less than 100 ps before a ``ring_clk``

@@ -371,7 +371,8 @@ def ring_trace(flits, registers, outcomes=(), after_reset=False):
             config[address] = value
         if address == 0x00 and value & 1:
             if after_reset and start < RESET_SETTLE:
-                raise ValueError("start command at cycle %d, within %d cycles of a reset" % (start, RESET_SETTLE))
+                raise ValueError("start command at cycle %d, within %d cycles of a reset, which reset_trace follows"
+                                 % (start, RESET_SETTLE))
             last = end - 1
             capture = outcome_edge(flits, last)
             commands.append((last, capture, capture + PENDING_CLEAR))
@@ -464,3 +465,134 @@ def job_end_snapshot(phase, points, centroids, refused):
 def exact_registers(snapshot):
     """Return the snapshot with FINAL counters as unknown, for ring_trace."""
     return {address: None if value == FINAL else value for address, value in snapshot.items()}
+
+
+# Bit 6 across resets, stepped one ring_clk edge at a time. A core edge X
+# enters as X', the first ring_clk edge after it. The core answers every
+# handshake step well inside one ring_clk cycle, so what the ring side samples
+# at an edge follows the ring side's state after the edge before, except where
+# a core reset or the core's first snapshot after it gives the edge.
+FIRST_SNAPSHOT = 65
+
+
+def snapshot_take(flits, reached):
+    """Return the edge that takes a snapshot that reached the ring side at edge reached.
+
+    It is the first edge after reached whose previous edge sampled an idle
+    cycle, so on an idle ring reached + 1.
+    """
+    edge = reached + 1
+    while 0 <= edge - 1 < len(flits) and flits[edge - 1] is not None:
+        edge += 1
+    return edge
+
+
+def reset_trace(flits, last, core_reset=None, ring_reset=None):
+    """Step a start command with edge L = last through the handshakes and the resets that meet it.
+
+    flits holds one entry a ring_clk cycle as in ring_trace, with the start
+    command's eight flits ending at last. core_reset is (A2, B2, F) or
+    (A2, B2, F, B0, K) of a core reset: the edges (A + 2)', (B + 2)',
+    (B + 65)' and B', and K = X' for the later X of core edge B + 3 and the
+    third core edge after the request rises, the first edge that can sample
+    an acknowledge raised after the reset. ring_reset is (A, B) of a ring
+    reset. B0 and K default to B2, which is right unless a ring_clk edge falls
+    between core edge B and the acknowledge. The snapshot handshake runs from edge 0 as it does long
+    after both resets.
+
+    Returns a dict of:
+      pending    bit 6 after each edge
+      raised     whether the request rose at L + 2
+      dropped    whether the core dropped the command
+      taken      whether the core took the command, to run or refuse it
+      outcome    edge that took the outcome snapshot, None if none did
+      discarded  edge at which the ring side discarded the outcome snapshot
+      clear      edge from which bit 6 stays low
+    """
+    edges = len(flits) + 1
+    request = first = seen = False
+    snapshot_first = snapshot_seen = snapshot_acknowledge = discard = False
+    acknowledge = False
+    snapshot_request = True
+    enabled = True
+    drop_check = False
+    report_waiting = report_sent = False
+    raised = dropped = taken = False
+    outcome = discarded = None
+    pending = []
+    requests = []
+    request_edge = None if core_reset is None else (core_reset[3] if len(core_reset) > 3 else core_reset[1])
+    acknowledge_edge = None if core_reset is None else (core_reset[4] if len(core_reset) > 4 else core_reset[1])
+
+    def idle(edge):
+        return edge < 0 or edge >= len(flits) or flits[edge] is None
+
+    def ring_in_reset(edge):
+        return ring_reset is not None and ring_reset[0] + 2 <= edge <= ring_reset[1] + 1
+
+    for edge in range(edges):
+        # Core outputs that this edge samples, from the ring side after the edge
+        # before. A core reset acts in the cycles that end at edges A2 to B2,
+        # and the core leaves it before B2.
+        if core_reset is not None and core_reset[0] <= edge <= core_reset[1]:
+            acknowledge = snapshot_request = False
+            report_waiting = report_sent = enabled = False
+            drop_check = True
+        if core_reset is None or not core_reset[0] <= edge < core_reset[1]:
+            if core_reset is not None and edge >= core_reset[2]:
+                enabled = True
+            drop = drop_check and request_edge >= 1 and requests[request_edge - 1]
+            capture = not drop and request and not acknowledge
+            if core_reset is not None and core_reset[0] <= edge < acknowledge_edge:
+                capture = False
+            drop_check = False
+            start = enabled and not snapshot_request and not snapshot_acknowledge
+            finish = snapshot_request and snapshot_acknowledge
+            if start:
+                snapshot_request = True
+                report_sent = report_waiting
+                report_waiting = False
+            elif finish:
+                snapshot_request = False
+                report_sent = False
+            if drop or capture:
+                acknowledge = True
+                report_waiting = True
+                dropped = dropped or drop
+                taken = taken or capture
+            elif not request and not report_waiting and not report_sent:
+                acknowledge = False
+
+        # Ring side: request, snapshot acknowledge and the two synchronizers
+        in_reset = ring_in_reset(edge)
+        take = (not in_reset and not discard and snapshot_seen and not snapshot_acknowledge
+                and idle(edge - 1) and not ring_in_reset(edge - 1))
+        drop_waiting = not in_reset and discard and snapshot_seen
+        if report_sent and take:
+            outcome = edge
+        if report_sent and drop_waiting:
+            discarded = edge
+        start_write = edge == last + 2 and not in_reset and not (request or seen)
+        if in_reset:
+            request = False
+        elif start_write:
+            request = raised = True
+        elif seen:
+            request = False
+        if in_reset:
+            snapshot_acknowledge = False
+        elif drop_waiting or take:
+            snapshot_acknowledge = True
+        elif not snapshot_seen:
+            snapshot_acknowledge = False
+        discard = in_reset
+        seen, first = first, acknowledge
+        snapshot_seen, snapshot_first = snapshot_first, snapshot_request
+        pending.append(request or seen)
+        requests.append(request)
+
+    clear = len(pending)
+    while clear > 0 and not pending[clear - 1]:
+        clear -= 1
+    return dict(pending=pending, raised=raised, dropped=dropped, taken=taken, outcome=outcome, discarded=discarded,
+                clear=max(clear, last + 2) if raised or dropped else clear)

@@ -403,6 +403,157 @@ def test_phase_claim_caught():
         gen_cases.PHASE_PLANS["query"] = saved
 
 
+# Bit 6 across resets
+
+RESET_LEAD = 20
+
+
+def reset_flits(later=(), tail=60):
+    """Return the flits of a start command after 20 idle cycles, and its edge L."""
+    flits = [None] * RESET_LEAD + model.ring_packet(0, 0x00, write=True, value=1) + [None] * tail
+    for start, packet in later:
+        flits[start:start + len(packet)] = packet
+    return flits, RESET_LEAD + 7
+
+
+def core_row(trace, last, core):
+    """Return the edge at which the interface's table says bit 6 clears after a core reset."""
+    first, leave, snapshot = core[:3]
+    taken = model.snapshot_take(trace["flits"], snapshot + 1)
+    if trace["dropped"]:
+        return taken + 2
+    if leave <= last + 2:
+        # The request rose after the core left reset: two edges after the outcome, not before T + 2
+        return max(trace["outcome"], taken) + 2
+    return first + 1
+
+
+def check_core_reset(last, flits, core):
+    trace = model.reset_trace(flits, last, core_reset=core)
+    trace["flits"] = flits
+    what = "core reset with (A + 2)', (B + 2)', (B + 65)' at L %+d, %+d, %+d" % tuple(edge - last for edge in core[:3])
+    if core[0] > last + 8:
+        # The outcome snapshot was taken at L + 8 before the reset
+        expect(trace["clear"], min(last + 10, core[0] + 1), what)
+        return trace
+    expect(trace["clear"], core_row(trace, last, core), what)
+    if trace["dropped"]:
+        # A glitch of the acknowledge that the ring side sampled shows only from (A + 2)' + 1 to (B + 2)'
+        lows = [edge for edge in range(last + 2, trace["clear"]) if not trace["pending"][edge]]
+        expect(all(core[0] + 1 <= edge <= core[1] for edge in lows), True, what + ": bit 6 low only in the glitch")
+    return trace
+
+
+def test_reset_no_reset():
+    flits, last = reset_flits()
+    trace = model.reset_trace(flits, last)
+    expect((trace["clear"], trace["outcome"]), (last + 10, last + 8), "start on a steady ring")
+    expect(trace["pending"][last + 2:last + 10], [True] * 8, "bit 6 high from L + 2")
+
+
+def test_reset_core_rows():
+    flits, last = reset_flits()
+    outcomes = ""
+    for first in range(last - 3, last + 12):
+        for length in (0, 1, 3):
+            for settle in (4, 5):
+                trace = check_core_reset(last, flits, (first, first + length, first + length + settle))
+                outcomes += "D" if trace["dropped"] else "T" if trace["taken"] else "-"
+    print("  outcomes by (A + 2)' from L - 3: %s" % outcomes)
+    expect("D" in outcomes and "T" in outcomes, True, "both drops and taken commands")
+
+
+def test_reset_core_examples():
+    flits, last = reset_flits()
+
+    # Reset before the core saw the request: dropped, cleared at T + 2
+    trace = model.reset_trace(flits, last, core_reset=(last + 2, last + 3, last + 7))
+    expect((trace["dropped"], trace["clear"]), (True, last + 11), "drop with T at L + 9")
+
+    # The ring side saw the acknowledge and withdrew the request before core edge B
+    trace = model.reset_trace(flits, last, core_reset=(last + 5, last + 6, last + 10))
+    expect((trace["dropped"], trace["clear"], trace["outcome"]), (False, last + 6, None), "ended by the reset")
+
+    # A ring_clk edge between core edges B and B + 2 sees the request still high
+    trace = model.reset_trace(flits, last, core_reset=(last + 5, last + 6, last + 10, last + 5))
+    expect((trace["dropped"], trace["clear"]), (True, last + 14), "request seen at core edge B")
+
+    # The acknowledge glitch that the ring side samples
+    trace = model.reset_trace(flits, last, core_reset=(last + 4, last + 5, last + 9))
+    expect(trace["pending"][last + 2:last + 14], [True] * 3 + [False] + [True] * 7 + [False],
+           "bit 6 glitch at (A + 2)' + 1")
+
+
+def test_reset_early_start():
+    # The request rises after the core reset, before the first snapshot
+    flits, last = reset_flits()
+    trace = model.reset_trace(flits, last, core_reset=(last - 1, last, last + 4))
+    expect((trace["taken"], trace["outcome"], trace["clear"]), (True, last + 6, last + 8), "outcome at T = L + 6")
+    trace = model.reset_trace(flits, last, core_reset=(last - 2, last - 2, last + 2))
+    expect((trace["outcome"], trace["clear"]), (last + 10, last + 12), "first snapshot before the decision")
+
+    # A run that holds valid before T delays it to the edge after the run's idle cycle
+    flits, last = reset_flits([(RESET_LEAD + 10, [0x05] * 6)])
+    trace = model.reset_trace(flits, last, core_reset=(last - 1, last, last + 4))
+    expect((trace["outcome"], trace["clear"]), (last + 10, last + 12), "outcome after a run")
+
+
+def test_reset_ring_rows():
+    flits, last = reset_flits()
+    for length in (4, 9):
+        for reset in range(last - 2, last + 12):
+            trace = model.reset_trace(flits, last, ring_reset=(reset, reset + length))
+            what = "ring reset at A = L %+d, B = A + %d" % (reset - last, length)
+            if reset + 2 <= last + 2:
+                expect((trace["raised"], any(trace["pending"])), (False, False), what + ": never raised")
+            elif reset + 2 <= last + 8:
+                expect((trace["clear"], trace["discarded"], trace["outcome"]),
+                       (reset + length + 4, reset + length + 2, None), what + ": outcome discarded")
+            else:
+                expect((trace["clear"], trace["outcome"]), (last + 10, last + 8), what + ": outcome taken before")
+
+
+def test_reset_both():
+    flits, last = reset_flits()
+    for reset in range(last - 2, last + 12):
+        ring = (reset, reset + 4)
+        core = (reset + 1, reset + 1, reset + 5)
+        trace = model.reset_trace(flits, last, core_reset=core, ring_reset=ring)
+        what = "both resets at ring edge A = L %+d" % (reset - last)
+        if not (trace["dropped"] or trace["taken"]):
+            expect(any(trace["pending"][ring[1] + 2:]), False, what + ": low after the ring reset")
+        elif trace["discarded"] is not None:
+            expect(trace["clear"], ring[1] + 4, what + ": outcome discarded")
+        elif trace["outcome"] is not None:
+            if trace["outcome"] > core[1]:
+                expect(trace["clear"] >= model.snapshot_take(flits, core[2] + 1) + 2, True, what + ": not before T + 2")
+            expect(trace["clear"], trace["outcome"] + 2, what + ": two edges after the outcome")
+        else:
+            expect(trace["clear"], max(core[0] + 1, ring[0] + 2), what + ": ended by the core reset")
+
+
+def test_reset_rule_caught():
+    # A table that gave B + 3 for a ring reset that discards the outcome must fail
+    flits, last = reset_flits()
+    trace = model.reset_trace(flits, last, ring_reset=(last + 3, last + 7))
+    try:
+        expect(trace["clear"], last + 7 + 3, "deliberately wrong ring reset row")
+    except AssertionError as error:
+        print("  caught as intended: %s" % error)
+    else:
+        raise AssertionError("a wrong clear edge passed")
+
+    # A model whose first snapshot after a core reset came one edge late must fail the core reset rows
+    trace = model.reset_trace(flits, last, core_reset=(last + 2, last + 3, last + 8))
+    trace["flits"] = flits
+    try:
+        expect(trace["clear"], core_row(trace, last, (last + 2, last + 3, last + 7)), "model with a late first snapshot")
+    except AssertionError as error:
+        print("  caught as intended: %s" % error)
+    else:
+        raise AssertionError("a model with a late first snapshot passed")
+
+
 # Cycle figures
 
 def test_cycle_figures():
