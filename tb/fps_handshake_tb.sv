@@ -50,26 +50,42 @@ module fps_handshake_tb;
            bench.dut.u_ring_node.held_iteration_max})
   );
 
-  // STATUS bit 6 at every ring_clk edge against the ring agent's model. A
-  // STATUS read shows the bit at its flit 3 only, so this pins the edges at
-  // which it rises and falls, after a run over edge L + 7 too. The read data
-  // leave one edge after flit 3, so the bit that a read shows is the node's
-  // value between its flit 3 edge and the next.
-  int pending_edges = 0;
+  // Bit 6, bits 5:0 and bit 7 of the agent's handshake model against the
+  // node at every ring_clk edge out of reset, where the model states them
+  longint model_edges = 0;
+  longint model_free = 0;
+  int model_misses = 0;
 
-  always @(negedge bench.ring_clk) begin
-    int expected;
-    logic pending;
-    expected = bench.ring.pending_now();
-    pending = bench.dut.u_ring_node.command_pending;
-    if (expected >= 0 && pending !== expected[0]) begin
-      fps_tb_pkg::fail($sformatf("ring: bit 6 is %b after the last edge, the command handshake gives %0d", pending,
-                                 expected));
+  always @(posedge bench.ring_clk) begin
+    #0.002;
+    if (bench.ring.model_started && !bench.dut.u_ring_node.ring_reset) begin
+      model_edges++;
+      if (bench.ring.pending_now() < 0) begin
+        model_free++;
+      end else if (bench.ring.pending_now() != int'(bench.dut.u_ring_node.command_pending)) begin
+        model_misses++;
+        fps_tb_pkg::fail($sformatf("handshake model: bit 6 %0d at ring edge %0d, the node holds %0d",
+                                   bench.ring.pending_now(), bench.ring.ring_edge,
+                                   bench.dut.u_ring_node.command_pending));
+      end
+      if (bench.ring.held_known[0] && bench.ring.held_known[1] && bench.ring.held_status[0] == bench.ring.held_status[1]
+          && bench.ring.held_status[0] != bench.dut.u_ring_node.held_status) begin
+        model_misses++;
+        fps_tb_pkg::fail($sformatf("handshake model: bits 5:0 0x%02h at ring edge %0d, the node holds 0x%02h",
+                                   bench.ring.held_status[0], bench.ring.ring_edge, bench.dut.u_ring_node.held_status));
+      end
+      if (bench.ring.snapshot_dropped[0] == bench.ring.snapshot_dropped[1]
+          && bench.ring.snapshot_dropped[0] != bench.dut.u_ring_node.snapshot_dropped) begin
+        model_misses++;
+        fps_tb_pkg::fail($sformatf("handshake model: bit 7 %0d at ring edge %0d, the node holds %0d",
+                                   bench.ring.snapshot_dropped[0], bench.ring.ring_edge,
+                                   bench.dut.u_ring_node.snapshot_dropped));
+      end
+      if (model_edges % 5000 == 0) begin
+        fps_tb_pkg::say($sformatf("handshake model: %0d ring edges compared with the node, bit 6 free at %0d",
+                                  model_edges, model_free));
+      end
     end
-    if (expected >= 0 && pending_edges == 0) begin
-      fps_tb_pkg::say("bit 6 checker: first edge judged");
-    end
-    pending_edges = pending_edges + (expected >= 0 ? 1 : 0);
   end
 
 endmodule
