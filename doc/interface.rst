@@ -320,9 +320,10 @@ example, after a start sent while a job is in its load phase, STATUS reads
 are exact, not bounds, because the core answers every handshake step within a
 few ``clk`` cycles, well inside one ``ring_clk`` cycle, so the ring side never
 samples a handshake signal close to its change. They hold when the start
-packet begins at least 16 ``ring_clk`` cycles after both resets have ended.
-For an earlier start, and for a reset that meets a command in flight, bit 6
-follows the rules of *Bit 6 across resets*.
+packet begins after both resets have ended, that is from edge ``B + 3`` of a
+ring reset and after core edge ``B`` of a core reset, so also when it begins
+16 ``ring_clk`` cycles after them. For a reset that meets a command in
+flight, bit 6 follows the rules of *Bit 6 across resets*.
 
 Resets
 ------
@@ -403,10 +404,10 @@ Bit 6 across resets
 ~~~~~~~~~~~~~~~~~~~
 
 A command is in flight from edge ``L + 2`` until bit 6 clears. When a reset
-meets it, or when the start packet begins less than 16 ``ring_clk`` cycles
-after a reset has ended, bit 6 follows the handshake itself. Bit 6 is high
-while the ring side's request is high or while the core's acknowledge,
-sampled by two ``ring_clk`` flip-flops, is high.
+meets it, which includes a core reset that ends while its start packet is
+on the ring, bit 6 follows the handshake itself. Bit 6 is high while the
+ring side's request is high or while the core's acknowledge, sampled by two
+``ring_clk`` flip-flops, is high.
 
 For a core edge ``X``, edge ``X'`` is the first ``ring_clk`` edge after it.
 A change of the acknowledge at core edge ``X`` shows in bit 6 from edge
@@ -419,14 +420,14 @@ at edge ``X' + 1``. The handshake signals behave as follows.
 * The acknowledge rises at the third core edge after the request rises, and
   not before core edge ``B + 3`` of a core reset. After a core reset it rises
   at core edge ``B + 2`` if the request was high at core edge ``B``, and the
-  command is dropped. It is low from core edge
-  ``A + 2`` to core edge ``B + 1`` of a core reset.
+  command is dropped. It is low from core edge ``A + 2`` to core edge
+  ``B + 1`` of a core reset.
 * The core decides within 4 core edges after it acknowledges. The outcome
   snapshot is the first snapshot that the core starts 6 or more core edges
-  after the acknowledge rises. The
-  acknowledge falls within one ``ring_clk`` cycle of the edge at which the
-  ring side takes or discards that snapshot, once the core has seen the
-  request fall, so bit 6 clears two edges after that edge.
+  after the acknowledge rises. The acknowledge falls within one ``ring_clk``
+  cycle of the edge at which the ring side takes or discards that snapshot,
+  once the core has seen the request fall, so bit 6 clears two edges after
+  that edge.
 * After a core reset the core starts its first snapshot at core edge
   ``B + 65``, and every later one when it sees the ring side's acknowledge
   of the last one fall. On an idle ring a later one therefore reaches the
@@ -444,9 +445,9 @@ meets a command then gives the following.
 Case                                         Command             Bit 6                            Bits 5:0 while bit 6 is 0
 ============================================ =================== ================================ ===========================
 Core reset, request high at core edge B      dropped (bit 4)     high, clears at ``T + 2``        show the drop
-Core reset, request low at core edge B       ended by the reset  clears at ``(A + 2)' + 1``       last snapshot before the
-                                                                                                  reset, until edge ``T``
-Start less than 16 cycles after a core reset runs or is refused  clears two edges after the       show the outcome
+Core reset, request withdrawn before core    ended by the reset  clears at ``(A + 2)' + 1``       last snapshot before the
+edge B                                                                                            reset, until edge ``T``
+Core reset, request rising after core edge B runs or is refused  clears two edges after the       show the outcome
                                                                  outcome snapshot, not before
                                                                  ``T + 2``
 Ring reset at edge A + 2 up to L + 2         never raised        stays low                        unchanged
@@ -456,12 +457,13 @@ Ring reset after the outcome snapshot        runs or is refused  as without the 
 ============================================ =================== ================================ ===========================
 
 In the first row, when the ring side had sampled the acknowledge high before
-core edge ``A + 2`` and withdrew the request, bit 6 also reads 0 from edge
-``(A + 2)' + 1`` to edge ``(B + 2)'`` and high again until ``T + 2``. In the
-fifth row the outcome snapshot is discarded at edge ``B + 2``, so bits 5:0
-show the outcome only from the next snapshot, which the ring side takes from
-edge ``B + 8`` on an idle ring. Note that in the second and fifth rows bit 6
-reads 0 before bits 5:0 show the command's outcome.
+core edge ``A + 2`` and withdraws the request after core edge ``B``, bit 6
+also reads 0 from edge ``(A + 2)' + 1`` to edge ``(B + 2)'``, with bits 5:0
+from before the reset, and reads 1 again until ``T + 2``. In the fifth row
+the outcome snapshot is discarded at edge ``B + 2``, so bits 5:0 show the
+outcome only from the next snapshot, which the ring side takes from edge
+``B + 8`` on an idle ring. Note that in the second and fifth rows bit 6 reads
+0 before bits 5:0 show the command's outcome.
 
 With both resets the ring reset withdraws the request, and after it bit 6 is
 the acknowledge alone. When the core neither drops nor takes the command, bit

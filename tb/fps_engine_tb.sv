@@ -1894,6 +1894,12 @@ module fps_engine_tb;
       say("core reset in each cycle of the command handshake");
       core_handshake_sweep();
 
+      // Start commands in the first ring cycles after a core reset
+      say("start commands right after a core reset");
+      for (int gap = 0; gap < 4; gap++) begin
+        start_after_reset(0, gap);
+      end
+
       // A full job afterwards
       run_job("small64", result);
     endtask
@@ -2264,6 +2270,12 @@ module fps_engine_tb;
       // Reset in each cycle of the command handshake
       say("ring reset in each cycle of the command handshake");
       ring_handshake_sweep();
+
+      // Start commands from edge B + 3 of a ring reset
+      say("start commands right after a ring reset");
+      for (int gap = 0; gap < 4; gap++) begin
+        start_after_reset(1, gap);
+      end
       run_job("small64", result);
     endtask
 
@@ -2349,6 +2361,12 @@ module fps_engine_tb;
       // Both resets in each cycle of the command handshake
       say("both resets in each cycle of the command handshake");
       both_handshake_sweep();
+
+      // Start commands from edge B + 3 of the ring reset
+      say("start commands right after both resets");
+      for (int gap = 0; gap < 4; gap++) begin
+        start_after_reset(2, gap);
+      end
       run_job("small64", result);
 
       // Resets that act directly, then a job in functional mode
@@ -2367,6 +2385,24 @@ module fps_engine_tb;
       ring.idle(2 * SNAPSHOT_LATENCY);
       expect_status(8'h47, 8'h00, context_text, status);
       expect_counters_zero(context_text);
+    endtask
+
+    // Reset the core (kind 0), the ring (1) or both (2), start a one-point
+    // job gap ring cycles after the resets end and read STATUS at once
+    static task automatic start_after_reset(input int kind, input int gap);
+      job_result_t result;
+      logic [7:0] status;
+      read_case("n1");
+      configure(job_points, job_centroids, job_first, job_radius);
+      case (kind)
+        0: core_reset_pulse(4);
+        1: ring_reset_pulse(4);
+        default: both_resets_pulse(4, 4);
+      endcase
+      ring.idle(gap);
+      job_begin("n1", 1'b0);
+      read_status(status);
+      job_end(result);
     endtask
 
     static task automatic both_handshake_sweep();
