@@ -157,7 +157,6 @@ module fps_ring_agent (
   int status_free_start = 0;
   int status_low_judged = 0;
   int status_top_judged = 0;
-  int model_disagreements = 0;
   int register_reads = 0;
   int register_judged = 0;
   int writes_ignored = 0;
@@ -721,7 +720,6 @@ module fps_ring_agent (
         run_top[current_run] = snapshot_dropped[0] == snapshot_dropped[1] ? int'(snapshot_dropped[0]) : -1;
         if (run_address[current_run] == ADDRESS_STATUS && run_pending[current_run] >= 0 && table_pending() >= 0
             && table_pending() != run_pending[current_run]) begin
-          model_disagreements = model_disagreements + 1;
           fail($sformatf("ring: STATUS read of run %0d: the handshake model gives bit 6 %0d, the command table %0d",
                          current_run, run_pending[current_run], table_pending()));
         end
