@@ -445,14 +445,14 @@ meets a command then gives the following.
 Case                                         Command             Bit 6                            Bits 5:0 while bit 6 is 0
 ============================================ =================== ================================ ===========================
 Core reset, request high at core edge B      dropped (bit 4)     high, clears at ``T + 2``        show the drop
-Core reset, request withdrawn before core    ended by the reset  clears at ``(A + 2)' + 1``       last snapshot before the
-edge B                                                                                            reset, until edge ``T``
+Core reset, request withdrawn before edge B  ended by the reset  clears at ``(A + 2)' + 1``       last snapshot before the
+                                                                                                  reset, until edge ``T``
 Core reset, request rising after core edge B runs or is refused  clears two edges after the       show the outcome
                                                                  outcome snapshot, not before
                                                                  ``T + 2``
 Ring reset at edge A + 2 up to L + 2         never raised        stays low                        unchanged
-Ring reset from L + 3 until the ring side    runs or is refused  clears at ``B + 4``              last snapshot before the
-takes the outcome snapshot                                                                        reset, until the next one
+Ring reset, L + 3 to the outcome snapshot    runs or is refused  clears at ``B + 4``              last snapshot before the
+                                                                                                  reset, until the next one
 Ring reset after the outcome snapshot        runs or is refused  as without the reset             show the outcome
 ============================================ =================== ================================ ===========================
 
@@ -478,8 +478,8 @@ rules above. When core edge ``X`` lies less than 100 ps before a ``ring_clk``
 edge, ``X'`` may be that edge or the next one. When the request rises within
 100 ps of a core edge, the core may see it one core cycle later, which
 decides between a drop and a normal run when the request rises close to core
-edge ``B``. A STATUS bit whose value depends on such a choice is free, and
-the testbench counts it apart with its reason. After power-up from a random
+edge ``B``. A STATUS bit whose value depends on such a choice is free:
+either value is correct. After power-up from a random
 state, bit 6 and bit 7 are free until the first core reset has ended with the
 request known to be low.
 
@@ -500,7 +500,8 @@ Core reset during the command handshake              handshake completes, comman
                                                      request was still high at core edge ``B``, otherwise
                                                      ended by the reset
 Ring reset during the command handshake              request withdrawn, job runs only if the core had seen
-                                                     it, bit 6 clears at ``B + 4``
+                                                     it, bit 6 clears at ``B + 4`` unless the outcome
+                                                     snapshot was taken before the reset
 Ring reset during a snapshot handshake               snapshot discarded (bit 7), next one follows
 Output stall at a group boundary or in a group       records continue in order, none lost
 ``out_ready`` low during load or sampling            no effect on those phases
