@@ -191,3 +191,28 @@ each class on a floor                           4.9 ps under sign-off's (*Timing
 the start database's sums are committed         ECO 1 must start from F61 bit for bit           own check ``eco1_start``, which
                                                                                                 failed on a changed sum
 =============================================== =============================================== ===============================
+
+Release 1.3.1 changes
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 changes the bench, the reference model, the interface
+document and the project's own scripts, and keeps release 1.3's RTL and
+layout.
+
+=============================================== =============================================== ===============================
+Change                                          Reason                                          Covered by
+=============================================== =============================================== ===============================
+the interface gives bit 6 and bits 5:0 where a  after such a reset the bench judged 48 of 173   every STATUS read of every run
+reset meets a command, and for a start right    STATUS reads in ``core_reset`` and 81 of 195 in judged at the ports; the model's
+after the resets; two rows that the RTL         ``both_resets``; a withdrawn request is ended,  self-test of each table row
+contradicted are corrected                      not dropped, by a core reset
+the ring agent steps both handshakes at every   the old model knew bit 6 only in the packet     a wrong first snapshot edge and
+edge in two copies, one of which misses a       after a start and after 16 idle cycles          a snapshot taken during a run
+change within 100 ps of an edge                                                                 fail the bench
+start commands and configuration writes in the  commands were judged at the ports only while a  ``back_to_back`` and ``stalls``,
+sampling and query phases and under an output   job loaded                                      88 reads against the model, the
+stall, second starts, and runs over edge L + 7                                                  counters included
+the extraction that the next layout's routed    the router's extraction read a path 41 ps under none yet: the flow is
+stages read is sign-off's                       sign-off's (*Extraction correlation of release  unchanged until the next
+                                                1.3*)                                           layout
+=============================================== =============================================== ===============================

@@ -113,7 +113,11 @@ handshake synchronizers to settle. The engines' resets may be applied
 separately, and the two resets of one engine in either order. A ring reset
 of one engine drops the packets that pass through it at that moment and
 nothing else. A core reset during a job ends the job. The behaviour of each
-reset in mid-handshake is given in *Interface of fps_engine*.
+reset in mid-handshake is given in *Interface of fps_engine* (Bit 6 across
+resets). Note that after a reset that meets a start command, STATUS bit 6 can
+read 0 before bits 5:0 show the command's outcome. Software that polls bit
+6 after a reset should therefore act on bits 5:0 only once both resets have
+ended and the ring has then been idle for 16 ``ring_clk`` cycles.
 
 Register ring
 -------------
@@ -202,7 +206,9 @@ File                        Content                                             
 
 The netlist is the one that sign-off's equivalence check and gate-level
 bench read. The parasitics come from the same extraction as sign-off's, with
-the kit's one set of rules and its cut resistances. The kit has no separate
+the kit's one set of rules and its cut resistances, and not from the
+router's own extraction, which reads 8.4% more capacitance over the block
+(*Extraction correlation of release 1.3*). The kit has no separate
 rules for the corners, so the three SPEF files are equal.
 
 Abstract
@@ -369,8 +375,11 @@ The README lists the block's known weaknesses. Those that concern the chip:
   1.3 by the stricter of the two timers, so the input budgets have little
   reserve at the block.
 * ECO 1 lets paths of no class fall to 40 ps of setup at SS by sign-off's
-  extraction. The flow's own extraction reads some of them up to 41 ps lower
-  (*fps_engine plan*, Figures).
+  extraction. The flow's own extraction reads some of them up to 41 ps lower,
+  because it counts metal beyond the nearest layer above and below each wire
+  (*Extraction correlation of release 1.3*). The hand-off parasitics are
+  sign-off's extraction. Neither extraction was compared with a field
+  solver.
 * Hold at FF is met by 11.1, 9.4 and 8.6 ps inside the block in releases
   1.1, 1.2 and 1.2.1 (sign-off runs 8, 10 and 11), and by 8.6 ps in release
   1.3 (sign-off run 13). That is 3.6 ps above the project's goal of +5 ps. The flow's own extraction
