@@ -1032,8 +1032,9 @@ extraction that the next layout repairs by, are given below.
 A change of threshold voltage alters the implant layers of each swapped
 cell, so LVT cells now abut SLVT and RVT cells in new places. The drc deck
 checks no implant width or spacing, so such abutments are not checked. The
-deck passed in the default draw and in four more, which together checked
-320 of the die's 637 windows (*DRC draws of release 1.3*).
+deck passed in the default draw and in twelve more, which together checked
+401 of the die's 637 windows (*DRC draws of release 1.3* and *DRC draws of
+release 1.3.1*).
 
 Cause in the flow
 ~~~~~~~~~~~~~~~~~

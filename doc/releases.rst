@@ -524,3 +524,120 @@ GDS and together checked 320 of the die's 637 windows; the rest were
 not checked. The timing of the flow's own extraction was not brought to
 sign-off's, and reads some of ECO 1's paths up to 41 ps lower (*fps_engine
 plan*, Figures).
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps release 1.3's RTL and layout, flow run F61 with ECO 1,
+rebuilt by sign-off run 14 from a clean checkout of commit a4a432f
+(*Sign-off run 14*). Its release run read the same build (*Release run of
+1.3.1*). The rebuilt F61 and ECO 1 equal release 1.3 bit for bit: F61's
+final database and DEF match ``eco/eco1_start.sha256``, and ECO 1's DEF
+(``4bd147be...``) and GDS (``17fd50ea...``) are release 1.3's.
+
+The release changes the bench, the reference model and the interface
+document:
+
+* The interface now gives bit 6, and bits 5:0 while bit 6 reads 0, where a
+  core reset, a ring reset or both meet a start command, and for a start
+  right after the resets (*Interface of fps_engine*, Bit 6 across resets).
+  Two rows that the RTL contradicted are corrected: a core reset drops the
+  command only if the request is still high when the core leaves reset, and
+  ends it otherwise, and after such a reset bit 6 can read 0 before bits 5:0
+  show the outcome.
+* The ring agent steps the command and snapshot handshakes at every edge of
+  both clocks, so every STATUS read of every run has its bit 6 judged at the
+  ports. It runs two copies, one of which misses a change less than 100 ps
+  before an edge, and a bit on which they disagree is free. The interface's
+  table of the packet after a start is still checked on every read.
+* New command cases at the ports in ``back_to_back`` and ``stalls``: a start
+  and configuration writes in the load, sampling and query phases and under
+  an output stall, a second start inside and after each start's bit 6
+  window, and runs that hold ``ring_in_valid`` high across edge L + 7. Each
+  is judged against the model, STATUS bits 5:0 and the four counters
+  included, and the job that follows must run the written configuration.
+* The handshake wrapper of ``tb/run.sh`` compares the model's bit 6, bits 5:0
+  and bit 7 with the ring node at every ``ring_clk`` edge.
+
+============ ========================= =========================
+Run          STATUS reads, release 1.3 Release 1.3.1
+             (bit 6 judged of all)     (judged, free, all)
+============ ========================= =========================
+core_reset   48 of 173                 303, 0, 303
+ring_reset   31 of 44                  67, 0, 67
+both_resets  81 of 195                 344, 0, 344
+back_to_back 80 of 85                  115, 0, 115
+stalls       10 of 10                  22, 0, 22
+other runs   47 of 47                  47, 0, 47
+============ ========================= =========================
+
+The counts come from the bench runs of sign-off run 14, and those of
+release 1.3 from its release run. Bits 5:0 are judged in 440 of those reads
+where the agent knows the core's status, and in the command and phase cases
+against the model. The gate-level bench passed every run on the synthesized
+netlist and on ECO 1's in sign-off run 14, and on F61's final netlist in a
+run of the check alone on F61's configuration (``signoff run
+signoff/fps_engine.toml --only gatesim``, 24 of 24).
+
+The records of the release compare the flow's extraction with sign-off's
+net by net and name the cause of the 41 ps (*Extraction correlation of
+release 1.3*), and add eight drc draws, which bring the windows checked to
+401 of 637 (*DRC draws of release 1.3.1*). ``scripts/spef_compare.py`` and
+``scripts/slack_compare.py`` are new, the path check can write a table of
+every endpoint at any corner, and ``scripts/drc_windows.py`` can map the
+checked windows.
+
+The hand-off files equal release 1.3's (Release 1.3 above) byte for byte,
+except the three SPEF files, whose date line is the run's own
+(``a0a26d00...``, 188,924,408 bytes).
+
+Release 1.3 against release 1.3.1 (sign-off runs 13 and 14 and their
+release runs):
+
+============================== ======================== ========================
+Figure                         Release 1.3 (run 13)     Release 1.3.1 (run 14)
+============================== ======================== ========================
+layout                         F61 with ECO 1           the same, bit for bit
+power on the workload          104.82 mW                104.82 mW
+setup, SS / hold, FF           +18.9 / +8.6 ps          +18.9 / +8.6 ps
+STATUS reads, bit 6 judged     297 of 554               898 of 898
+bench runs in sign-off         3.8 s                    5.0 s
+coverage, lines / branches     748 / 336 of 748 / 336   748 / 336 of 748 / 336
+mutants                        30 of 30, 20 of 20       30 of 30, 20 of 20
+gate-level bench               24 of 24                 24 of 24
+drc draws                      5 (320 windows)          13 (401 windows)
+whole sign-off run             2,510 s                  2,440 s
+release run                    1,189 s                  1,228 s
+============================== ======================== ========================
+
+To rebuild release 1.3.1, check out its release commit in a clean clone and
+run ``make signoff``, then ``make handoff`` for the files, as for release
+1.3. Release 1.3 and the releases before it rebuild from their own commits
+(b55fbcf, 12bbe2b, 4691a37, b5f1cb1 and cce3142).
+
+Known limits of the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The agent's model of the handshakes follows the RTL's form, two flip-flops
+  and a request and an acknowledge, so it would not catch an intent that the
+  interface and the RTL get wrong together. The Python model's reset trace is
+  an independent and coarser view, checked against the RTL only in a scratch
+  run, not in CI.
+* No STATUS read fell in a synchronizer's free window in any run; the free
+  path was reached only at the edge level of the wrapper (1 edge in
+  ``core_reset`` and 12 in ``both_resets``).
+* The agent gives bits 5:0 only where it knows the core's status, after a
+  core reset or a drop and until the next command is taken. The outcome of a
+  taken command is judged by the command and phase cases instead.
+* The Python model's ring trace still refuses a start less than 16 cycles
+  after a reset, which is stricter than the interface's rule from edge
+  B + 3; its reset trace covers those starts.
+* The every-edge comparison of the handshake wrapper runs only in
+  ``tb/run.sh``, not in sign-off's bench, which builds the bench without the
+  wrapper.
+* A 512-point job with ``out_ready`` high starts its groups 33 and 42 cycles
+  apart in turn, where the interface's description of the query suggests
+  33 (*Interface of fps_engine*, Query). The interface gives no group period,
+  and no run uses that size; it was seen in a probe run that is not kept.
+* The agent's handshake model repeats its step code for its two copies and
+  both clocks, and the phase cases repeat some of the command cases' setup.

@@ -110,6 +110,10 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-13: signoff-13.rst
 .. _release-1.3: release-1.3.rst
 .. _drc-1.3: drc-1.3.rst
+.. _extraction-1.3: extraction-1.3.rst
+.. _signoff-14: signoff-14.rst
+.. _release-1.3.1: release-1.3.1.rst
+.. _drc-1.3.1: drc-1.3.1.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -165,9 +169,16 @@ flow run (`slvt-1.2.1`_).
 E1 is ECO 1 on F61's final database (release 1.3): 10,916 SLVT cells to
 LVT, with placement and wires unchanged. Its WNS and hold are those of the
 flow's own final stage, on the flow's extraction, which reads some of its
-paths up to 41 ps under sign-off's. The two timers' readings of F61 are
+paths up to 41 ps under sign-off's (`extraction-1.3`_). The two timers' readings of F61 are
 compared in `timing-reading-1.2.2`_. Sign-off run 13 (`signoff-13`_)
 rebuilt F61 bit for bit from a clean checkout, ran ECO 1 and passed on
 ECO 1's configuration; the release run of 1.3 (`release-1.3`_) read the
 same build, and the drc deck ran in five draws on ECO 1's GDS
 (`drc-1.3`_).
+
+Release 1.3.1 changed the bench, the model and the interface document, not
+the layout. The flow's extraction and sign-off's were compared net by net
+on E1, with no new flow run (`extraction-1.3`_). Sign-off run 14
+(`signoff-14`_) rebuilt F61 and E1 bit for bit from a clean checkout and
+passed; the release run of 1.3.1 (`release-1.3.1`_) read the same build,
+and eight more drc draws ran on E1's GDS (`drc-1.3.1`_).
