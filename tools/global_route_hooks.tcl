@@ -7,3 +7,10 @@
 foreach name $::shared_gate_nets {
     set_net_routing -layers M6-M7 [get_nets [list $name]]
 }
+
+# Repair held to the failing paths
+# Ahead of detailed routing laypnr's setup repair sizes every cell together, for slack and area,
+# unless -few_cells holds each step to the cells of the failing paths (RSZ-9969). Its hold repair
+# keeps slack in hand at ends that meet the margin unless -hold_missed_only is given.
+set setup_repair_options {-few_cells}
+set hold_repair_options {-hold_missed_only}

@@ -5,3 +5,7 @@
 # 13,500 um2 of the core free ("further steps gained less than they cost"). Cell area does not
 # bind here, so a near miss may cost more area.
 set_opt_config -area_per_period 10
+
+# Repair held to the failing paths, as at global routing
+set setup_repair_options {-few_cells}
+set hold_repair_options {-hold_missed_only}
