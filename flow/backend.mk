@@ -9,16 +9,31 @@ CTS_DB = $(LAYOUT_DIR)/4_cts.odb
 GRT_DB = $(LAYOUT_DIR)/5_1_grt.odb
 ROUTE_DB = $(LAYOUT_DIR)/5_2_route.odb
 ECO_DB = $(LAYOUT_DIR)/5_6_eco.odb
+RECOVER_DB = $(LAYOUT_DIR)/5_7_recover.odb
 FINAL_DB = $(LAYOUT_DIR)/6_final.odb
 FINAL_DEF = $(LAYOUT_DIR)/6_final.def
 FINAL_GDS = $(LAYOUT_DIR)/6_final.gds
 FINAL_NETLIST = $(LAYOUT_DIR)/6_final.v
-FINAL_SPEF = $(LAYOUT_DIR)/6_final.spef
+FINAL_SPEF = $(LAYOUT_DIR)/6_final.signoff.spef
 VIEWS_DIR = $(LAYOUT_DIR)/views
 CHAIN_MAP = $(LAYOUT_DIR)/scan_chains.txt
 REPORT_DIR = $(LAYOUT_DIR)/reports
 
 .PHONY: cts groute droute eco finish route-image
+
+# Sign-off's extraction of a routed stage's DEF
+# Every routed stage times these wires, because the router's own extraction reads 8.4% more
+# capacitance over the block (*Extraction correlation of release 1.3*).
+%.signoff.spef: %.odb flow/parasitics.tcl
+	@echo "layout: sign-off's parasitics of $(notdir $*)"
+	DESIGN_DEF=$*.def HANDOFF_SPEF=$@ \
+	    $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/$(notdir $*)_parasitics.log) || { tail -30 $(LOG_DIR)/$(notdir $*)_parasitics.log; exit 1; }
+
+# Timing of a routed stage on those wires
+%.timing: %.odb %.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/stage_timing.tcl
+	DESIGN_DB=$< DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$*.signoff.spef STAGE_NAME=$(notdir $*) STAGE_TIMING=$@ \
+	    $(call run_backend,flow/stage_timing.tcl,$(LOG_DIR)/$(notdir $*)_timing.log) || { tail -30 $(LOG_DIR)/$(notdir $*)_timing.log; exit 1; }
+	@cat $@
 
 # Clock trees, then timing repair on the built trees
 cts: $(CTS_DB)
@@ -41,7 +56,7 @@ $(GRT_DB): $(LAYOUT_DIR)/5_1_grt.sha256
 	@grep -E "^(worst slack|tns)|overflow|stage run time" $(LOG_DIR)/5_1_grt.log | tail -8
 
 # Detailed routing and fill
-droute: $(ROUTE_DB)
+droute: $(ROUTE_DB) $(LAYOUT_DIR)/5_2_route.timing
 
 $(LAYOUT_DIR)/5_2_route.sha256: $(GRT_DB) $(FUNC_SDC) flow/setup.tcl flow/detailed_route.tcl
 $(ROUTE_DB): $(LAYOUT_DIR)/5_2_route.sha256
@@ -51,33 +66,28 @@ $(ROUTE_DB): $(LAYOUT_DIR)/5_2_route.sha256
 	@grep -E "route: |stage run time" $(LOG_DIR)/5_2_route.log | tail -6
 
 # Clock balance, timing and hold repair on the routed design, in four passes
-# Each pass sees the wires that the one before it routed.
+# Each pass sees the wires that the one before it routed, as sign-off extracts them.
 eco: $(ECO_DB)
 
 # First pass: clock balance and functional repair
 # The balance moves the taps and sizes the gated drivers, so it runs ahead of the shift pass,
 # which must see the final tree (on flow run F12 a ring-to-core path left at +16.3 ps of shift
-# hold at FF read -1.9 ps at sign-off after a later pass moved the taps). It reads the routed
-# design as the sign-off command extracts it, because the router's own extraction read the taps
-# of flow run F21 up to 12 ps apart from sign-off's figures.
-%.signoff.spef: %.odb flow/parasitics.tcl
-	@echo "layout: parasitics of $(notdir $*) for the clock balance"
-	DESIGN_DEF=$*.def HANDOFF_SPEF=$@ \
-	    $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/$(notdir $*)_parasitics.log) || { tail -30 $(LOG_DIR)/$(notdir $*)_parasitics.log; exit 1; }
-
-$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(LAYOUT_DIR)/5_2_route.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+# hold at FF read -1.9 ps at sign-off after a later pass moved the taps).
+$(LAYOUT_DIR)/5_3_eco.sha256: $(ROUTE_DB) $(LAYOUT_DIR)/5_2_route.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl \
+    flow/repair_audit.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_3_eco.sha256
 	@echo "layout: routed repair, clock balance and first functional pass"
-	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=1 BALANCE_SPEF=$(LAYOUT_DIR)/5_2_route.signoff.spef \
+	DESIGN_DB=$(ROUTE_DB) DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$(LAYOUT_DIR)/5_2_route.signoff.spef BALANCE_CLOCKS=1 \
 	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_3_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_3_eco.log) || { tail -30 $(LOG_DIR)/5_3_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_3_eco.log | tail -8
 
 # Second pass: the taps trimmed on the first pass's wires, and functional repair
-$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_3_eco.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+$(LAYOUT_DIR)/5_4_eco.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_3_eco.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl \
+    flow/repair_audit.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
 	@echo "layout: routed repair, clock trim and second functional pass"
-	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) BALANCE_CLOCKS=trim BALANCE_SPEF=$(LAYOUT_DIR)/5_3_eco.signoff.spef \
+	DESIGN_DB=$(LAYOUT_DIR)/5_3_eco.odb DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$(LAYOUT_DIR)/5_3_eco.signoff.spef BALANCE_CLOCKS=trim \
 	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_4_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_4_eco.log) || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_4_eco.log | tail -8
@@ -88,42 +98,108 @@ $(LAYOUT_DIR)/5_4_eco.odb: $(LAYOUT_DIR)/5_4_eco.sha256
 # reach the logic, so those paths get their hold repair in a pass of their own, on the balanced
 # tree. The functional pass after it sees and mends what its wires cost functional setup, and
 # leaves the tree as it is.
-$(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl $(ROUTED_REPAIR_HOOKS)
+$(LAYOUT_DIR)/5_5_eco.sha256: $(LAYOUT_DIR)/5_4_eco.odb $(LAYOUT_DIR)/5_4_eco.signoff.spef $(SHIFT_SDC) flow/setup.tcl flow/eco_fix.tcl \
+    flow/repair_audit.tcl $(ROUTED_REPAIR_HOOKS)
 $(LAYOUT_DIR)/5_5_eco.odb: $(LAYOUT_DIR)/5_5_eco.sha256
 	@echo "layout: routed repair, shift hold"
-	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(SHIFT_SDC) SHIFT_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
+	DESIGN_DB=$(LAYOUT_DIR)/5_4_eco.odb DESIGN_SDC=$(SHIFT_SDC) DESIGN_SPEF=$(LAYOUT_DIR)/5_4_eco.signoff.spef SHIFT_PASS=1 \
+	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_5_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_5_eco.log) || { tail -30 $(LOG_DIR)/5_5_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_5_eco.log | tail -8
 
 # Last functional pass, with the decap
-$(LAYOUT_DIR)/5_6_eco.sha256: $(LAYOUT_DIR)/5_5_eco.odb $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl flow/decap.tcl \
-    $(ROUTED_REPAIR_HOOKS)
+$(LAYOUT_DIR)/5_6_eco.sha256: $(LAYOUT_DIR)/5_5_eco.odb $(LAYOUT_DIR)/5_5_eco.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl \
+    flow/decap.tcl flow/repair_audit.tcl $(ROUTED_REPAIR_HOOKS)
 $(ECO_DB): $(LAYOUT_DIR)/5_6_eco.sha256
 	@echo "layout: routed repair, last functional pass"
-	DESIGN_DB=$(LAYOUT_DIR)/5_5_eco.odb DESIGN_SDC=$(FUNC_SDC) DECAP_PASS=1 STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_6_eco.def \
+	DESIGN_DB=$(LAYOUT_DIR)/5_5_eco.odb DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$(LAYOUT_DIR)/5_5_eco.signoff.spef DECAP_PASS=1 \
+	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_6_eco.def \
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_6_eco.log) || { tail -30 $(LOG_DIR)/5_6_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_6_eco.log | tail -8
 
-# Final database, netlist, parasitics, GDS and hand-off views
-finish: $(FINAL_GDS) timing-views
+# Skew of the routed tree at every corner, after the last pass that can change it
+# The balance judges each resize before its pass routes the changes again, so the routed tree
+# is read once more here, on sign-off's extraction, and the flow stops above the block's 50 ps.
+ROUTED_SKEW = $(LAYOUT_DIR)/5_6_eco.skew
+$(ROUTED_SKEW): $(ECO_DB) $(LAYOUT_DIR)/5_6_eco.signoff.spef $(FUNC_SDC) scripts/clock_skew.tcl
+	@rm -f $@.new
+	@for corner in $(CHECK_CORNERS); do \
+	    CHECK_DEF=$(LAYOUT_DIR)/5_6_eco.def CHECK_SPEF=$(LAYOUT_DIR)/5_6_eco.signoff.spef CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$$corner \
+	        SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(call run_check_script,scripts/clock_skew.tcl,$(LOG_DIR)/5_6_skew_$$corner.log) \
+	        > $(LOG_DIR)/5_6_skew_$$corner.out || { cat $(LOG_DIR)/5_6_skew_$$corner.out; exit 1; }; \
+	    grep -h "^FIGURE\|PASS" $(LOG_DIR)/5_6_skew_$$corner.out >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
 
-$(LAYOUT_DIR)/6_final.sha256: $(ECO_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/finish.tcl
+# Sequential libraries whose clock gates pass the clock whatever the enable
+# The kit's clock gate arcs carry a condition under which OpenSTA passes no edge once scan_en holds
+# the test enable at 1. Shift mode would then leave every register behind a gate untimed and move
+# the mean clock arrival away from the one that sign-off measures, so the copies drop the condition.
+GATE_LIB_DIR = $(LAYOUT_DIR)/lib
+gate_libs = $(foreach vt,LVT RVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+UNCONDITIONAL_GATES = $$arc = 1 if /^\s*timing_type : combinational/; $$arc = 0 if /[{}]/; \
+    print unless $$arc && /^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";/;
+$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(GATE_LIB_DIR)
+	perl -ne '$(UNCONDITIONAL_GATES)' $< > $@
+	@test $$(($$(wc -l < $<) - $$(wc -l < $@))) -gt 0 || { echo "$@: no clock gate arc condition found"; exit 1; }
+
+# Leakage recovery: SLVT cells back to LVT where every path keeps its slack
+# The repairs use SLVT where LVT cannot meet a margin, but the margin of a path moves as later
+# repairs and routes change the paths around it. Each timing session holds every swapped cell's
+# worst path at its slack as routed or at the floor, whichever is less, at SS, and every other
+# cell within the tolerance. The router's timer and sign-off's read some paths apart, so the list
+# passes each mode in both, and a last pass of the router's must keep every cell. Registers and
+# the clock network keep their masters, so the tree stays as the skew check read it.
+RECOVER_DIR = $(LAYOUT_DIR)/recover
+RECOVER_FLOOR_PS = 40
+RECOVER_TOLERANCE_PS = 0.25
+recover_session = TIMING_CORNER=SS DESIGN_NETLIST=$(RECOVER_DIR)/5_6_eco.v DESIGN_SPEF=$(LAYOUT_DIR)/5_6_eco.signoff.spef \
+    SEQ_LIB_DIR=$(GATE_LIB_DIR) DESIGN_SDC=$(MODE_SDC_$(2)) CANDIDATES=$(3) DONT_TOUCH=$(RECOVER_DIR)/dont_touch.txt SELECTION=$(4) \
+    SELECTION_FLOOR_PS=$(RECOVER_FLOOR_PS) SELECTION_TOLERANCE_PS=$(RECOVER_TOLERANCE_PS) \
+    $(call $(1),flow/recover_select.tcl,$(basename $(4)).log) || { tail -30 $(basename $(4)).log; exit 1; }; \
+    grep -E "^select: [^_]" $(basename $(4)).log | tail -3
+
+$(LAYOUT_DIR)/5_7_recover.sha256: $(ECO_DB) $(ROUTED_SKEW) $(LAYOUT_DIR)/5_6_eco.signoff.spef $(call gate_libs,SS) $(FUNC_SDC) $(SHIFT_SDC) \
+    flow/setup.tcl flow/timing_setup.tcl flow/slack_table.tcl flow/recover_start.tcl flow/recover_select.tcl flow/recover.tcl
+$(RECOVER_DB): $(LAYOUT_DIR)/5_7_recover.sha256
+	@echo "layout: leakage recovery"
+	@rm -rf $(RECOVER_DIR); mkdir -p $(RECOVER_DIR)
+	DESIGN_DB=$(ECO_DB) RECOVER_NETLIST=$(RECOVER_DIR)/5_6_eco.v DONT_TOUCH_LIST=$(RECOVER_DIR)/dont_touch.txt \
+	    $(call run_backend,flow/recover_start.tcl,$(RECOVER_DIR)/start.log) || { tail -30 $(RECOVER_DIR)/start.log; exit 1; }
+	$(call recover_session,run_backend,func,every,$(RECOVER_DIR)/1_func_router.txt)
+	$(call recover_session,run_backend,shift,$(RECOVER_DIR)/1_func_router.txt,$(RECOVER_DIR)/2_shift_router.txt)
+	$(call recover_session,run_openroad,func,$(RECOVER_DIR)/2_shift_router.txt,$(RECOVER_DIR)/3_func_signoff.txt)
+	$(call recover_session,run_openroad,shift,$(RECOVER_DIR)/3_func_signoff.txt,$(RECOVER_DIR)/4_shift_signoff.txt)
+	$(call recover_session,run_backend,func,$(RECOVER_DIR)/4_shift_signoff.txt,$(RECOVER_DIR)/5_func_router.txt)
+	@cmp -s $(RECOVER_DIR)/4_shift_signoff.txt $(RECOVER_DIR)/5_func_router.txt || \
+	    { echo "recover: FAIL, the last pass put cells back"; exit 1; }
+	DESIGN_DB=$(ECO_DB) DESIGN_SDC=$(FUNC_SDC) RECOVER_CELLS=$(RECOVER_DIR)/5_func_router.txt STAGE_DB=$@ \
+	    STAGE_DEF=$(LAYOUT_DIR)/5_7_recover.def \
+	    $(call run_backend,flow/recover.tcl,$(LOG_DIR)/5_7_recover.log) || { tail -30 $(LOG_DIR)/5_7_recover.log; exit 1; }
+	@grep -E "^recover: |stage run time" $(LOG_DIR)/5_7_recover.log
+
+# Final database, netlist, parasitics, GDS and hand-off views
+finish: $(FINAL_GDS) $(LAYOUT_DIR)/6_final.timing timing-views
+
+$(LAYOUT_DIR)/6_final.sha256: $(RECOVER_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/finish.tcl
 $(FINAL_DB): $(LAYOUT_DIR)/6_final.sha256
 	@echo "layout: final database and views"
 	@mkdir -p $(VIEWS_DIR)
-	DESIGN_DB=$(ECO_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(FINAL_DEF) \
-	    FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) VIEWS_DIR=$(VIEWS_DIR) \
+	DESIGN_DB=$(RECOVER_DB) DESIGN_SDC=$(FUNC_SDC) STAGE_DB=$@ STAGE_DEF=$(FINAL_DEF) \
+	    FINAL_NETLIST=$(FINAL_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
 	    $(call run_backend,flow/finish.tcl,$(LOG_DIR)/6_final.log) || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
 	@grep -E "finish: |stage run time" $(LOG_DIR)/6_final.log | tail -8
 
-$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 
 # Liberty view of the block, one session a corner, from constraints without the driving cells
 # A session with several corners loaded gives the fast view the slow clock-to-output.
 .PHONY: timing-views
 timing-views: $(foreach corner,SS TT FF,$(VIEWS_DIR)/fps_engine_$(corner).lib)
 
-$(VIEWS_DIR)/fps_engine_%.lib: $(FINAL_DB) flow/timing_view.tcl
+$(VIEWS_DIR)/fps_engine_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/timing_view.tcl
 	DESIGN_DEF=$(FINAL_DEF) DESIGN_SPEF=$(FINAL_SPEF) DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
 	    $(call run_backend,flow/timing_view.tcl,$(LOG_DIR)/6_view_$*.log) || { tail -30 $(LOG_DIR)/6_view_$*.log; exit 1; }
 
@@ -190,6 +266,7 @@ check_decap = python3 scripts/layout_figures.py decap --def $(1) $(LAYOUT_LEFS)
 check_chains = python3 scripts/scan_chains.py --def $(1) --map $(2) --testbench-include $(CHECK_DIR)/scan_chains.svh
 check_footprint = python3 scripts/check_footprint.py --footprint flow/footprint.txt --lef $(1) --def $(2)
 check_spares = python3 scripts/spare_cells.py --def $(1) $(LAYOUT_LEFS) --list $(2)
+check_repair = python3 scripts/repair_audit.py --reports $(1) --list $(2)
 # Path classes in the router's timer and in sign-off's, which read some paths apart; each must
 # keep its floor. ECO 1 keeps each class within 1 ps of release 1.2.2 by the stricter reading
 # (broadcast +30.6, macro read +31.4, argmax +27.2, input ports +18.5 ps), or at 40 ps.
@@ -213,7 +290,7 @@ define check_reset_x
     grep -E "reset x|^FIGURE" $(CHECK_DIR)/reset_x.log; exit $$status
 endef
 
-CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline footprint decap chains spares paths \
+CHECK_NAMES = $(foreach corner,$(CHECK_CORNERS),skew_$(corner)) utilization slvt outline footprint decap chains spares repair paths \
     $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),clock_slew_$(mode)_$(corner))) scan_shift reset_x
 # Skew reads the sign-off run's parasitics too, so that the figure and the timing agree
 $(foreach corner,$(CHECK_CORNERS),$(eval check_command_skew_$(corner) = \
@@ -229,6 +306,7 @@ check_command_footprint = $(call check_footprint,$(HANDOFF_DIR)/fps_engine.lef,$
 check_command_decap = $(call check_decap,$(SIGNED_DEF))
 check_command_chains = $(call check_chains,$(SIGNED_DEF),$(CHAIN_MAP))
 check_command_spares = $(call check_spares,$(SIGNED_DEF),$(CHECK_DIR)/spare_reach.txt)
+check_command_repair = $(call check_repair,$(REPORT_DIR),$(CHECK_DIR)/repair_met.txt)
 # Broadcast and stall slack on the sign-off run's slow-corner parasitics
 SIGNOFF_SS_SPEF = $(SIGNOFF_RUN_DIR)/parasitics/SS.spef
 check_command_paths = test -s $(SIGNOFF_SS_SPEF) || { echo "path slack: FAIL, no sign-off parasitics at $(SIGNOFF_SS_SPEF)"; exit 1; }; \
@@ -257,7 +335,8 @@ own-checks: $(SIGNED_DB) $(CELL_MODELS)
 # turned SLVT; outline: the die made twice as tall; footprint: out_ready moved one track east in a
 # copy of the abstract; decap: the final DEF without its decap cells; chains: two flops swapped in
 # the chain map; spares: the last cluster taken out of the inventory by a new name, and one flop
-# of the first cluster likewise; clock slew: a limit of 1 ps, and the shift constraints without
+# of the first cluster likewise; repair: a change of the first routed pass given 500 ps of setup and
+# hold slack, and the audit of the shift pass left out; clock slew: a limit of 1 ps, and the shift constraints without
 # their limit; scan shift: the polarity of chain 0 inverted; reset: a run with both resets held
 # high.
 BAD_DIR = $(CHECK_DIR)/bad
@@ -280,6 +359,12 @@ bad_command_spares = last=$$(grep -o 'spare_c[0-9]*_' $(SIGNED_DEF) | sort -u | 
     $(call check_spares,$(BAD_DIR)/spares.def,$(BAD_DIR)/spare_reach.txt)
 bad_command_spares_kit = sed 's/spare_c00_flop_0\b/moved_flop/g' $(SIGNED_DEF) > $(BAD_DIR)/spares_kit.def; \
     $(call check_spares,$(BAD_DIR)/spares_kit.def,$(BAD_DIR)/spare_reach_kit.txt)
+BAD_AUDIT = $(BAD_DIR)/audit
+bad_command_repair = rm -rf $(BAD_AUDIT); mkdir -p $(BAD_AUDIT); cp $(REPORT_DIR)/repair_audit_*.txt $(BAD_AUDIT)/; \
+    awk '!done && $$NF == "failing" { $$6 = "500.0"; $$7 = "500.0"; done = 1 } { print }' $(REPORT_DIR)/repair_audit_5_3_eco.txt \
+    > $(BAD_AUDIT)/repair_audit_5_3_eco.txt; $(call check_repair,$(BAD_AUDIT),$(BAD_AUDIT)/met.txt)
+bad_command_repair_stage = rm -rf $(BAD_AUDIT); mkdir -p $(BAD_AUDIT); cp $(REPORT_DIR)/repair_audit_*.txt $(BAD_AUDIT)/; \
+    rm $(BAD_AUDIT)/repair_audit_5_5_eco.txt; $(call check_repair,$(BAD_AUDIT),$(BAD_AUDIT)/met.txt)
 bad_command_clock_slew = { cat $(FUNC_SDC); echo "set_max_transition -clock_path 1 [all_clocks]"; } > $(BAD_DIR)/slew.sdc; \
     $(call check_clock_slew,SS,func,$(SIGNED_DEF),$(BAD_DIR)/slew.sdc)
 bad_command_clock_slew_unset = grep -v "set_max_transition -clock_path" $(SHIFT_SDC) > $(BAD_DIR)/slew_unset.sdc; \
@@ -288,7 +373,8 @@ bad_command_scan_shift = $(call check_chains,$(SIGNED_DEF),$(CHAIN_MAP)) > /dev/
     sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
     $(call check_scan_shift,$(BAD_DIR))
 bad_command_reset_x = $(call check_reset_x,+no_reset)
-BAD_NAMES = skew paths paths_floor utilization slvt outline footprint decap chains spares spares_kit clock_slew clock_slew_unset scan_shift reset_x
+BAD_NAMES = skew paths paths_floor utilization slvt outline footprint decap chains spares spares_kit repair repair_stage clock_slew \
+    clock_slew_unset scan_shift reset_x
 
 own-checks-bad: $(SIGNED_DB) $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR); missed=0; \

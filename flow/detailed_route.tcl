@@ -37,17 +37,8 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
+# Save
+# The stage's timing reads sign-off's extraction of this DEF (flow/stage_timing.tcl).
 write_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)
-
-# Timing on the extracted wires, after saving
-# Extraction drops the router's patches from the session's database, so it comes last.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $::env(STAGE_DB)].spef
-read_spef [file rootname $::env(STAGE_DB)].spef
-foreach corner {slow fast} {
-    puts [format "route: %s corner, setup %.1f ps (TNS %.1f ps), hold %.1f ps" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner]]
-}
 

@@ -14,15 +14,16 @@ set hold_margin [expr {$shift_pass ? 25 : 8}]
 # Setup margin
 # The sign-off extraction gives other parasitics than this flow's, and read a routed trial's
 # worst setup 7.4 ps below the flow's own figure, so the routed repair aims 10 ps above zero.
-set setup_margin 10
+set setup_margin 20
 
-# Built tree and the routed design's extracted wires
-# Extraction in this session would drop the router's patches from the database, so the wires
-# come from the file that the routing stage extracted.
+# Built tree and the routed design's wires as sign-off extracts them
+# The router's own extraction reads 8.4% more capacitance over the block than sign-off's, and
+# so repairs paths that meet and passes some that miss (*Extraction correlation of release 1.3*).
+# Extraction in this session would also drop the router's patches from the database.
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
-read_spef [file rootname $::env(DESIGN_DB)].spef
+read_spef $::env(DESIGN_SPEF)
 
 # Slack at both corners
 proc report_corners {when} {
@@ -62,8 +63,6 @@ global_route -start_incremental
 # trials (+3.9 ps to -8.5 ps at SS), so the other passes leave the tree as it is.
 set balance_clocks [expr {[info exists ::env(BALANCE_CLOCKS)] && $::env(BALANCE_CLOCKS) in {1 trim}}]
 if {$balance_clocks} {
-    read_spef $::env(BALANCE_SPEF)
-
     # The tree was balanced on estimated wires. Routed, release 1.1 (flow run F20) read the middles
     # of the eight taps' windows 29 ps apart at SS, and a few gated drivers 10 to 15 ps away from
     # the rest of their tap. Four steps follow: gated drivers whose registers see a slow edge are
@@ -757,6 +756,9 @@ if {$shift_pass} {
 # Repair settings of the layout tool
 source $::env(ROUTED_REPAIR_HOOKS)
 
+# Audit of the repair
+source [file join [file dirname [info script]] repair_audit.tcl]
+
 # Hold buffers that setup can no longer afford
 # Hold repair at global routing pads paths against the clock arrivals and wires of that time.
 # After routing and the later setup repair some of its buffers sit on the worst setup paths
@@ -820,9 +822,23 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# As at global routing, each step changes only cells of the failing paths, the others are kept
+# from it, and the first setup call leaves SLVT out.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+audit_record
+audit_keep_met $setup_margin $hold_margin
+set_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $barred_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+audit_release
+audit_judge "eco, setup" $setup_margin $hold_margin
+audit_record
+audit_keep_met $setup_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+audit_release
+audit_judge "eco, hold" $setup_margin $hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -915,10 +931,7 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-# Save, then time the result on newly extracted wires
+# Save
+# The next stage times the result on sign-off's extraction of this DEF.
 write_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $::env(STAGE_DB)].spef
-read_spef [file rootname $::env(STAGE_DB)].spef
-report_corners after

@@ -111,10 +111,32 @@ report_tns -digits 1
 # Setup gets a margin of 10 ps here, where cells can still move: detailed routing took 3.5 ps
 # from an 8-thread trial's setup, and the routed repair could then mend nothing on the argmax
 # path that it left 4.4 ps short.
+# Ahead of detailed routing the setup repair otherwise sizes every cell together, on paths that
+# met as well: on flow run F61 it resized 14,491 cells, 9,957 of them to another threshold
+# voltage, and ECO 1 took 10,916 SLVT cells back. Each step is therefore held to the cells of the
+# failing paths, the cells of the others are kept from it, and the first call leaves SLVT out,
+# so that the second uses it only where LVT cannot meet the margin.
+source [file join [file dirname [info script]] repair_audit.tcl]
+set setup_margin 10
+set hold_margin 10
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+audit_record
+audit_keep_met $setup_margin $hold_margin
+set_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $barred_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+audit_release
+audit_judge "global route, setup" $setup_margin $hold_margin
+
+# Hold repair on the paths that miss its margin after the setup repair
+audit_record
+audit_keep_met $setup_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+audit_release
+audit_judge "global route, hold" $setup_margin $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

@@ -79,19 +79,6 @@ $(HANDOFF_DIR)/fps_engine_$(1).lib: $(HANDOFF_WORK)/view_$(1).sha256
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_view_rule,$(corner))))
 
-# Sequential libraries whose clock gates pass the clock whatever the enable
-# The kit's clock gate arcs carry a condition under which OpenSTA passes no edge once scan_en holds
-# the test enable at 1. Shift mode would then leave every register behind a gate untimed and move
-# the mean clock arrival away from the one that sign-off measures, so the copies drop the condition.
-GATE_LIB_DIR = $(HANDOFF_WORK)/lib
-gate_libs = $(foreach vt,LVT RVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-UNCONDITIONAL_GATES = $$arc = 1 if /^\s*timing_type : combinational/; $$arc = 0 if /[{}]/; \
-    print unless $$arc && /^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";/;
-$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(GATE_LIB_DIR)
-	perl -ne '$(UNCONDITIONAL_GATES)' $< > $@
-	@test $$(($$(wc -l < $<) - $$(wc -l < $@))) -gt 0 || { echo "$@: no clock gate arc condition found"; exit 1; }
-
 # Clock arrival that the port budgets count from, one session a mode and corner as at sign-off
 define clock_arrival_rule
 $(HANDOFF_WORK)/arrival_$(1)_$(2).sha256: $(SIGNED_NETLIST) $(HANDOFF_SPEF) $(SDC_$(1)) $(SDC_HELPER) $(call gate_libs,$(2)) \

@@ -70,6 +70,34 @@ foreach item [lrange $arrivals end-2 end] {
 set skew [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
 puts [format "FIGURE clock_skew_%s_ps %.1f" $corner $skew]
 
+# Shared gates whose part buffers see a slow edge
+# A clock gate that drives only part buffers (named *_drive*), two or more, is listed where the
+# slew at one of their inputs is over 60 ps. The list does not decide the check.
+set shared 0
+set slow {}
+foreach gate [get_cells -quiet -filter "ref_name=~ICG*"] {
+    set output [get_pins -quiet -of_objects $gate -filter "direction==output"]
+    if {[llength $output] != 1} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    if {[llength $loads] < 2} continue
+    set parts [lsearch -all -regexp [lmap load $loads {get_full_name [$load instance]}] {_drive\d*$}]
+    if {[llength $parts] != [llength $loads]} continue
+    incr shared
+    set worst 0.0
+    foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$worst > 60.0} {
+        lappend slow [list [get_full_name $gate] [get_property $gate ref_name] $worst]
+    }
+}
+set slow [lsort -real -decreasing -index 2 $slow]
+puts "clock skew $corner: [llength $slow] of $shared shared gates give their part buffers over 60 ps"
+foreach item $slow {
+    puts [format "  shared gate %6.1f ps  %s (%s)" [lindex $item 2] [lindex $item 0] [lindex $item 1]]
+}
+puts "FIGURE shared_gates_over_60ps_$corner [llength $slow]"
+
 # Judge against the limit
 if {$skew > $limit} {
     puts [format "clock skew $corner: FAIL, %.1f ps over the limit of %s ps" $skew $limit]

@@ -1,8 +1,8 @@
-# Cells of ECO 1
+# Leakage recovery: SLVT cells that can go to LVT
 # Environment: as flow/timing_setup.tcl, with DESIGN_SDC, CANDIDATES (a list of instances, or
 # "every" for each SLVT cell outside the clock network and DONT_TOUCH, a list of the cells held
 # dont_touch), SELECTION (the list written), SELECTION_FLOOR_PS and SELECTION_TOLERANCE_PS.
-source [file join [file dirname [info script]] .. flow timing_setup.tcl]
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 set ::clock_tree_built 1
 read_constraints [list source $::env(DESIGN_SDC)]
