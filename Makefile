@@ -17,10 +17,12 @@ LEF_FILES = $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(LEF_DIR)/$(macro).lef)
 
-# Layout that sign-off judges and the hand-off carries: ECO 1 on the flow's final database
-SIGNOFF_NAME = fps_engine_eco1
+# Layout that sign-off judges and the hand-off carries: the flow's final database, or with
+# LAYOUT=eco the late change on it (eco/eco.mk)
+LAYOUT = flow
+SIGNOFF_NAME = $(if $(filter eco,$(LAYOUT)),fps_engine_eco,fps_engine)
 SIGNOFF_RUN_DIR = $(BUILD)/signoff/$(SIGNOFF_NAME)
-SIGNED_DIR = $(BUILD)/eco1
+SIGNED_DIR = $(if $(filter eco,$(LAYOUT)),$(BUILD)/eco,$(LAYOUT_DIR))
 SIGNED_DB = $(SIGNED_DIR)/6_final.odb
 SIGNED_DEF = $(SIGNED_DIR)/6_final.def
 SIGNED_GDS = $(SIGNED_DIR)/6_final.gds
@@ -172,5 +174,5 @@ signoff: $(SIGNED_GDS)
 # Hand-off views for chip integration, their checks and the committed copies
 include flow/handoff.mk
 
-# ECO 1 on the flow's final database
-include eco/eco1.mk
+# Late change on the flow's final database
+include eco/eco.mk
