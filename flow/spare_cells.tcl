@@ -36,11 +36,13 @@ set spare_half_width 3.0
 
 # Pin channels
 # A row piece narrower than 16 um lies in one of the pin channels (X pins, load, A and list pins),
-# whose rows the port buffers and the banks' pins need. No cluster stands there. Registers in a
-# channel are served from its mouth, and a cluster is added for them alone only if it reaches at
-# least 50 of them.
+# whose rows the banks' pins and the port buffers need. The X-pin and load channels are 84 um deep
+# and the list channel is narrow for its upper 42 um, so their upper registers can lie beyond the
+# reach of every cluster outside them. A cluster stands in a pin channel only for registers that no
+# cluster outside the channels reaches, and never within eight rows of a port buffer, so that the
+# north end of a channel stays free for the buffers of the pins above it.
 set spare_channel_width 16.0
-set spare_channel_gain 50
+set spare_buffer_rows 8
 
 # Rows, as pieces between the macros
 set spare_core_area [$block getCoreArea]
@@ -71,11 +73,10 @@ proc spare_piece_width {x y} {
     return 0.0
 }
 
-# Count the function's registers in bins, those in pin channels apart
+# Count the function's registers in bins
 # Global placement leaves a few registers over a macro. Legalization moves them into the nearest
-# channel, so they are counted with the channels'.
-array unset spare_bin_main
-array unset spare_bin_channel
+# channel, so they are counted like the channels' registers.
+array unset spare_bins
 set spare_register_count 0
 set spare_channel_count 0
 set spare_off_rows 0
@@ -87,31 +88,54 @@ foreach inst [$block getInsts] {
     set key "[expr {int(floor($x / $spare_bin_width))}],[expr {int(floor(($y - $spare_core_y0) / ($spare_band_rows * $spare_row_height)))}]"
     set width [spare_piece_width $x $y]
     if {$width == 0} {
-        incr spare_bin_channel($key)
         incr spare_off_rows
     } elseif {$width < $spare_channel_width} {
-        incr spare_bin_channel($key)
         incr spare_channel_count
-    } else {
-        incr spare_bin_main($key)
     }
+    incr spare_bins($key)
     incr spare_register_count
 }
 puts "spare cells: $spare_register_count registers, $spare_channel_count of them in pin channels,\
     $spare_off_rows off the rows until legalization"
 
-# Candidate centres on every eighth row, in row pieces of at least the channel width
+# Rows that hold a port buffer, with the x of each; port buffers are the only FIRM cells here
+array unset spare_buffer_at
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set index [expr {int(round(([$box yMin] / double($dbu) - $spare_core_y0) / $spare_row_height))}]
+    lappend spare_buffer_at($index) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+
+# Candidate centres on every eighth row, outside and inside the pin channels
+# A cluster's six rows run from three below its centre row to two above it.
 set spare_band [expr {$spare_band_rows * $spare_row_height}]
 set spare_candidates {}
+set spare_buffer_skipped 0
 foreach index [lsort -integer [array names spare_pieces]] {
     if {$index % $spare_band_rows != $spare_band_rows / 2} continue
     set y [expr {$spare_core_y0 + ($index + 0.5) * $spare_row_height}]
     foreach piece $spare_pieces($index) {
         lassign $piece x0 x1
-        if {$x1 - $x0 < $spare_channel_width} continue
+        set channel [expr {$x1 - $x0 < $spare_channel_width}]
+        if {$channel} {
+            set near_buffer 0
+            for {set row [expr {$index - 3 - $spare_buffer_rows}]} {$row <= $index + 2 + $spare_buffer_rows} {incr row} {
+                if {![info exists spare_buffer_at($row)]} continue
+                foreach buffer_x $spare_buffer_at($row) {
+                    if {$buffer_x >= $x0 && $buffer_x < $x1} {
+                        set near_buffer 1
+                    }
+                }
+            }
+            if {$near_buffer} {
+                incr spare_buffer_skipped
+                continue
+            }
+        }
         for {set i [expr {int(ceil(($x0 + $spare_half_width) / $spare_step - 0.5))}]} \
             {($i + 0.5) * $spare_step <= $x1 - $spare_half_width} {incr i} {
-            lappend spare_candidates [list [expr {($i + 0.5) * $spare_step}] $y]
+            lappend spare_candidates [list [expr {($i + 0.5) * $spare_step}] $y $channel]
         }
     }
 }
@@ -134,41 +158,34 @@ proc spare_bins_near {x y} {
     return $keys
 }
 
-# Registers that each candidate reaches, outside and inside the channels
-array unset spare_gain_main
-array unset spare_gain_channel
+# Registers that each candidate reaches
+array unset spare_gain
 array unset spare_candidate_at
 set index 0
 foreach candidate $spare_candidates {
     lassign $candidate x y
-    set main 0
-    set channel 0
+    set gain 0
     foreach key [spare_bins_near $x $y] {
-        if {[info exists spare_bin_main($key)]} {
-            incr main $spare_bin_main($key)
-        }
-        if {[info exists spare_bin_channel($key)]} {
-            incr channel $spare_bin_channel($key)
+        if {[info exists spare_bins($key)]} {
+            incr gain $spare_bins($key)
         }
     }
-    set spare_gain_main($index) $main
-    set spare_gain_channel($index) $channel
+    set spare_gain($index) $gain
     set spare_candidate_at([expr {int(floor($x / $spare_step))}],[expr {int(floor(($y - $spare_core_y0) / $spare_band))}]) $index
     incr index
 }
-puts "spare cells: [llength $spare_candidates] candidate centres"
+puts "spare cells: [llength $spare_candidates] candidate centres, [llength [lsearch -all -index 2 $spare_candidates 1]]\
+    of them in pin channels; $spare_buffer_skipped channel row pieces skipped beside port buffers"
 
 # Take a candidate: its bins are covered, and every candidate that reached them gains less
 array unset spare_covered
 proc spare_take {index} {
-    global spare_candidates spare_covered spare_bin_main spare_bin_channel spare_gain_main \
-        spare_gain_channel spare_candidate_at spare_step spare_band spare_core_y0 spare_bin_width spare_reach
+    global spare_candidates spare_covered spare_bins spare_gain spare_candidate_at spare_step spare_band \
+        spare_core_y0 spare_bin_width spare_reach
     lassign [lindex $spare_candidates $index] x y
     foreach key [spare_bins_near $x $y] {
-        if {[info exists spare_covered($key)]} continue
-        set main [expr {[info exists spare_bin_main($key)] ? $spare_bin_main($key) : 0}]
-        set channel [expr {[info exists spare_bin_channel($key)] ? $spare_bin_channel($key) : 0}]
-        if {$main + $channel == 0} continue
+        if {[info exists spare_covered($key)] || ![info exists spare_bins($key)]} continue
+        set count $spare_bins($key)
         set spare_covered($key) 1
         lassign [split $key ,] i j
         set bin_x [expr {($i + 0.5) * $spare_bin_width}]
@@ -183,44 +200,35 @@ proc spare_take {index} {
                 set other $spare_candidate_at($column,$band)
                 lassign [lindex $spare_candidates $other] other_x other_y
                 if {abs($other_x - $bin_x) + abs($other_y - $bin_y) > $spare_reach} continue
-                incr spare_gain_main($other) [expr {-$main}]
-                incr spare_gain_channel($other) [expr {-$channel}]
+                incr spare_gain($other) [expr {-$count}]
             }
         }
     }
 }
 
-# Best candidate by one of the gains; ties go to the first
-proc spare_best {gain_name} {
-    upvar #0 $gain_name gain
+# Best candidate in or out of the channels; ties go to the first, which is the lowest
+proc spare_best {channel} {
+    global spare_gain spare_candidates
     set best -1
     set best_gain 0
-    foreach index [lsort -integer [array names gain]] {
-        if {$gain($index) > $best_gain} {
+    foreach index [lsort -integer [array names spare_gain]] {
+        if {[lindex $spare_candidates $index 2] != $channel} continue
+        if {$spare_gain($index) > $best_gain} {
             set best $index
-            set best_gain $gain($index)
+            set best_gain $spare_gain($index)
         }
     }
-    return [list $best $best_gain]
+    return $best
 }
 
-# Cover the registers outside the channels, then the channels' where a cluster pays
+# Cover every register from outside the channels, then what is left from inside them
 set spare_chosen {}
-while {1} {
-    lassign [spare_best spare_gain_main] index gain
-    if {$index < 0} break
-    lappend spare_chosen $index
-    spare_take $index
+foreach channel {0 1} {
+    while {[set index [spare_best $channel]] >= 0} {
+        lappend spare_chosen $index
+        spare_take $index
+    }
 }
-set spare_first [llength $spare_chosen]
-while {1} {
-    lassign [spare_best spare_gain_channel] index gain
-    if {$index < 0 || $gain < $spare_channel_gain} break
-    lappend spare_chosen $index
-    spare_take $index
-}
-puts "spare cells: $spare_first clusters reach the registers outside the pin channels,\
-    [expr {[llength $spare_chosen] - $spare_first}] more the channels'"
 
 # Drop clusters whose registers all lie within reach of another
 # The greedy choice can leave an early cluster covered by later ones.
@@ -230,7 +238,7 @@ foreach index $spare_chosen {
     lassign [lindex $spare_candidates $index] x y
     set spare_bins_of($index) {}
     foreach key [spare_bins_near $x $y] {
-        if {[info exists spare_bin_main($key)] || [info exists spare_bin_channel($key)]} {
+        if {[info exists spare_bins($key)]} {
             lappend spare_bins_of($index) $key
             incr spare_cover_count($key)
         }
@@ -254,20 +262,15 @@ foreach index [lreverse $spare_chosen] {
 }
 
 # Registers left beyond reach
-set spare_left_main 0
-set spare_left_channel 0
-foreach key [array names spare_bin_main] {
+set spare_left 0
+foreach key [array names spare_bins] {
     if {![info exists spare_cover_count($key)] || $spare_cover_count($key) == 0} {
-        incr spare_left_main $spare_bin_main($key)
+        incr spare_left $spare_bins($key)
     }
 }
-foreach key [array names spare_bin_channel] {
-    if {![info exists spare_cover_count($key)] || $spare_cover_count($key) == 0} {
-        incr spare_left_channel $spare_bin_channel($key)
-    }
-}
-puts "spare cells: [llength $spare_chosen] clusters ($spare_dropped dropped as covered by others);\
-    beyond $spare_reach um: $spare_left_main registers outside the pin channels, $spare_left_channel in them or off the rows"
+set spare_in_channels [llength [lsearch -all [lmap index $spare_chosen {lindex $spare_candidates $index 2}] 1]]
+puts "spare cells: [llength $spare_chosen] clusters, $spare_in_channels of them in pin channels\
+    ($spare_dropped dropped as covered by others); $spare_left registers beyond $spare_reach um"
 
 # Centres west to east
 set spare_centres [lsort -real -index 0 [lmap index $spare_chosen {lindex $spare_candidates $index}]]
@@ -293,7 +296,7 @@ set spare_ties 0
 set spare_area 0
 set cluster 0
 foreach centre $spare_centres {
-    lassign $centre centre_x centre_y
+    lassign $centre centre_x centre_y in_channel
     set prefix [format "spare_c%02d" $cluster]
     set cells {}
     set length 0.0
@@ -371,7 +374,8 @@ foreach centre $spare_centres {
             $inst setDoNotTouch 1
         }
     }
-    puts [format "spare cells: %s at x %.1f y %.1f um, %d cells" $prefix $centre_x $centre_y [llength $cells]]
+    puts [format "spare cells: %s at x %.1f y %.1f um, %d cells%s" $prefix $centre_x $centre_y [llength $cells] \
+        [expr {$in_channel ? ", in a pin channel" : ""}]]
     incr cluster
 }
 puts [format "spare cells: %d clusters, %d spare cells and %d tie cells, %.1f um2" \
