@@ -334,11 +334,12 @@ own-checks: $(SIGNED_DB) $(CELL_MODELS)
 # 100 ps; utilization: the final netlist in place of the synthesized one; slvt: every RVT cell
 # turned SLVT; outline: the die made twice as tall; footprint: out_ready moved one track east in a
 # copy of the abstract; decap: the final DEF without its decap cells; chains: two flops swapped in
-# the chain map; spares: the last cluster taken out of the inventory by a new name, and one flop
-# of the first cluster likewise; repair: a change of the first routed pass given 500 ps of setup and
-# hold slack, and the audit of the shift pass left out; clock slew: a limit of 1 ps, and the shift constraints without
-# their limit; scan shift: the polarity of chain 0 inverted; reset: a run with both resets held
-# high.
+# the chain map; spares: the last cluster taken out of the inventory by a new name, one flop of
+# the first cluster likewise, and the cluster in a pin channel taken out with the last cluster
+# renumbered into its place, which must fail on a channel register beyond reach; clock slew: a
+# limit of 1 ps, and the shift constraints without their limit; scan shift: the polarity of
+# chain 0 inverted; reset: a run with both resets held high; repair: a change of the first routed
+# pass given 500 ps of setup and hold slack, and the audit of the shift pass left out.
 BAD_DIR = $(CHECK_DIR)/bad
 BAD_DEF = $(LAYOUT_DIR)/3_place.def
 bad_command_skew = $(call check_skew,SS,$(BAD_DEF),)
@@ -365,6 +366,15 @@ bad_command_repair = rm -rf $(BAD_AUDIT); mkdir -p $(BAD_AUDIT); cp $(REPORT_DIR
     > $(BAD_AUDIT)/repair_audit_5_3_eco.txt; $(call check_repair,$(BAD_AUDIT),$(BAD_AUDIT)/met.txt)
 bad_command_repair_stage = rm -rf $(BAD_AUDIT); mkdir -p $(BAD_AUDIT); cp $(REPORT_DIR)/repair_audit_*.txt $(BAD_AUDIT)/; \
     rm $(BAD_AUDIT)/repair_audit_5_5_eco.txt; $(call check_repair,$(BAD_AUDIT),$(BAD_AUDIT)/met.txt)
+# The channel cluster that serves the most registers is taken out. A layout with no cluster in a
+# pin channel has nothing to take out, and counts as a miss.
+bad_command_spares_channel = channel=$$($(call check_spares,$(SIGNED_DEF),$(BAD_DIR)/spare_reach_signed.txt) | \
+        awk '$$NF == "channel" && $$(NF - 1) > most { most = $$(NF - 1); name = $$1 } END { print name }'); \
+    test -n "$$channel" || { echo "spares: no cluster stands in a pin channel"; exit 0; }; \
+    last=$$(grep -o 'spare_c[0-9]*_' $(SIGNED_DEF) | sort -u | tail -1); \
+    sed -e "s/spare_$${channel}_/moved_/g" -e "s/$$last/spare_$${channel}_/g" $(SIGNED_DEF) > $(BAD_DIR)/spares_channel.def; \
+    $(call check_spares,$(BAD_DIR)/spares_channel.def,$(BAD_DIR)/spare_reach_channel.txt) | tee $(BAD_DIR)/spares_channel.log; \
+    ! grep -q "in a pin channel is .* beyond reach" $(BAD_DIR)/spares_channel.log
 bad_command_clock_slew = { cat $(FUNC_SDC); echo "set_max_transition -clock_path 1 [all_clocks]"; } > $(BAD_DIR)/slew.sdc; \
     $(call check_clock_slew,SS,func,$(SIGNED_DEF),$(BAD_DIR)/slew.sdc)
 bad_command_clock_slew_unset = grep -v "set_max_transition -clock_path" $(SHIFT_SDC) > $(BAD_DIR)/slew_unset.sdc; \
@@ -373,8 +383,8 @@ bad_command_scan_shift = $(call check_chains,$(SIGNED_DEF),$(CHAIN_MAP)) > /dev/
     sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
     $(call check_scan_shift,$(BAD_DIR))
 bad_command_reset_x = $(call check_reset_x,+no_reset)
-BAD_NAMES = skew paths paths_floor utilization slvt outline footprint decap chains spares spares_kit repair repair_stage clock_slew \
-    clock_slew_unset scan_shift reset_x
+BAD_NAMES = skew paths paths_floor utilization slvt outline footprint decap chains spares spares_kit spares_channel repair \
+    repair_stage clock_slew clock_slew_unset scan_shift reset_x
 
 own-checks-bad: $(SIGNED_DB) $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR); missed=0; \

@@ -4,8 +4,8 @@
 
 Counts the spare cells by kind and cluster, checks that every cluster holds the whole kit with its
 inputs tied and its outputs open and its flops on the core clock, and measures each function
-register's Manhattan distance to the nearest cluster centre. Exits 1 on a register beyond the reach
-outside the pin channels, on a missing or miswired spare, and on a file it cannot read.
+register's Manhattan distance to the nearest cluster centre. Exits 1 on a register beyond the reach,
+in a pin channel or not, on a missing or miswired spare, and on a file it cannot read.
 """
 import argparse
 import re
@@ -213,20 +213,56 @@ def main():
                 if not targets or any(not instance.startswith(prefix) for instance, _ in targets):
                     failures.append(f"{name} drives {len(targets)} pins, or pins outside its cluster")
 
+    # Pin channels: row pieces narrower than a channel
+    units_per_row = []
+    for words in rows:
+        x = float(words[3]) / units
+        y = float(words[4]) / units
+        count = int(words[words.index("DO") + 1])
+        step = float(words[words.index("STEP") + 1]) / units
+        height = sizes.get(words[2], (step, 0.27))[1]
+        units_per_row.append((y, y + height, x, x + count * step))
+
+    def channel_of(x, y):
+        for low, high, left, right in units_per_row:
+            if low <= y < high and left <= x < right:
+                return (left, right) if right - left < CHANNEL_WIDTH else None
+        return None
+
     # Cluster centres and spread
     centres = {}
-    print("cluster   x (um)   y (um)  cells  ties  spread (um)")
+    spreads = {}
     for number in numbers:
         names = [name for kind in clusters[number].values() for name in kind]
         points = [centre(name) for name in names]
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
-        spread = max(abs(point[0] - x) + abs(point[1] - y) for point in points)
         centres[number] = (x, y)
+        spreads[number] = max(abs(point[0] - x) + abs(point[1] - y) for point in points)
+        if spreads[number] > CLUSTER_SPREAD:
+            failures.append(f"c{number:02d} spreads {spreads[number]:.1f} um from its centre, over {CLUSTER_SPREAD:.0f} um")
+
+    # Distance of every function register to its nearest cluster
+    registers = [name for name, (master, *_rest) in components.items()
+                 if REGISTER.match(master) and not SPARE.match(name)]
+    if not registers:
+        failures.append("no function registers")
+    reach = {}
+    served = dict.fromkeys(numbers, 0)
+    for name in registers:
+        x, y = centre(name)
+        distance, nearest = min((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items())
+        reach[name] = (distance, x, y)
+        served[nearest] += 1
+
+    # Cluster map
+    print("cluster   x (um)   y (um)  cells  ties  spread (um)  registers  place")
+    for number in numbers:
+        x, y = centres[number]
         ties = sum(len(clusters[number].get(kind, [])) for kind in TIES)
-        print(f"c{number:02d}     {x:7.1f}  {y:7.1f}  {len(names) - ties:5d}  {ties:4d}  {spread:6.1f}")
-        if spread > CLUSTER_SPREAD:
-            failures.append(f"c{number:02d} spreads {spread:.1f} um from its centre, over {CLUSTER_SPREAD:.0f} um")
+        cells = sum(len(names) for names in clusters[number].values()) - ties
+        place = "channel" if channel_of(x, y) else "-"
+        print(f"c{number:02d}     {x:7.1f}  {y:7.1f}  {cells:5d}  {ties:4d}  {spreads[number]:11.1f}  {served[number]:9d}  {place}")
 
     # Count and area by kind
     print("kind    cell                  per cluster  count  area (um2)")
@@ -248,40 +284,21 @@ def main():
     print(f"spares: {len(numbers)} clusters, {total} spare cells ({flops} flops) and {tie_count} tie cells, "
           f"{area:.1f} + {tie_area:.1f} um2")
 
-    # Pin channels: row pieces narrower than a channel
-    units_per_row = []
-    for words in rows:
-        x = float(words[3]) / units
-        y = float(words[4]) / units
-        count = int(words[words.index("DO") + 1])
-        step = float(words[words.index("STEP") + 1]) / units
-        height = sizes.get(words[2], (step, 0.27))[1]
-        units_per_row.append((y, y + height, x, x + count * step))
-
-    def channel_of(x, y):
-        for low, high, left, right in units_per_row:
-            if low <= y < high and left <= x < right:
-                return (left, right) if right - left < CHANNEL_WIDTH else None
-        return None
-
-    # Reach of every function register
-    registers = [name for name, (master, *_rest) in components.items()
-                 if REGISTER.match(master) and not SPARE.match(name)]
-    if not registers:
-        failures.append("no function registers")
+    # Reach table
     counts = [0] * (len(BANDS) + 1)
     beyond = []
-    worst = (0.0, None)
-    worst_outside = (0.0, None)
-    for name in registers:
-        x, y = centre(name)
-        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+    worst = (0.0, None, None)
+    worst_channel = (0.0, None, None)
+    worst_outside = (0.0, None, None)
+    for name, (distance, x, y) in reach.items():
         band = next((index for index, limit in enumerate(BANDS) if distance <= limit), len(BANDS))
         counts[band] += 1
         channel = channel_of(x, y)
-        worst = max(worst, (distance, name))
+        worst = max(worst, (distance, name, (x, y)))
         if channel is None:
-            worst_outside = max(worst_outside, (distance, name))
+            worst_outside = max(worst_outside, (distance, name, (x, y)))
+        else:
+            worst_channel = max(worst_channel, (distance, name, (x, y)))
         if distance > REACH:
             beyond.append((distance, name, x, y, channel))
     print("reach (um)   registers")
@@ -290,18 +307,21 @@ def main():
         label = f"{low:.0f} to {limit:.0f}" if limit != float("inf") else f"over {low:.0f}"
         print(f"{label:12s} {count:9d}")
         low = limit
-    print(f"spares: {len(registers)} function registers, the farthest {worst[0]:.1f} um from a cluster ({worst[1]}), "
-          f"outside the pin channels {worst_outside[0]:.1f} um ({worst_outside[1]})")
 
-    # Registers beyond reach, by channel
-    exceptions = [item for item in beyond if item[4] is not None]
-    outside = [item for item in beyond if item[4] is None]
-    channels = {}
-    for item in exceptions:
-        channels.setdefault(item[4], []).append(item)
-    for (left, right), items in sorted(channels.items()):
-        print(f"spares: {len(items)} registers beyond {REACH:.0f} um in the pin channel at x {left:.1f} to {right:.1f} um, "
-              f"the farthest {max(items)[0]:.1f} um")
+    def farthest(item):
+        distance, name, point = item
+        return f"{distance:.1f} um ({name} at x {point[0]:.1f} y {point[1]:.1f} um)" if name else "none"
+
+    print(f"spares: {len(registers)} function registers, the farthest {farthest(worst)} from a cluster, "
+          f"in the pin channels {farthest(worst_channel)}, outside them {farthest(worst_outside)}")
+
+    # Registers beyond reach, by pin channel and outside the channels
+    places = {}
+    for item in beyond:
+        places.setdefault(item[4], []).append(item)
+    for channel, items in sorted(places.items(), key=lambda entry: entry[0] or (0.0, 0.0)):
+        where = f"in the pin channel at x {channel[0]:.1f} to {channel[1]:.1f} um" if channel else "outside the pin channels"
+        print(f"spares: {len(items)} registers beyond {REACH:.0f} um {where}, the farthest {max(items)[0]:.1f} um")
     lines = [f"{name} {x:.2f} {y:.2f} {distance:.1f} {'channel' if channel else 'outside'}"
              for distance, name, x, y, channel in sorted(beyond, key=lambda item: item[1])]
     if arguments.register_list:
@@ -312,12 +332,14 @@ def main():
     else:
         for line in lines:
             print(f"beyond {line}")
-    for distance, name, x, y, _ in sorted(outside, reverse=True):
-        failures.append(f"{name} at x {x:.1f} y {y:.1f} um is {distance:.1f} um from a cluster, outside a pin channel")
+    for distance, name, x, y, channel in sorted(beyond, reverse=True):
+        where = " in a pin channel" if channel else ""
+        failures.append(f"{name} at x {x:.1f} y {y:.1f} um{where} is {distance:.1f} um from a cluster, beyond reach")
 
     print(f"FIGURE spare_cells {total}")
     print(f"FIGURE spare_clusters {len(numbers)}")
-    print(f"FIGURE spare_reach_outside_channels_um {worst_outside[0]:.1f}")
+    print(f"FIGURE spare_reach_um {worst[0]:.1f}")
+    print(f"FIGURE spare_reach_channels_um {worst_channel[0]:.1f}")
     print(f"FIGURE spare_beyond_reach {len(beyond)}")
     for failure in failures[:40]:
         print(f"spares: FAIL, {failure}")
@@ -325,7 +347,7 @@ def main():
         print(f"spares: FAIL, {len(failures) - 40} more failures")
     if failures:
         return 1
-    print(f"spares: PASS, every cluster complete, every register outside the pin channels within {REACH:.0f} um")
+    print(f"spares: PASS, every cluster complete, every register within {REACH:.0f} um, pin channels included")
     return 0
 
 
