@@ -38,9 +38,9 @@ set spare_half_width 3.0
 # A row piece narrower than 16 um lies in one of the pin channels (X pins, load, A and list pins),
 # whose rows the banks' pins and the port buffers need. The X-pin and load channels are 84 um deep
 # and the list channel is narrow for its upper 42 um, so their upper registers can lie beyond the
-# reach of every cluster outside them. A cluster stands in a pin channel only for registers that no
-# cluster outside the channels reaches, and never within eight rows of a port buffer, so that the
-# north end of a channel stays free for the buffers of the pins above it.
+# reach of every cluster outside them. A cluster stands in a pin channel only for registers that
+# the clusters outside the channels leave, and never within eight rows of a port buffer, so that
+# the north end of a channel stays free for the buffers of the pins above it.
 set spare_channel_width 16.0
 set spare_buffer_rows 8
 
@@ -73,10 +73,11 @@ proc spare_piece_width {x y} {
     return 0.0
 }
 
-# Count the function's registers in bins
+# Count the function's registers in bins, all of them and those outside the pin channels
 # Global placement leaves a few registers over a macro. Legalization moves them into the nearest
-# channel, so they are counted like the channels' registers.
+# channel, so they are counted with the channels'.
 array unset spare_bins
+array unset spare_bins_main
 set spare_register_count 0
 set spare_channel_count 0
 set spare_off_rows 0
@@ -91,6 +92,8 @@ foreach inst [$block getInsts] {
         incr spare_off_rows
     } elseif {$width < $spare_channel_width} {
         incr spare_channel_count
+    } else {
+        incr spare_bins_main($key)
     }
     incr spare_bins($key)
     incr spare_register_count
@@ -108,7 +111,8 @@ foreach inst [$block getInsts] {
 }
 
 # Candidate centres on every eighth row, outside and inside the pin channels
-# A cluster's six rows run from three below its centre row to two above it.
+# A cluster's six rows run from three below its centre row to two above it. A channel candidate
+# is skipped where a port buffer stands within eight rows of them.
 set spare_band [expr {$spare_band_rows * $spare_row_height}]
 set spare_candidates {}
 set spare_buffer_skipped 0
@@ -118,20 +122,18 @@ foreach index [lsort -integer [array names spare_pieces]] {
     foreach piece $spare_pieces($index) {
         lassign $piece x0 x1
         set channel [expr {$x1 - $x0 < $spare_channel_width}]
-        if {$channel} {
-            set near_buffer 0
-            for {set row [expr {$index - 3 - $spare_buffer_rows}]} {$row <= $index + 2 + $spare_buffer_rows} {incr row} {
-                if {![info exists spare_buffer_at($row)]} continue
-                foreach buffer_x $spare_buffer_at($row) {
-                    if {$buffer_x >= $x0 && $buffer_x < $x1} {
-                        set near_buffer 1
-                    }
+        set near_buffer 0
+        for {set row [expr {$index - 3 - $spare_buffer_rows}]} {$channel && $row <= $index + 2 + $spare_buffer_rows} {incr row} {
+            if {![info exists spare_buffer_at($row)]} continue
+            foreach buffer_x $spare_buffer_at($row) {
+                if {$buffer_x >= $x0 && $buffer_x < $x1} {
+                    set near_buffer 1
                 }
             }
-            if {$near_buffer} {
-                incr spare_buffer_skipped
-                continue
-            }
+        }
+        if {$near_buffer} {
+            incr spare_buffer_skipped
+            continue
         }
         for {set i [expr {int(ceil(($x0 + $spare_half_width) / $spare_step - 0.5))}]} \
             {($i + 0.5) * $spare_step <= $x1 - $spare_half_width} {incr i} {
@@ -158,19 +160,25 @@ proc spare_bins_near {x y} {
     return $keys
 }
 
-# Registers that each candidate reaches
+# Registers that each candidate reaches, all of them and those outside the channels
 array unset spare_gain
+array unset spare_gain_main
 array unset spare_candidate_at
 set index 0
 foreach candidate $spare_candidates {
     lassign $candidate x y
     set gain 0
+    set gain_main 0
     foreach key [spare_bins_near $x $y] {
         if {[info exists spare_bins($key)]} {
             incr gain $spare_bins($key)
         }
+        if {[info exists spare_bins_main($key)]} {
+            incr gain_main $spare_bins_main($key)
+        }
     }
     set spare_gain($index) $gain
+    set spare_gain_main($index) $gain_main
     set spare_candidate_at([expr {int(floor($x / $spare_step))}],[expr {int(floor(($y - $spare_core_y0) / $spare_band))}]) $index
     incr index
 }
@@ -180,12 +188,13 @@ puts "spare cells: [llength $spare_candidates] candidate centres, [llength [lsea
 # Take a candidate: its bins are covered, and every candidate that reached them gains less
 array unset spare_covered
 proc spare_take {index} {
-    global spare_candidates spare_covered spare_bins spare_gain spare_candidate_at spare_step spare_band \
-        spare_core_y0 spare_bin_width spare_reach
+    global spare_candidates spare_covered spare_bins spare_bins_main spare_gain spare_gain_main \
+        spare_candidate_at spare_step spare_band spare_core_y0 spare_bin_width spare_reach
     lassign [lindex $spare_candidates $index] x y
     foreach key [spare_bins_near $x $y] {
         if {[info exists spare_covered($key)] || ![info exists spare_bins($key)]} continue
         set count $spare_bins($key)
+        set main [expr {[info exists spare_bins_main($key)] ? $spare_bins_main($key) : 0}]
         set spare_covered($key) 1
         lassign [split $key ,] i j
         set bin_x [expr {($i + 0.5) * $spare_bin_width}]
@@ -201,30 +210,32 @@ proc spare_take {index} {
                 lassign [lindex $spare_candidates $other] other_x other_y
                 if {abs($other_x - $bin_x) + abs($other_y - $bin_y) > $spare_reach} continue
                 incr spare_gain($other) [expr {-$count}]
+                incr spare_gain_main($other) [expr {-$main}]
             }
         }
     }
 }
 
-# Best candidate in or out of the channels; ties go to the first, which is the lowest
-proc spare_best {channel} {
-    global spare_gain spare_candidates
+# Best candidate in or out of the channels by one of the gains; ties go to the first, the lowest
+proc spare_best {channel gain_name} {
+    global spare_candidates
+    upvar #0 $gain_name gain
     set best -1
     set best_gain 0
-    foreach index [lsort -integer [array names spare_gain]] {
+    foreach index [lsort -integer [array names gain]] {
         if {[lindex $spare_candidates $index 2] != $channel} continue
-        if {$spare_gain($index) > $best_gain} {
+        if {$gain($index) > $best_gain} {
             set best $index
-            set best_gain $spare_gain($index)
+            set best_gain $gain($index)
         }
     }
     return $best
 }
 
-# Cover every register from outside the channels, then what is left from inside them
+# Cover the registers outside the channels from outside them, then what is left from inside
 set spare_chosen {}
-foreach channel {0 1} {
-    while {[set index [spare_best $channel]] >= 0} {
+foreach {channel gain_name} {0 spare_gain_main 1 spare_gain} {
+    while {[set index [spare_best $channel $gain_name]] >= 0} {
         lappend spare_chosen $index
         spare_take $index
     }
