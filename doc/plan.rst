@@ -652,12 +652,12 @@ Spare cells
 The block carries spare cells for metal-only ECOs, about 1% of the
 function's 74,148 synthesized cells, in clusters. Every register of the
 function must lie within 50 um (Manhattan, from the register's centre to the
-mean of its nearest cluster's cells) of a cluster. A cluster never stands in
-one of the 16 um pin channels (X pins, load, A and list pins), whose rows the
-load stream's port buffers and the banks' pins need, but it may stand at a
-channel's mouth in the south strip. A row piece shorter than 16 um counts as
-a pin channel. Registers inside a pin channel that lie beyond 50 um of every
-cluster are the only exceptions to the rule, and they are listed below.
+mean of its nearest cluster's cells) of a cluster, and the rule holds inside
+the pin channels as everywhere else. A row piece narrower than 16 um counts
+as a pin channel (X pins, load, A and list pins). Because the channels' rows
+are needed by the banks' pins and the port buffers, a cluster stands in a pin
+channel only for registers that the clusters outside the channels leave
+beyond reach, and never within eight rows of a port buffer.
 
 Mix
 ~~~
@@ -728,70 +728,106 @@ Placement
 
 The clusters are placed after the timing-driven global placement and before
 repair and legalization (``flow/spare_cells.tcl``). Their centres come from a
-greedy cover of the registers' global-placement places at 45 um, which
-leaves 5 um of the reach for the moves of legalization, the clock tree and
-repair. Candidate centres stand every 4 um along every eighth row, in row
-pieces of at least 16 um. The cover first reaches every register outside the
-pin channels, then adds a cluster for registers inside them only where one
-reaches 50 or more, and last drops any cluster whose registers all lie within
-reach of others. A cluster's cells stand in six rows around its centre, each
-followed by a gap of its own width, so that legalization moves the
-function's cells little.
+greedy cover of the registers' global-placement places at 45 um, which leaves
+5 um of the reach for the moves of legalization, the clock tree and repair.
+Candidate centres stand every 4 um along every eighth row. The cover works in
+two passes. The first reaches every register outside the pin channels from
+row pieces of at least 16 um, as the first pass of release 1.3.1 did. The
+second reaches the registers that are left from candidates inside the
+channels, and a tie goes to the lowest candidate. Last, any cluster whose
+registers all lie within reach of others is dropped. A cluster's cells stand
+in six rows around its centre, each followed by a gap of its own width, so
+that legalization moves the function's cells little.
+
+Clusters in the pin channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The X-pin and load channels are 84 um deep, and the list channel is 11.6 um
+wide over its upper 42 um. Release 1.3.1 (flow run F61) served them from
+their mouths and from the lane-group channels and left 514 registers beyond
+50 um, up to 89.0 um away at the top of the load channel, where the load
+unit's beat and write registers stand. Three choices were weighed for the
+clusters that close this gap.
+
+The north end of a channel holds the buffers of the pins above it, fixed on
+the row sites nearest their pins (135 buffers, the load stream's among them,
+fill the top ten rows of the load channel). A cluster there would push the
+beat registers away from the buffers that feed them. Eight rows below the
+buffers (at y 111.4 um) a cluster reaches down only to about 72 um at the
+channel's sides, while a cluster at the mouth reaches up to about 70 um, so
+the channel's middle would still lie beyond 45 um of both. The cover therefore
+skips every channel candidate within eight rows of a port buffer.
+
+The row pieces at mid-depth are the right place. A cluster centred at about
+y 80 to 90 um reaches both the channel's top row and the registers just
+above the strip, and the lowest candidate that does so is taken, which keeps
+it well clear of the port buffers. Its 34 cells and five tie cells (4.7 um2)
+raise the fill of the channel's rows above the south strip by about one
+point at placement in the trial below (load channel 0.600 to 0.604, X-pin
+channel 0.604 to 0.615).
+
+A smaller kit for the channel clusters was not taken. It would save about
+2.4 um2 a cluster, but the load channel holds the load unit and the banks'
+read and write paths, on which an ECO is as likely as anywhere, and a single
+kit keeps the check and the inventory simple.
 
 Count, area and cluster map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of flow run F52, the release layout, and are the
-same from placement on. The cover gave 21 clusters, so the block carries 714
-spare cells (84 of them flops, 0.96% of the synthesized cells) of 94.9 um2,
-and 105 tie cells of 4.6 um2. Together they take 0.18 points of the core's
-utilization. The cover follows the placement: the earlier placement of flow
-runs F25 to F38, with every pin fixed, gave 25 clusters (850 cells).
+The figures below are those of the placement trial of release 1.4, which
+placed release 1.3.1's netlist and floorplan with this cover and went on
+through the clock tree and global routing stages. The release's flow run
+will replace them. The cover gave 24 clusters, four of them in pin channels,
+so the block carries 816 spare cells (96 of them flops, 1.10% of the
+synthesized cells) of 108.5 um2, and 120 tie cells of 5.2 um2. Together they
+take 0.20 points of the core's utilization. Sixteen clusters stand where
+release 1.3.1 has them, five of its clusters (among them those at the mouths
+of the X-pin and load channels) have given way to four at other places in
+the strip and the lane-group channels, and four are new in the pin channels.
+
+The cluster map below is that of the trial's placement. By global routing no
+centre had moved more than 0.3 um.
 
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 Cluster x (um)   y (um)   Cluster x (um)   y (um)   Cluster x (um)   y (um)
 ======= ======== ======== ======= ======== ======== ======= ======== ========
-c00     13.3     3.1      c07     117.6    84.9     c14     361.5    2.8
-c01     13.7     78.7     c08     149.6    31.0     c15     365.3    80.6
-c02     49.9     20.4     c09     197.4    3.1      c16     377.9    28.7
-c03     53.7     85.1     c10     233.5    31.0     c17     377.5    89.4
-c04     97.6     3.0      c11     257.7    3.2      c18     425.6    80.8
-c05     109.6    39.7     c12     313.7    35.3     c19     429.5    24.6
-c06     117.7    104.5    c13     317.5    72.1     c20     469.7    22.2
+c00     13.6     3.0      c08     149.6    89.3     c16     333.5    33.2
+c01     13.6     78.6     c09     169.5    18.0     c17     361.5    2.9
+c02     49.6     20.2     c10     197.5    3.1      c18     365.5    80.7
+c03     53.5     85.0     c11     233.5    85.1     c19     377.6    28.8
+c04     97.5     3.0      c12     245.5    15.9     c20     377.5    89.5
+c05     109.5    39.6     c13     257.5    3.1      c21     425.5    80.7
+c06     113.5    85.0     c14     313.5    35.3     c22     429.5    24.5
+c07     149.6    67.7     c15     313.6    98.0     c23     469.5    22.3
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 
-Clusters c08 and c10 stand in the south strip at the mouths of the X-pin
-and load channels. The channel between bank A and the list widens to 33 um
-below the list macro, and c12 and c13 stand there. The lane-group channels,
-which are 27 um wide, and the west and east ends hold clusters of their own
-(c01, c03, c06, c07, c15, c17 and c18), because their upper registers lie up
-to 84 um above the south strip.
+Clusters c07 and c08 stand in the X-pin channel, c11 in the load channel and
+c15 in the list channel. The channel between bank A and the list widens to
+33 um below the list macro, and c14 and c16 stand there. The lane-group
+channels, which are 27 um wide, and the west end hold clusters of their own
+(c01, c03, c06, c18, c20 and c21), because their upper registers
+lie up to 84 um above the south strip.
 
-Registers beyond reach
-~~~~~~~~~~~~~~~~~~~~~~
+Reach
+~~~~~
 
-Of the 21,190 registers of the function (the lockup latch included), the
-farthest outside the pin channels lies 44.8 um from a cluster. 513 registers
-lie beyond 50 um, all inside pin channels:
+Of the 21,190 registers of the function (the lockup latch included), none
+lies beyond 50 um of a cluster in the trial:
 
-============================== ============ ==========
-Pin channel                    Registers    Farthest
-============================== ============ ==========
-load (x 227.7 to 239.3 um)     510          89.0 um
-list (x 310.2 to 321.8 um)     3            52.3 um
-============================== ============ ==========
+============== ================= ============================ ==============
+Stage          Farthest register Farthest in a pin channel    Beyond 50 um
+============== ================= ============================ ==============
+placement      45.4 um           45.2 um                      0
+clock tree     45.2 um           44.6 um                      0
+global route   45.2 um           44.6 um                      0
+============== ================= ============================ ==============
 
-The load channel is 84 um deep, so its upper registers (the load unit's beat
-registers among them) lie up to 89 um from the cluster at its mouth. An ECO
-on them takes its spares from c10 and routes up the channel, with a spare
-buffer where the wire needs one. The build's ``spares`` check writes the
-list of these registers.
-
-Release 1.2.1 (flow run F61, sign-off run 11) keeps the clusters of release
-1.2 and leaves 514 registers inside the pin channels beyond 50 um, again up
-to 89.0 um away in the load channel, whose rows the load stream's buffers
-and the banks' pins need. The farthest register outside the channels still
-lies 44.8 um from a cluster.
+The farthest register is the ring node's ``out_data_register[5]`` at the
+north-west corner (x 19.2, y 118.4 um), as in release 1.3.1, and the
+farthest in a channel stands near the foot of the load channel (x 228.8,
+y 44.4 um at placement). Release 1.3.1's layout (flow run F61) leaves 514
+registers in the pin channels beyond 50 um and fails the ``spares`` check
+under this rule.
 
 Routing and sign-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -804,11 +840,32 @@ stage left no edge over capacity on flow runs F26 to F48. Release 1.2's
 layout (flow run F52) left one, under the load channel, among the clock nets
 of the split gated buffers (*Clock margin and power runs: F21 to F52*).
 Release 1.2.1 (flow run F61) keeps the shared gates' wires to M6 and M7 and
-ends global routing with no edge over capacity; each routed pass reroutes
-what overflow its update leaves, up to ten times, and ends with none too
-(*Global routing runs: F54 to F61*). Sign-off's structure, equivalence, crossings, placement, electrical, routing, LVS and
-DRC checks read the release layout with the spares in, and none of them
-needs an entry for them (sign-off run 10).
+ends global routing with no edge over capacity (*Global routing runs: F54 to
+F61*). Sign-off's structure, equivalence, crossings, placement, electrical,
+routing, LVS and DRC checks read the release layout with the spares in, and
+none of them needs an entry for them (sign-off run 10).
+
+The trial compares with release 1.3.1's flow scripts run on the same
+floorplan at the same thread count (four), which rebuild flow run F61's
+global routing exactly:
+
+================================== ==================== ====================
+Figure                             Release 1.3.1        Trial of release 1.4
+================================== ==================== ====================
+clock tree, setup and hold         +2.1 and +10.0 ps    +16.1 and +9.3 ps
+global route, edges over capacity  0                    0
+global route, setup and hold       +10.9 and +10.5 ps   +3.4 and +10.1 ps
+global route, total negative slack 0.0                  0.0
+================================== ==================== ====================
+
+Global routing ends with 7.5 ps less setup slack than in release 1.3.1, and
+the figure at this stage is sensitive to the clusters' places. Two covers
+tried before this one in the same trial, each of 22 clusters with the
+channels' registers counted in the first pass (the second also kept every
+cluster clear of all port buffers), ended global routing at -59.6 ps and
+-8.9 ps of setup with one edge a track over capacity. The difference is
+therefore no measure of what the spares cost. Detailed routing, the routed
+repair passes and sign-off were not run in the trial.
 
 How the own checks count spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -816,10 +873,11 @@ How the own checks count spares
 =============== =================================================================
 Check           Spares
 =============== =================================================================
-spares          its subject: count and area by kind, cluster map, every cluster's
-                full kit with tied inputs, open outputs and flops on the ``clk``
-                tree, and the reach table with the registers beyond 50 um; it
-                fails on a register beyond reach outside the pin channels
+spares          its subject: count and area by kind, cluster map with each
+                cluster's registers and place, every cluster's full kit with
+                tied inputs, open outputs and flops on the ``clk`` tree, and
+                the reach table with the registers beyond 50 um; it fails on
+                any register beyond reach, in a pin channel or not
 chains          spare flops stand apart; the check fails on any other flop that no
                 chain holds and on a spare flop in a chain
 SLVT share      judged on the function's cells alone; the share with the spares
@@ -833,9 +891,9 @@ floorplan       on the placed design, as the chains, SLVT share and
                 utilization checks above
 =============== =================================================================
 
-The spare flops add 84 clock pins to the tap trees. By the clock power table
-(about 1.3 fJ a cycle for each pin and flop), they draw about 0.15 mW at
-1.375 GHz.
+The spare flops of the trial add 96 clock pins to the tap trees. By the
+clock power table (about 1.3 fJ a cycle for each pin and flop), they draw
+about 0.17 mW at 1.375 GHz.
 
 Decap
 -----
