@@ -287,9 +287,7 @@ def main():
     # Reach table
     counts = [0] * (len(BANDS) + 1)
     beyond = []
-    worst = (0.0, None, None)
-    worst_channel = (0.0, None, None)
-    worst_outside = (0.0, None, None)
+    worst = worst_channel = worst_outside = (0.0, "", (0.0, 0.0))
     for name, (distance, x, y) in reach.items():
         band = next((index for index, limit in enumerate(BANDS) if distance <= limit), len(BANDS))
         counts[band] += 1
