@@ -12,5 +12,5 @@ foreach name $::shared_gate_nets {
 # Ahead of detailed routing laypnr's setup repair sizes every cell together, for slack and area,
 # unless -few_cells holds each step to the cells of the failing paths (RSZ-9969). Its hold repair
 # keeps slack in hand at ends that meet the margin unless -hold_missed_only is given.
-set setup_repair_options {-few_cells}
+set setup_repair_options {}
 set hold_repair_options {-hold_missed_only}

@@ -7,5 +7,5 @@
 set_opt_config -area_per_period 10
 
 # Repair held to the failing paths, as at global routing
-set setup_repair_options {-few_cells}
+set setup_repair_options {}
 set hold_repair_options {-hold_missed_only}
