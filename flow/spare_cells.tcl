@@ -40,9 +40,11 @@ set spare_half_width 3.0
 # and the list channel is narrow for its upper 42 um, so their upper registers can lie beyond the
 # reach of every cluster outside them. A cluster stands in a pin channel only for registers that
 # the clusters outside the channels leave, and never within eight rows of a port buffer, so that
-# the north end of a channel stays free for the buffers of the pins above it.
+# the north end of a channel stays free for the buffers of the pins above it. A cluster outside
+# the channels is added for channel registers only where it reaches at least 50 of them.
 set spare_channel_width 16.0
 set spare_buffer_rows 8
+set spare_channel_gain 50
 
 # Rows, as pieces between the macros
 set spare_core_area [$block getCoreArea]
@@ -217,35 +219,51 @@ proc spare_take {index} {
 }
 
 # Best candidate in or out of the channels by one of the gains; ties go to the first, the lowest
+# The channel gain is the gain in registers inside the channels alone.
 proc spare_best {channel gain_name} {
-    global spare_candidates
-    upvar #0 $gain_name gain
+    global spare_candidates spare_gain spare_gain_main
     set best -1
     set best_gain 0
-    foreach index [lsort -integer [array names gain]] {
+    foreach index [lsort -integer [array names spare_gain]] {
         if {[lindex $spare_candidates $index 2] != $channel} continue
-        if {$gain($index) > $best_gain} {
+        switch $gain_name {
+            main {set gain $spare_gain_main($index)}
+            channel {set gain [expr {$spare_gain($index) - $spare_gain_main($index)}]}
+            default {set gain $spare_gain($index)}
+        }
+        if {$gain > $best_gain} {
             set best $index
-            set best_gain $gain($index)
+            set best_gain $gain
         }
     }
-    return $best
+    return [list $best $best_gain]
 }
 
-# Cover the registers outside the channels from outside them, then what is left from inside
+# Cover the registers outside the channels, then the channels' from outside where a cluster pays
+# These are release 1.3.1's clusters, kept where they stood, because every cluster moves the
+# legalized cells and the clock tree around it: a cover that chose its clusters afresh (22 to 24
+# of them, sixteen at release 1.3.1's places) left the routed tree 52 to 71 ps wide at SS on
+# trials of release 1.4, against 44 ps with release 1.3.1's clusters.
 set spare_chosen {}
-foreach {channel gain_name} {0 spare_gain_main 1 spare_gain} {
-    while {[set index [spare_best $channel $gain_name]] >= 0} {
-        lappend spare_chosen $index
-        spare_take $index
-    }
+while {1} {
+    lassign [spare_best 0 main] index gain
+    if {$index < 0} break
+    lappend spare_chosen $index
+    spare_take $index
+}
+while {1} {
+    lassign [spare_best 0 channel] index gain
+    if {$index < 0 || $gain < $spare_channel_gain} break
+    lappend spare_chosen $index
+    spare_take $index
 }
 
 # Drop clusters whose registers all lie within reach of another
 # The greedy choice can leave an early cluster covered by later ones.
 array unset spare_cover_count
 array unset spare_bins_of
-foreach index $spare_chosen {
+proc spare_count_cover {index} {
+    global spare_candidates spare_bins spare_bins_of spare_cover_count
     lassign [lindex $spare_candidates $index] x y
     set spare_bins_of($index) {}
     foreach key [spare_bins_near $x $y] {
@@ -254,6 +272,9 @@ foreach index $spare_chosen {
             incr spare_cover_count($key)
         }
     }
+}
+foreach index $spare_chosen {
+    spare_count_cover $index
 }
 set spare_dropped 0
 foreach index [lreverse $spare_chosen] {
@@ -272,6 +293,17 @@ foreach index [lreverse $spare_chosen] {
     incr spare_dropped
 }
 
+# Reach the channels' registers that are left from inside the channels
+# These clusters are added to the others and named after them.
+set spare_added {}
+while {1} {
+    lassign [spare_best 1 all] index gain
+    if {$index < 0} break
+    lappend spare_added $index
+    spare_take $index
+    spare_count_cover $index
+}
+
 # Registers left beyond reach
 set spare_left 0
 foreach key [array names spare_bins] {
@@ -279,12 +311,12 @@ foreach key [array names spare_bins] {
         incr spare_left $spare_bins($key)
     }
 }
-set spare_in_channels [llength [lsearch -all [lmap index $spare_chosen {lindex $spare_candidates $index 2}] 1]]
-puts "spare cells: [llength $spare_chosen] clusters, $spare_in_channels of them in pin channels\
+puts "spare cells: [expr {[llength $spare_chosen] + [llength $spare_added]}] clusters, [llength $spare_added] of them in pin channels\
     ($spare_dropped dropped as covered by others); $spare_left registers beyond $spare_reach um"
 
-# Centres west to east
-set spare_centres [lsort -real -index 0 [lmap index $spare_chosen {lindex $spare_candidates $index}]]
+# Centres west to east, those in the channels last
+set spare_centres [concat [lsort -real -index 0 [lmap index $spare_chosen {lindex $spare_candidates $index}]] \
+    [lsort -real -index 0 [lmap index $spare_added {lindex $spare_candidates $index}]]]
 
 # Snap a point in um to the site grid and the rows, inside the core
 proc spare_place {inst x y} {
