@@ -29,6 +29,9 @@ REPORT_DIR = $(LAYOUT_DIR)/reports
 	DESIGN_DEF=$*.def HANDOFF_SPEF=$@ \
 	    $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/$(notdir $*)_parasitics.log) || { tail -30 $(LOG_DIR)/$(notdir $*)_parasitics.log; exit 1; }
 
+# Make would delete these as intermediate files, and the later stages and the views read them
+.PRECIOUS: %.signoff.spef %.timing
+
 # Timing of a routed stage on those wires
 %.timing: %.odb %.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/stage_timing.tcl
 	DESIGN_DB=$< DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$*.signoff.spef STAGE_NAME=$(notdir $*) STAGE_TIMING=$@ \
@@ -124,8 +127,8 @@ ROUTED_SKEW = $(LAYOUT_DIR)/5_6_eco.skew
 $(ROUTED_SKEW): $(ECO_DB) $(LAYOUT_DIR)/5_6_eco.signoff.spef $(FUNC_SDC) scripts/clock_skew.tcl
 	@rm -f $@.new
 	@for corner in $(CHECK_CORNERS); do \
-	    CHECK_DEF=$(LAYOUT_DIR)/5_6_eco.def CHECK_SPEF=$(LAYOUT_DIR)/5_6_eco.signoff.spef CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$$corner \
-	        SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(call run_check_script,scripts/clock_skew.tcl,$(LOG_DIR)/5_6_skew_$$corner.log) \
+	    ( CHECK_DEF=$(LAYOUT_DIR)/5_6_eco.def CHECK_SPEF=$(LAYOUT_DIR)/5_6_eco.signoff.spef CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$$corner \
+	        SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(call run_check_script,scripts/clock_skew.tcl,$(LOG_DIR)/5_6_skew_$$corner.log) ) \
 	        > $(LOG_DIR)/5_6_skew_$$corner.out || { cat $(LOG_DIR)/5_6_skew_$$corner.out; exit 1; }; \
 	    grep -h "^FIGURE\|PASS" $(LOG_DIR)/5_6_skew_$$corner.out >> $@.new; \
 	done
@@ -155,6 +158,9 @@ $(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 RECOVER_DIR = $(LAYOUT_DIR)/recover
 RECOVER_FLOOR_PS = 40
 RECOVER_TOLERANCE_PS = 0.25
+# Paths under this setup slack at SS take SLVT first, where hold at FF keeps its routed margin
+RECOVER_SETUP_TARGET_PS = 20
+RECOVER_HOLD_FLOOR_PS = 9
 recover_session = TIMING_CORNER=SS DESIGN_NETLIST=$(RECOVER_DIR)/5_6_eco.v DESIGN_SPEF=$(LAYOUT_DIR)/5_6_eco.signoff.spef \
     SEQ_LIB_DIR=$(GATE_LIB_DIR) DESIGN_SDC=$(MODE_SDC_$(2)) CANDIDATES=$(3) DONT_TOUCH=$(RECOVER_DIR)/dont_touch.txt SELECTION=$(4) \
     SELECTION_FLOOR_PS=$(RECOVER_FLOOR_PS) SELECTION_TOLERANCE_PS=$(RECOVER_TOLERANCE_PS) \
@@ -163,11 +169,16 @@ recover_session = TIMING_CORNER=SS DESIGN_NETLIST=$(RECOVER_DIR)/5_6_eco.v DESIG
 
 $(LAYOUT_DIR)/5_7_recover.sha256: $(ECO_DB) $(ROUTED_SKEW) $(LAYOUT_DIR)/5_6_eco.signoff.spef $(call gate_libs,SS) $(FUNC_SDC) $(SHIFT_SDC) \
     flow/setup.tcl flow/timing_setup.tcl flow/slack_table.tcl flow/recover_start.tcl flow/recover_select.tcl flow/recover.tcl
+$(LAYOUT_DIR)/5_7_recover.sha256: private STAMP_WORDS = $(RECOVER_SETUP_TARGET_PS) $(RECOVER_HOLD_FLOOR_PS) $(RECOVER_FLOOR_PS) \
+    $(RECOVER_TOLERANCE_PS)
 $(RECOVER_DB): $(LAYOUT_DIR)/5_7_recover.sha256
 	@echo "layout: leakage recovery"
 	@rm -rf $(RECOVER_DIR); mkdir -p $(RECOVER_DIR)
-	DESIGN_DB=$(ECO_DB) RECOVER_NETLIST=$(RECOVER_DIR)/5_6_eco.v DONT_TOUCH_LIST=$(RECOVER_DIR)/dont_touch.txt \
+	DESIGN_DB=$(ECO_DB) DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$(LAYOUT_DIR)/5_6_eco.signoff.spef RECOVER_DB=$(RECOVER_DIR)/5_6_slvt.odb \
+	    RECOVER_SETUP_TARGET_PS=$(RECOVER_SETUP_TARGET_PS) RECOVER_HOLD_FLOOR_PS=$(RECOVER_HOLD_FLOOR_PS) \
+	    RECOVER_NETLIST=$(RECOVER_DIR)/5_6_eco.v DONT_TOUCH_LIST=$(RECOVER_DIR)/dont_touch.txt \
 	    $(call run_backend,flow/recover_start.tcl,$(RECOVER_DIR)/start.log) || { tail -30 $(RECOVER_DIR)/start.log; exit 1; }
+	@grep -E "^recover: " $(RECOVER_DIR)/start.log
 	$(call recover_session,run_backend,func,every,$(RECOVER_DIR)/1_func_router.txt)
 	$(call recover_session,run_backend,shift,$(RECOVER_DIR)/1_func_router.txt,$(RECOVER_DIR)/2_shift_router.txt)
 	$(call recover_session,run_openroad,func,$(RECOVER_DIR)/2_shift_router.txt,$(RECOVER_DIR)/3_func_signoff.txt)
@@ -175,7 +186,7 @@ $(RECOVER_DB): $(LAYOUT_DIR)/5_7_recover.sha256
 	$(call recover_session,run_backend,func,$(RECOVER_DIR)/4_shift_signoff.txt,$(RECOVER_DIR)/5_func_router.txt)
 	@cmp -s $(RECOVER_DIR)/4_shift_signoff.txt $(RECOVER_DIR)/5_func_router.txt || \
 	    { echo "recover: FAIL, the last pass put cells back"; exit 1; }
-	DESIGN_DB=$(ECO_DB) DESIGN_SDC=$(FUNC_SDC) RECOVER_CELLS=$(RECOVER_DIR)/5_func_router.txt STAGE_DB=$@ \
+	DESIGN_DB=$(RECOVER_DIR)/5_6_slvt.odb DESIGN_SDC=$(FUNC_SDC) RECOVER_CELLS=$(RECOVER_DIR)/5_func_router.txt STAGE_DB=$@ \
 	    STAGE_DEF=$(LAYOUT_DIR)/5_7_recover.def \
 	    $(call run_backend,flow/recover.tcl,$(LOG_DIR)/5_7_recover.log) || { tail -30 $(LOG_DIR)/5_7_recover.log; exit 1; }
 	@grep -E "^recover: |stage run time" $(LOG_DIR)/5_7_recover.log

@@ -9,12 +9,14 @@ set shift_pass [expr {[info exists ::env(SHIFT_PASS)] && $::env(SHIFT_PASS) eq "
 # shift pass keeps more, because the functional passes after it move the taps of the core tree:
 # on flow run F12 a path from the ring to the core left the shift pass at +16.3 ps at FF and
 # sign-off read it at -1.9 ps. Its paths run at the shift period, so buffers cost them nothing.
-set hold_margin [expr {$shift_pass ? 25 : 8}]
+# With a functional margin of 8 ps, sign-off read +7.7 ps at FF on a trial of release 1.4, under
+# the release's goal of +8 ps, so the functional passes keep 9 ps.
+set hold_margin [expr {$shift_pass ? 25 : 9}]
 
 # Setup margin
 # The sign-off extraction gives other parasitics than this flow's, and read a routed trial's
 # worst setup 7.4 ps below the flow's own figure, so the routed repair aims 10 ps above zero.
-set setup_margin 20
+set setup_margin 30
 
 # Built tree and the routed design's wires as sign-off extracts them
 # The router's own extraction reads 8.4% more capacitance over the block than sign-off's, and
@@ -62,6 +64,26 @@ global_route -start_incremental
 # functional setup, and a second balance after the first one's repair undid that repair in
 # trials (+3.9 ps to -8.5 ps at SS), so the other passes leave the tree as it is.
 set balance_clocks [expr {[info exists ::env(BALANCE_CLOCKS)] && $::env(BALANCE_CLOCKS) in {1 trim}}]
+
+# Trim only a routed tree that needs it
+# The trim is judged on estimated wires until this pass routes its changes. On a trial of release
+# 1.4 the first pass left 42.3 ps of skew at SS once routed, and the trim, which read 42.6 ps,
+# left 51.2 ps once routed. The trim therefore runs only where the routed skew at SS, without
+# derates, is over 45 ps.
+set trim_limit 45.0
+if {$balance_clocks && $::env(BALANCE_CLOCKS) eq "trim"} {
+    unset_timing_derate
+    set arrivals [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock==1"] {
+        get_property $pin arrival_max_rise
+    }]
+    set routed_skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    if {$routed_skew <= $trim_limit} {
+        set balance_clocks 0
+        puts [format "eco: routed skew %.1f ps at SS, within %.0f ps, so the tree stays as routed" $routed_skew $trim_limit]
+    } else {
+        puts [format "eco: routed skew %.1f ps at SS, over %.0f ps, so the tree is trimmed" $routed_skew $trim_limit]
+    }
+}
 if {$balance_clocks} {
     # The tree was balanced on estimated wires. Routed, release 1.1 (flow run F20) read the middles
     # of the eight taps' windows 29 ps apart at SS, and a few gated drivers 10 to 15 ps away from
@@ -218,6 +240,34 @@ if {$balance_clocks} {
         incr split
     }
     puts "eco: $upsized gated clock drivers sized up and $split split in two, over $register_slew_limit ps at SS"
+
+    # Shared gates whose part buffers see a slow edge
+    # The clock tree stage sized these gates on estimated wires. On sign-off's parasitics of release
+    # 1.3.1, 50 of the 218 gave their part buffers over 60 ps at SS, up to 73.8 ps, and the
+    # registers behind such buffers come late. A gate is sized up one step at a time, up to ICGx5,
+    # while the inputs of its part buffers read over 60 ps.
+    set shared_upsized 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set parts 0
+        set loads 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[regexp {_drive\d*$} [[$iterm getInst] getName]]} {
+                incr parts
+            }
+        }
+        if {$parts < 2 || $parts != $loads} continue
+        while {[load_slew $inst GCLK] > 60.0} {
+            set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
+            if {$size < 0 || $size >= [llength $gate_sizes] - 1} break
+            $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$size + 1}]]]
+            incr shared_upsized
+        }
+    }
+    puts "eco: $shared_upsized sizes added to shared gates over 60 ps at their part buffers at SS"
 
     # Taps of the H-tree: the buffers of its last level, found by name
     set tap_buffers {}
@@ -758,17 +808,25 @@ source $::env(ROUTED_REPAIR_HOOKS)
 
 # Audit of the repair
 source [file join [file dirname [info script]] repair_audit.tcl]
+set repair_reach 1
+
+# Slack as the repair starts
+# The balance's changes are timed on estimated wires until the pass routes them again.
+report_corners "ahead of the repair"
 
 # Hold buffers that setup can no longer afford
 # Hold repair at global routing pads paths against the clock arrivals and wires of that time.
 # After routing and the later setup repair some of its buffers sit on the worst setup paths
 # (F8: one ahead of the FIFO's stall register costs 38 ps at SS on the out_ready path, where
 # sign-off read +1.0 ps, and hold there was 35 ps at FF with it). A hold buffer whose output
-# misses the setup margin goes, where the hold slack through it, less its own delay at the
-# slow corner (the larger), still keeps the hold margin and 4 ps. They are taken one at a time,
-# worst setup first, and timed again after each, because hold buffers often stand in a row at
-# one endpoint, where each alone seemed removable and together they were not: on flow run F28
-# three of them (90 ps) sat on the worst setup path, ahead of a lane's minimum register.
+# misses the setup margin goes where, at each corner, the worst hold path through it keeps the
+# hold margin and 4 ps without the buffer's own delay on that path. The delay is taken at the
+# corner whose hold it spends: on a trial of release 1.4 a buffer ahead of the FIFO's occupancy
+# register cost 28 ps of setup at SS for 12 ps of hold at FF, where the path kept 24.5 ps, and
+# judging the slow corner's delay against the fast corner's slack kept it. The buffers are taken
+# one at a time, worst setup first, and timed again after each, because hold buffers often stand
+# in a row at one endpoint, where each alone seemed removable and together they were not: on flow
+# run F28 three of them (90 ps) sat on the worst setup path, ahead of a lane's minimum register.
 # Setup repair cannot remove them.
 if {!$shift_pass} {
     set candidates {}
@@ -784,14 +842,26 @@ if {!$shift_pass} {
     foreach candidate [lsort -real -index 1 $candidates] {
         set name [lindex $candidate 0]
         set output [get_pins $name/Y]
-        set input [get_pins $name/A]
         if {[get_property $output slack_max] >= $setup_margin} continue
-        set delay 0.0
-        foreach edge {rise fall} {
-            set through [expr {[get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
-            set delay [expr {max($delay, $through)}]
+        set keeps 1
+        foreach corner {slow fast} {
+            set path [find_timing_paths -through $output -path_delay min -corner $corner]
+            if {$path eq ""} continue
+            set arrivals {}
+            foreach point [get_property $path points] {
+                dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+            }
+            if {![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} {
+                set keeps 0
+                break
+            }
+            set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+            if {[get_property $path slack] - $delay < $hold_margin + 4.0} {
+                set keeps 0
+                break
+            }
         }
-        if {[get_property $output slack_min] - $delay >= $hold_margin + 4.0} {
+        if {$keeps} {
             remove_buffers $name
             incr removed
         }

@@ -117,7 +117,8 @@ report_tns -digits 1
 # failing paths, the cells of the others are kept from it, and the first call leaves SLVT out,
 # so that the second uses it only where LVT cannot meet the margin.
 source [file join [file dirname [info script]] repair_audit.tcl]
-set setup_margin 10
+set repair_reach 1
+set setup_margin 20
 set hold_margin 10
 global_route -start_incremental
 repair_design

@@ -54,31 +54,42 @@ proc audit_record {} {
 
 # Cells that the repair may change
 # These are the cells of failing paths, with setup slack under the setup margin or hold slack under
-# the hold limit, and the cells that share a net of up to 32 pins with one of them: a smaller
-# side load or a larger driver of a failing path's net speeds that path up, and on trials of
-# release 1.4 the routed repair mended almost nothing without them.
+# the hold limit, and the cells within repair_reach nets of up to 32 pins of them: a smaller side
+# load or a larger driver of a failing path's net speeds that path up, and rebuilding a cone of
+# logic takes its side inputs along.
 proc audit_free_cells {setup_margin hold_limit} {
     set block [ord::get_db_block]
     set ::audit_free {}
-    set failing 0
+    set front {}
     dict for {name slacks} $::audit_slacks {
         lassign $slacks setup hold
         if {$setup >= $setup_margin && $hold >= $hold_limit} continue
-        incr failing
         dict set ::audit_free $name 1
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set pins [$net getITerms]
-            if {[llength $pins] > 32} continue
-            foreach other $pins {
-                dict set ::audit_free [[$other getInst] getName] 1
+        lappend front $name
+    }
+    set failing [llength $front]
+    for {set step 0} {$step < $::repair_reach} {incr step} {
+        set next {}
+        foreach name $front {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set pins [$net getITerms]
+                if {[llength $pins] > 32} continue
+                foreach other $pins {
+                    set other_name [[$other getInst] getName]
+                    if {![dict exists $::audit_free $other_name]} {
+                        dict set ::audit_free $other_name 1
+                        lappend next $other_name
+                    }
+                }
             }
         }
+        set front $next
     }
-    puts "repair: $failing cells on failing paths, [dict size $::audit_free] cells free with their neighbours"
+    puts "repair: $failing cells on failing paths, [dict size $::audit_free] cells free within $::repair_reach nets of them"
 }
 
 # Keep the cells of paths that meet both margins from the repair
