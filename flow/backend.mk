@@ -110,15 +110,35 @@ $(LAYOUT_DIR)/5_5_eco.odb: $(LAYOUT_DIR)/5_5_eco.sha256
 	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_5_eco.log) || { tail -30 $(LOG_DIR)/5_5_eco.log; exit 1; }
 	@grep -E "eco: |stage run time" $(LOG_DIR)/5_5_eco.log | tail -8
 
-# Last functional pass, with the decap
+# Last functional pass, with the decap, again while sign-off's extraction of its result shows a violation
+# The pass's route can leave a net that it took up worse than its repair saw: on flow run F74 a
+# rerouted scan input net left 341 ps of slew at SS against the limit of 320 ps and took a lane path
+# to -6.2 ps. Each round extracts the pass's DEF, and a failing check (flow/routed_check.tcl: setup
+# or hold under 0, or a slew or capacitance violation) runs the pass again on those wires, up to
+# three more times. The last round's files become the stage's.
+LAST_PASS_ROUNDS = 4
 $(LAYOUT_DIR)/5_6_eco.sha256: $(LAYOUT_DIR)/5_5_eco.odb $(LAYOUT_DIR)/5_5_eco.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl \
-    flow/decap.tcl flow/repair_audit.tcl $(ROUTED_REPAIR_HOOKS)
+    flow/decap.tcl flow/repair_audit.tcl flow/parasitics.tcl flow/routed_check.tcl $(ROUTED_REPAIR_HOOKS)
 $(ECO_DB): $(LAYOUT_DIR)/5_6_eco.sha256
 	@echo "layout: routed repair, last functional pass"
-	DESIGN_DB=$(LAYOUT_DIR)/5_5_eco.odb DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$(LAYOUT_DIR)/5_5_eco.signoff.spef DECAP_PASS=1 \
-	    STAGE_DB=$@ STAGE_DEF=$(LAYOUT_DIR)/5_6_eco.def \
-	    $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_6_eco.log) || { tail -30 $(LOG_DIR)/5_6_eco.log; exit 1; }
-	@grep -E "eco: |stage run time" $(LOG_DIR)/5_6_eco.log | tail -8
+	@rm -f $(LAYOUT_DIR)/5_6_eco_*.odb $(LAYOUT_DIR)/5_6_eco_*.def $(LAYOUT_DIR)/5_6_eco_*.spef $(REPORT_DIR)/repair_audit_5_6_eco*.txt
+	@start_db=$(LAYOUT_DIR)/5_5_eco.odb; start_spef=$(LAYOUT_DIR)/5_5_eco.signoff.spef; \
+	for round in $$(seq 1 $(LAST_PASS_ROUNDS)); do \
+	    stage=$(LAYOUT_DIR)/5_6_eco_$$round; \
+	    echo "layout: last functional pass, round $$round"; \
+	    DESIGN_DB=$$start_db DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$$start_spef DECAP_PASS=1 STAGE_DB=$$stage.odb STAGE_DEF=$$stage.def \
+	        $(call run_backend,flow/eco_fix.tcl,$(LOG_DIR)/5_6_eco_$$round.log) || { tail -30 $(LOG_DIR)/5_6_eco_$$round.log; exit 1; }; \
+	    grep -E "eco: |stage run time" $(LOG_DIR)/5_6_eco_$$round.log | tail -6; \
+	    DESIGN_DEF=$$stage.def HANDOFF_SPEF=$$stage.signoff.spef \
+	        $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/5_6_eco_$${round}_parasitics.log) || \
+	        { tail -30 $(LOG_DIR)/5_6_eco_$${round}_parasitics.log; exit 1; }; \
+	    if DESIGN_DB=$$stage.odb DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$$stage.signoff.spef \
+	        $(call run_backend,flow/routed_check.tcl,$(LOG_DIR)/5_6_eco_$${round}_check.log); then \
+	        grep -E "^check: " $(LOG_DIR)/5_6_eco_$${round}_check.log; break; fi; \
+	    grep -E "^check: " $(LOG_DIR)/5_6_eco_$${round}_check.log; \
+	    start_db=$$stage.odb; start_spef=$$stage.signoff.spef; \
+	done; \
+	cp $$stage.def $(LAYOUT_DIR)/5_6_eco.def && cp $$stage.odb $@ && cp $$stage.signoff.spef $(LAYOUT_DIR)/5_6_eco.signoff.spef
 
 # Skew of the routed tree at every corner, after the last pass that can change it
 # The balance judges each resize before its pass routes the changes again, so the routed tree
@@ -158,8 +178,9 @@ $(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 RECOVER_DIR = $(LAYOUT_DIR)/recover
 RECOVER_FLOOR_PS = 40
 RECOVER_TOLERANCE_PS = 0.25
-# Paths under this setup slack at SS take SLVT first, where hold at FF keeps its routed margin
-RECOVER_SETUP_TARGET_PS = 20
+# Paths under this setup slack at SS take SLVT first, where hold at FF keeps its routed margin. It is
+# the recovery's floor, so that the recovery keeps what this step gives.
+RECOVER_SETUP_TARGET_PS = 40
 RECOVER_HOLD_FLOOR_PS = 9
 recover_session = TIMING_CORNER=SS DESIGN_NETLIST=$(RECOVER_DIR)/5_6_eco.v DESIGN_SPEF=$(LAYOUT_DIR)/5_6_eco.signoff.spef \
     SEQ_LIB_DIR=$(GATE_LIB_DIR) DESIGN_SDC=$(MODE_SDC_$(2)) CANDIDATES=$(3) DONT_TOUCH=$(RECOVER_DIR)/dont_touch.txt SELECTION=$(4) \

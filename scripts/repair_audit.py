@@ -35,19 +35,23 @@ def main():
     total_beside = 0
     beyond = []
     for stage in STAGES:
-        path = reports / f"repair_audit_{stage}.txt"
-        if not path.is_file():
-            print(f"repair audit: FAIL, no audit of stage {stage} ({path})")
+        # The last functional pass may run in rounds, each with a file of its own
+        paths = sorted(reports.glob(f"repair_audit_{stage}.txt")) + sorted(reports.glob(f"repair_audit_{stage}_*.txt"))
+        if not paths:
+            print(f"repair audit: FAIL, no audit of stage {stage} in {reports}")
             failed = True
             continue
+        changes = []
+        summaries = []
         try:
-            changes, summaries = read_stage(path)
+            for path in paths:
+                path_changes, path_summaries = read_stage(path)
+                if len(path_summaries) != 2:
+                    raise ValueError(f"{path} has {len(path_summaries)} summary lines, not 2")
+                changes += path_changes
+                summaries += path_summaries
         except ValueError as error:
             print(f"repair audit: FAIL, {error}")
-            failed = True
-            continue
-        if len(summaries) != 2:
-            print(f"repair audit: FAIL, stage {stage} has {len(summaries)} summary lines, not 2")
             failed = True
             continue
         counted = sum(summary[1] for summary in summaries)
