@@ -68,9 +68,12 @@ set balance_clocks [expr {[info exists ::env(BALANCE_CLOCKS)] && $::env(BALANCE_
 # Trim only a routed tree that needs it
 # The trim is judged on estimated wires until this pass routes its changes. On a trial of release
 # 1.4 the first pass left 42.3 ps of skew at SS once routed, and the trim, which read 42.6 ps,
-# left 51.2 ps once routed. The trim therefore runs only where the routed skew at SS, without
-# derates, is over 45 ps.
+# left 51.2 ps once routed. The taps are therefore aligned and the spread squeezed again only where
+# the routed skew at SS, without derates, is over 45 ps. The drivers whose registers see a slow
+# edge on the routed wires are sized in every balance pass: a trim pass that left them as well
+# left 11 register clock pins over 50 ps of slew at TT on flow run F75, up to 72.1 ps.
 set trim_limit 45.0
+set align_tree 1
 if {$balance_clocks && $::env(BALANCE_CLOCKS) eq "trim"} {
     unset_timing_derate
     set arrivals [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock==1"] {
@@ -78,8 +81,8 @@ if {$balance_clocks && $::env(BALANCE_CLOCKS) eq "trim"} {
     }]
     set routed_skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     if {$routed_skew <= $trim_limit} {
-        set balance_clocks 0
-        puts [format "eco: routed skew %.1f ps at SS, within %.0f ps, so the tree stays as routed" $routed_skew $trim_limit]
+        set align_tree 0
+        puts [format "eco: routed skew %.1f ps at SS, within %.0f ps, so the taps and drivers stay as routed" $routed_skew $trim_limit]
     } else {
         puts [format "eco: routed skew %.1f ps at SS, over %.0f ps, so the tree is trimmed" $routed_skew $trim_limit]
     }
@@ -269,474 +272,477 @@ if {$balance_clocks} {
     }
     puts "eco: $shared_upsized sizes added to shared gates over 60 ps at their part buffers at SS"
 
-    # Taps of the H-tree: the buffers of its last level, found by name
-    set tap_buffers {}
-    set tap_level 0
-    foreach inst [$block getInsts] {
-        if {[regexp {^clock_htree_(\d+)_(\d+)$} [$inst getName] -> level index]} {
-            if {$level > $tap_level} {
-                set tap_level $level
-                set tap_buffers {}
-            }
-            if {$level == $tap_level} {
-                dict set tap_buffers $index $inst
-            }
-        }
-    }
-    set tap_pins {}
-    dict for {index inst} $tap_buffers {
-        dict set tap_pins $index [registers_below [[$inst findITerm Y] getNet]]
-    }
-    proc tap_middles {} {
-        global tap_pins
-        set middles {}
-        dict for {index pins} $tap_pins {
-            dict set middles $index [trimmed_middle $pins]
-        }
-        puts "eco: tap middles [lmap {index middle} $middles {format %.1f $middle}] ps"
-        return $middles
-    }
-
-    # Add a delay buffer ahead of a tap's buffer
-    proc delay_tap {index {cell ""}} {
-        global block dbu tap_buffers tap_delay_cell tap_delay_count
-        if {$cell eq ""} {
-            set cell $tap_delay_cell
-        }
-        dict incr tap_delay_count $index
-        set name "clock_tap_delay_eco_${index}_[dict get $tap_delay_count $index]"
-        set tap [dict get $tap_buffers $index]
-        set box [$tap getBBox]
-        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins "[$tap getName]/A"] \
-            -location $location -buffer_name $name -net_name "${name}_net"]
-    }
-
-    # Middle of every tap at every size of its tuned cell, with the cell's output slew
-    # A tap without a tuned cell keeps its one figure.
-    proc tap_size_table {} {
-        global tap_buffers tap_pins tunables tunable_sizes
-        set table {}
-        set masters [lmap {index inst} $tunables {$inst getMaster}]
-        foreach size $tunable_sizes {
-            dict for {index inst} $tunables {
-                $inst swapMaster [[ord::get_db] findMaster $size]
-            }
-            dict for {index inst} $tunables {
-                set output [get_pins "[$inst getName]/Y"]
-                dict set table $index $size [list [trimmed_middle [dict get $tap_pins $index]] \
-                    [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]]
-            }
-        }
-        foreach {index inst} $tunables master $masters {
-            $inst swapMaster $master
-        }
-        dict for {index pins} $tap_pins {
-            if {![dict exists $tunables $index]} {
-                dict set table $index fixed [list [trimmed_middle $pins] 0.0]
-            }
-        }
-        return $table
-    }
-
-    # Align the taps
-    # A tap gets a chain of delay buffers ahead of its buffer, whose sizes give 17 to 26 ps
-    # each at SS, so that two or more reach any delay from 34 ps on in steps of 1 to 3 ps. The
-    # tap buffers and their nets, which reach hundreds of registers, are left as they are: a
-    # resized tap buffer's net is routed again, and on flow run F25 that moved three taps 13 to
-    # 35 ps from where the balance had put them. One buffer of every size is measured on every
-    # tap, the chains are chosen for the target that the taps can all reach most closely, and
-    # the last buffer of each chain is sized once more on the measured result. The second pass
-    # sizes the last buffers again on its own routed wires.
-    proc driver_of_tap {index} {
-        global tap_buffers
-        set driver [[[[dict get $tap_buffers $index] findITerm A] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [regexp {^clock_tap_delay} [[$driver getInst] getName]]} {
-            return [$driver getInst]
-        }
-        return ""
-    }
-    proc correct_last {target} {
-        global tunables
-        set changes 0
-        set table [tap_size_table]
-        dict for {index inst} $tunables {
-            set sizes [dict get $table $index]
-            set choice [[$inst getMaster] getName]
-            set choice_error [expr {abs([lindex [dict get $sizes $choice] 0] - $target)}]
-            dict for {size figures} $sizes {
-                lassign $figures middle slew
-                if {abs($middle - $target) < $choice_error - 0.5} {
-                    set choice $size
-                    set choice_error [expr {abs($middle - $target)}]
-                }
-            }
-            if {[[$inst getMaster] getName] ne $choice} {
-                $inst swapMaster [[ord::get_db] findMaster $choice]
-                incr changes
-            }
-        }
-        return $changes
-    }
-    set tunable_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-    set trim [expr {$::env(BALANCE_CLOCKS) eq "trim"}]
-    set tap_delay_count {}
-    set tap_changes 0
-    set tunables {}
-    if {[dict size $tap_buffers] > 1 && $trim} {
-        dict for {index inst} $tap_buffers {
-            if {[driver_of_tap $index] ne ""} {
-                dict set tunables $index [driver_of_tap $index]
-            }
-        }
-        set middles [tap_middles]
-        set target [tcl::mathfunc::max {*}[dict values $middles]]
-        unset_dont_touch [lmap inst [dict values $tunables] {get_cells [$inst getName]}]
-        set table [tap_size_table]
-        set best_target $target
-        set best_error 1e9
-        for {set step -40} {$step <= 40} {incr step} {
-            set candidate [expr {$target + 0.5 * $step}]
-            set worst 0.0
-            dict for {index sizes} $table {
-                set error 1e9
-                dict for {size figures} $sizes {
-                    set error [expr {min($error, abs([lindex $figures 0] - $candidate))}]
-                }
-                set worst [expr {max($worst, $error)}]
-            }
-            if {$worst < $best_error - 0.1} {
-                set best_error $worst
-                set best_target $candidate
-            }
-        }
-        puts [format "eco: tap trim target %.1f ps, expected within %.1f ps" $best_target $best_error]
-        incr tap_changes [correct_last $best_target]
-        set_dont_touch [lmap inst [dict values $tunables] {get_cells [$inst getName]}]
-        tap_middles
-    } elseif {[dict size $tap_buffers] > 1} {
-        set bare [tap_middles]
-        unset_dont_touch [lmap inst [dict values $tap_buffers] {get_cells [$inst getName]}]
-
-        # One buffer on every tap, measured at every size
-        dict for {index inst} $tap_buffers {
-            delay_tap $index
-            dict set tunables $index [driver_of_tap $index]
-        }
-        set table [tap_size_table]
-        set delays {}
-        dict for {index sizes} $table {
-            dict for {size figures} $sizes {
-                dict set delays $index $size [expr {[lindex $figures 0] - [dict get $bare $index]}]
-            }
-        }
-
-        # Sums of none to five buffers on each tap
-        # A tap that needs no delay loses its probe buffer, so the target need not lie a whole
-        # buffer after the latest tap. Each buffer adds to the insertion delay, and so to the
-        # clock path that OCV derates on paths between taps.
-        set sums {}
-        dict for {index sizes} $delays {
-            set combos [lmap size [dict keys $sizes] {list $size}]
-            set all $combos
-            for {set count 2} {$count <= 5} {incr count} {
-                set longer {}
-                foreach combo $combos {
-                    set first [lsearch -exact $tunable_sizes [lindex $combo end]]
-                    foreach size [lrange $tunable_sizes $first end] {
-                        lappend longer [concat $combo [list $size]]
-                    }
-                }
-                set combos $longer
-                lappend all {*}$combos
-            }
-            set list [list [list 0.0 {}]]
-            foreach combo $all {
-                set sum 0.0
-                foreach size $combo {
-                    set sum [expr {$sum + [dict get $sizes $size]}]
-                }
-                lappend list [list $sum $combo]
-            }
-            dict set sums $index $list
-        }
-
-        # Target that every tap reaches most closely, with the fewest buffers
-        set start [tcl::mathfunc::max {*}[dict values $bare]]
-        set best_error 1e9
-        for {set step 0} {$step <= 80} {incr step} {
-            set target [expr {$start + 0.5 * $step}]
-            set worst 0.0
-            set plan {}
-            dict for {index list} $sums {
-                set need [expr {$target - [dict get $bare $index]}]
-                set choice {}
-                set choice_error 1e9
-                foreach item $list {
-                    lassign $item sum combo
-                    set error [expr {abs($sum - $need) + 0.2 * [llength $combo]}]
-                    if {$error < $choice_error} {
-                        set choice_error $error
-                        set choice $combo
-                    }
-                }
-                dict set plan $index $choice
-                set worst [expr {max($worst, $choice_error)}]
-            }
-            if {$worst < $best_error - 0.1} {
-                set best_error $worst
-                set best_target $target
-                set best_plan $plan
-            }
-        }
-        puts [format "eco: tap target %.1f ps, expected within %.1f ps" $best_target $best_error]
-
-        # Build the chains, then size each last buffer on the measured chains
-        dict for {index combo} $best_plan {
-            if {[llength $combo] == 0} {
-                set probe [dict get $tunables $index]
-                set input [[$probe findITerm A] getNet]
-                set output [[$probe findITerm Y] getNet]
-                set tap_input [[dict get $tap_buffers $index] findITerm A]
-                $tap_input disconnect
-                odb::dbInst_destroy $probe
-                odb::dbNet_destroy $output
-                $tap_input connect $input
-                dict unset tunables $index
-                continue
-            }
-            [dict get $tunables $index] swapMaster [[ord::get_db] findMaster [lindex $combo 0]]
-            foreach size [lrange $combo 1 end] {
-                delay_tap $index $size
-            }
-            incr tap_changes [llength $combo]
-            dict set tunables $index [driver_of_tap $index]
-        }
-        tap_middles
-        incr tap_changes [correct_last $best_target]
-        set chain_cells {}
+    # Align the taps and squeeze the spread, except in a trim pass over a routed tree within the limit
+    if {$align_tree} {
+        # Taps of the H-tree: the buffers of its last level, found by name
+        set tap_buffers {}
+        set tap_level 0
         foreach inst [$block getInsts] {
-            if {[regexp {^clock_tap_delay_eco_} [$inst getName]]} {
-                lappend chain_cells [$inst getName]
-            }
-        }
-        set_dont_touch [concat $chain_cells [lmap inst [dict values $tap_buffers] {$inst getName}]]
-        tap_middles
-    }
-    puts "eco: $tap_changes tap delay buffers added or sized"
-
-    # Leaf buffers of the core tree: the lowest buffers below the taps
-    set leaves {}
-    proc collect_leaves {net} {
-        global leaves
-        set buffers {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                lappend buffers [$iterm getInst]
-            }
-        }
-        foreach inst $buffers {
-            set output [[$inst findITerm Y] getNet]
-            set deeper 0
-            foreach iterm [$output getITerms] {
-                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                    set deeper 1
+            if {[regexp {^clock_htree_(\d+)_(\d+)$} [$inst getName] -> level index]} {
+                if {$level > $tap_level} {
+                    set tap_level $level
+                    set tap_buffers {}
                 }
-            }
-            if {$deeper} {
-                collect_leaves $output
-            } else {
-                set pins [registers_below $output]
-                if {[llength $pins] > 0} {
-                    dict set leaves $inst $pins
+                if {$level == $tap_level} {
+                    dict set tap_buffers $index $inst
                 }
             }
         }
-    }
-    dict for {index inst} $tap_buffers {
-        collect_leaves [[$inst findITerm Y] getNet]
-    }
-
-    # Gated drivers of the core tree: the buffer behind a gate, or the gate where it drives its
-    # registers itself
-    set core_pins {}
-    dict for {index pins} $tap_pins {
-        foreach pin $pins {
-            dict set core_pins [get_full_name $pin] 1
+        set tap_pins {}
+        dict for {index inst} $tap_buffers {
+            dict set tap_pins $index [registers_below [[$inst findITerm Y] getNet]]
         }
-    }
-    set gated {}
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL"} {
-            if {![regexp {_drive\d*(_split\d*)?$} [$inst getName]]} continue
-            set output [$inst findITerm Y]
-        }
-        set net [$output getNet]
-        if {$net eq "NULL"} continue
-        set pins {}
-        set direct 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [regexp {^BUF} [$master getName]]} {
-                set direct 0
-                break
+        proc tap_middles {} {
+            global tap_pins
+            set middles {}
+            dict for {index pins} $tap_pins {
+                dict set middles $index [trimmed_middle $pins]
             }
-            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            puts "eco: tap middles [lmap {index middle} $middles {format %.1f $middle}] ps"
+            return $middles
         }
-        if {$direct && [llength $pins] > 0 && [dict exists $core_pins [get_full_name [lindex $pins 0]]]} {
-            dict set gated $inst $pins
-        }
-    }
 
-    # Shared gates, which drive one buffer for each part of their registers
-    # Their wires to the part buffers run 20 to 40 um each way, and on sign-off's parasitics of
-    # flow run F57 the buffers' inputs read up to 78 ps at SS behind gates left at ICGx2 by the
-    # clock tree stage, which sized them on estimated wires. A part buffer whose input reads over
-    # 70 ps may not be sized up, so on flow runs F54 and F57 the registers behind such a buffer set
-    # the late end of the skew at SS (55.5 and 54.2 ps) and no step could move them. The gate is
-    # therefore sized with the drivers, its window being all the registers of its parts, within
-    # the sizes of the other gates: ICGx8DC, which the split gates take, asks 95 ps of setup at
-    # its enable at SS, and on flow run F59 it took the stall register's path to a shared gate to
-    # +6.8 ps.
-    set shared_gates {}
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set parts 0
-        set loads 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            incr loads
-            if {[regexp {_drive\d*$} [[$iterm getInst] getName]]} {
-                incr parts
+        # Add a delay buffer ahead of a tap's buffer
+        proc delay_tap {index {cell ""}} {
+            global block dbu tap_buffers tap_delay_cell tap_delay_count
+            if {$cell eq ""} {
+                set cell $tap_delay_cell
             }
+            dict incr tap_delay_count $index
+            set name "clock_tap_delay_eco_${index}_[dict get $tap_delay_count $index]"
+            set tap [dict get $tap_buffers $index]
+            set box [$tap getBBox]
+            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins "[$tap getName]/A"] \
+                -location $location -buffer_name $name -net_name "${name}_net"]
         }
-        if {$parts < 2 || $parts != $loads} continue
-        set pins [registers_below [$output getNet]]
-        if {[llength $pins] > 0 && [dict exists $core_pins [get_full_name [lindex $pins 0]]]} {
-            dict set gated $inst $pins
-            dict set shared_gates $inst 1
-        }
-    }
-    puts "eco: [dict size $shared_gates] shared gates sized with the gated drivers"
 
-    proc windows_of {drivers} {
-        set windows {}
-        dict for {inst pins} $drivers {
-            dict set windows $inst [window_of $pins]
-        }
-        return $windows
-    }
-    proc spread_of {windows} {
-        return [expr {[tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]] \
-            - [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]}]
-    }
-
-    # Squeeze the spread from both ends, keeping the best sizes seen
-    # A driver of the earliest registers gets one size smaller, and one of the latest one size
-    # larger, where its own registers then move inwards without passing the other end, and a
-    # smaller size keeps its edge fast enough. Each move is timed on its own, because moving every
-    # driver at the ends at once made the spread wider in trials (flow run F21, 35.4 to 37.2 ps).
-    proc squeeze {drivers all name size_of limit_of} {
-        set windows [windows_of $all]
-        set spread_before [spread_of $windows]
-        set best_spread $spread_before
-        set best_sizes [lmap inst [dict keys $drivers] {list $inst [$inst getMaster]}]
-        for {set round 0} {$round < 16} {incr round} {
-            set low [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]
-            set high [tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]]
-            set moves 0
-            dict for {inst pins} $drivers {
-                lassign [dict get $windows $inst] early late
-                set sizes [{*}$size_of $inst]
-                set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-                if {$size < 0} continue
-                if {$early < $low + $::leaf_band && $size > 0} {
-                    set step -1
-                } elseif {$late > $high - $::leaf_band && $size < [llength $sizes] - 1} {
-                    set step 1
-                } else {
-                    continue
+        # Middle of every tap at every size of its tuned cell, with the cell's output slew
+        # A tap without a tuned cell keeps its one figure.
+        proc tap_size_table {} {
+            global tap_buffers tap_pins tunables tunable_sizes
+            set table {}
+            set masters [lmap {index inst} $tunables {$inst getMaster}]
+            foreach size $tunable_sizes {
+                dict for {index inst} $tunables {
+                    $inst swapMaster [[ord::get_db] findMaster $size]
                 }
-                set old_master [$inst getMaster]
-                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + $step}]]]
-                lassign [window_of $pins] new_early new_late
-                if {$step < 0} {
-                    set keep [expr {$new_early > $early && $new_late <= $high && [{*}$limit_of $inst]}]
-                } else {
-                    set keep [expr {$new_late < $late && $new_early >= $low && [input_slew_ok $inst]}]
+                dict for {index inst} $tunables {
+                    set output [get_pins "[$inst getName]/Y"]
+                    dict set table $index $size [list [trimmed_middle [dict get $tap_pins $index]] \
+                        [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]]
                 }
-                if {!$keep} {
-                    $inst swapMaster $old_master
-                    continue
-                }
-                incr moves
             }
-            set windows [windows_of $all]
-            set spread [spread_of $windows]
-            puts [format "eco: %s, round %d, %d resized, spread %.1f ps" $name $round $moves $spread]
-            if {$spread < $best_spread} {
-                set best_spread $spread
-                set best_sizes [lmap inst [dict keys $drivers] {list $inst [$inst getMaster]}]
-            }
-            if {$moves == 0} break
-        }
-        foreach item $best_sizes {
-            lassign $item inst master
-            if {[$inst getMaster] ne $master} {
+            foreach {index inst} $tunables master $masters {
                 $inst swapMaster $master
             }
+            dict for {index pins} $tap_pins {
+                if {![dict exists $tunables $index]} {
+                    dict set table $index fixed [list [trimmed_middle $pins] 0.0]
+                }
+            }
+            return $table
         }
-        puts [format "eco: %s, spread %.1f ps before, %.1f ps after" $name $spread_before \
-            [spread_of [windows_of $all]]]
-    }
-    # A larger cell loads its driver's net more
-    # On flow run F32 a leaf buffer at the end of a 101 um wire, sized up twice, read 97 ps at its
-    # input at SS against the constraints' 80 ps, so a larger size is kept only where the slew at
-    # its input stays within 70 ps at SS.
-    proc input_slew_ok {inst} {
-        set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
-        set input [get_pins "[$inst getName]/$pin"]
-        return [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) <= 70.0}]
-    }
-    proc leaf_size_list {inst} {
-        return $::leaf_sizes
-    }
-    proc leaf_slew_ok {inst} {
-        return [expr {[get_property [get_pins "[$inst getName]/Y"] slew_max_rise] <= $::leaf_slew_limit}]
-    }
-    proc driver_size_list {inst} {
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            return $::gate_sizes
-        }
-        return $::driver_sizes
-    }
-    proc driver_slew_ok {inst} {
-        set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
-        return [expr {[load_slew $inst $pin] <= $::register_slew_limit}]
-    }
-    squeeze $leaves $leaves "clock leaves" leaf_size_list leaf_slew_ok
-    squeeze $gated [dict merge $leaves $gated] "gated drivers" driver_size_list driver_slew_ok
 
-    set resized 0
-    foreach inst [concat [dict keys $leaves] [dict keys $gated]] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] || \
-            [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-            incr resized
+        # Align the taps
+        # A tap gets a chain of delay buffers ahead of its buffer, whose sizes give 17 to 26 ps
+        # each at SS, so that two or more reach any delay from 34 ps on in steps of 1 to 3 ps. The
+        # tap buffers and their nets, which reach hundreds of registers, are left as they are: a
+        # resized tap buffer's net is routed again, and on flow run F25 that moved three taps 13 to
+        # 35 ps from where the balance had put them. One buffer of every size is measured on every
+        # tap, the chains are chosen for the target that the taps can all reach most closely, and
+        # the last buffer of each chain is sized once more on the measured result. The second pass
+        # sizes the last buffers again on its own routed wires.
+        proc driver_of_tap {index} {
+            global tap_buffers
+            set driver [[[[dict get $tap_buffers $index] findITerm A] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^clock_tap_delay} [[$driver getInst] getName]]} {
+                return [$driver getInst]
+            }
+            return ""
         }
+        proc correct_last {target} {
+            global tunables
+            set changes 0
+            set table [tap_size_table]
+            dict for {index inst} $tunables {
+                set sizes [dict get $table $index]
+                set choice [[$inst getMaster] getName]
+                set choice_error [expr {abs([lindex [dict get $sizes $choice] 0] - $target)}]
+                dict for {size figures} $sizes {
+                    lassign $figures middle slew
+                    if {abs($middle - $target) < $choice_error - 0.5} {
+                        set choice $size
+                        set choice_error [expr {abs($middle - $target)}]
+                    }
+                }
+                if {[[$inst getMaster] getName] ne $choice} {
+                    $inst swapMaster [[ord::get_db] findMaster $choice]
+                    incr changes
+                }
+            }
+            return $changes
+        }
+        set tunable_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+        set trim [expr {$::env(BALANCE_CLOCKS) eq "trim"}]
+        set tap_delay_count {}
+        set tap_changes 0
+        set tunables {}
+        if {[dict size $tap_buffers] > 1 && $trim} {
+            dict for {index inst} $tap_buffers {
+                if {[driver_of_tap $index] ne ""} {
+                    dict set tunables $index [driver_of_tap $index]
+                }
+            }
+            set middles [tap_middles]
+            set target [tcl::mathfunc::max {*}[dict values $middles]]
+            unset_dont_touch [lmap inst [dict values $tunables] {get_cells [$inst getName]}]
+            set table [tap_size_table]
+            set best_target $target
+            set best_error 1e9
+            for {set step -40} {$step <= 40} {incr step} {
+                set candidate [expr {$target + 0.5 * $step}]
+                set worst 0.0
+                dict for {index sizes} $table {
+                    set error 1e9
+                    dict for {size figures} $sizes {
+                        set error [expr {min($error, abs([lindex $figures 0] - $candidate))}]
+                    }
+                    set worst [expr {max($worst, $error)}]
+                }
+                if {$worst < $best_error - 0.1} {
+                    set best_error $worst
+                    set best_target $candidate
+                }
+            }
+            puts [format "eco: tap trim target %.1f ps, expected within %.1f ps" $best_target $best_error]
+            incr tap_changes [correct_last $best_target]
+            set_dont_touch [lmap inst [dict values $tunables] {get_cells [$inst getName]}]
+            tap_middles
+        } elseif {[dict size $tap_buffers] > 1} {
+            set bare [tap_middles]
+            unset_dont_touch [lmap inst [dict values $tap_buffers] {get_cells [$inst getName]}]
+
+            # One buffer on every tap, measured at every size
+            dict for {index inst} $tap_buffers {
+                delay_tap $index
+                dict set tunables $index [driver_of_tap $index]
+            }
+            set table [tap_size_table]
+            set delays {}
+            dict for {index sizes} $table {
+                dict for {size figures} $sizes {
+                    dict set delays $index $size [expr {[lindex $figures 0] - [dict get $bare $index]}]
+                }
+            }
+
+            # Sums of none to five buffers on each tap
+            # A tap that needs no delay loses its probe buffer, so the target need not lie a whole
+            # buffer after the latest tap. Each buffer adds to the insertion delay, and so to the
+            # clock path that OCV derates on paths between taps.
+            set sums {}
+            dict for {index sizes} $delays {
+                set combos [lmap size [dict keys $sizes] {list $size}]
+                set all $combos
+                for {set count 2} {$count <= 5} {incr count} {
+                    set longer {}
+                    foreach combo $combos {
+                        set first [lsearch -exact $tunable_sizes [lindex $combo end]]
+                        foreach size [lrange $tunable_sizes $first end] {
+                            lappend longer [concat $combo [list $size]]
+                        }
+                    }
+                    set combos $longer
+                    lappend all {*}$combos
+                }
+                set list [list [list 0.0 {}]]
+                foreach combo $all {
+                    set sum 0.0
+                    foreach size $combo {
+                        set sum [expr {$sum + [dict get $sizes $size]}]
+                    }
+                    lappend list [list $sum $combo]
+                }
+                dict set sums $index $list
+            }
+
+            # Target that every tap reaches most closely, with the fewest buffers
+            set start [tcl::mathfunc::max {*}[dict values $bare]]
+            set best_error 1e9
+            for {set step 0} {$step <= 80} {incr step} {
+                set target [expr {$start + 0.5 * $step}]
+                set worst 0.0
+                set plan {}
+                dict for {index list} $sums {
+                    set need [expr {$target - [dict get $bare $index]}]
+                    set choice {}
+                    set choice_error 1e9
+                    foreach item $list {
+                        lassign $item sum combo
+                        set error [expr {abs($sum - $need) + 0.2 * [llength $combo]}]
+                        if {$error < $choice_error} {
+                            set choice_error $error
+                            set choice $combo
+                        }
+                    }
+                    dict set plan $index $choice
+                    set worst [expr {max($worst, $choice_error)}]
+                }
+                if {$worst < $best_error - 0.1} {
+                    set best_error $worst
+                    set best_target $target
+                    set best_plan $plan
+                }
+            }
+            puts [format "eco: tap target %.1f ps, expected within %.1f ps" $best_target $best_error]
+
+            # Build the chains, then size each last buffer on the measured chains
+            dict for {index combo} $best_plan {
+                if {[llength $combo] == 0} {
+                    set probe [dict get $tunables $index]
+                    set input [[$probe findITerm A] getNet]
+                    set output [[$probe findITerm Y] getNet]
+                    set tap_input [[dict get $tap_buffers $index] findITerm A]
+                    $tap_input disconnect
+                    odb::dbInst_destroy $probe
+                    odb::dbNet_destroy $output
+                    $tap_input connect $input
+                    dict unset tunables $index
+                    continue
+                }
+                [dict get $tunables $index] swapMaster [[ord::get_db] findMaster [lindex $combo 0]]
+                foreach size [lrange $combo 1 end] {
+                    delay_tap $index $size
+                }
+                incr tap_changes [llength $combo]
+                dict set tunables $index [driver_of_tap $index]
+            }
+            tap_middles
+            incr tap_changes [correct_last $best_target]
+            set chain_cells {}
+            foreach inst [$block getInsts] {
+                if {[regexp {^clock_tap_delay_eco_} [$inst getName]]} {
+                    lappend chain_cells [$inst getName]
+                }
+            }
+            set_dont_touch [concat $chain_cells [lmap inst [dict values $tap_buffers] {$inst getName}]]
+            tap_middles
+        }
+        puts "eco: $tap_changes tap delay buffers added or sized"
+
+        # Leaf buffers of the core tree: the lowest buffers below the taps
+        set leaves {}
+        proc collect_leaves {net} {
+            global leaves
+            set buffers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend buffers [$iterm getInst]
+                }
+            }
+            foreach inst $buffers {
+                set output [[$inst findITerm Y] getNet]
+                set deeper 0
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                        set deeper 1
+                    }
+                }
+                if {$deeper} {
+                    collect_leaves $output
+                } else {
+                    set pins [registers_below $output]
+                    if {[llength $pins] > 0} {
+                        dict set leaves $inst $pins
+                    }
+                }
+            }
+        }
+        dict for {index inst} $tap_buffers {
+            collect_leaves [[$inst findITerm Y] getNet]
+        }
+
+        # Gated drivers of the core tree: the buffer behind a gate, or the gate where it drives its
+        # registers itself
+        set core_pins {}
+        dict for {index pins} $tap_pins {
+            foreach pin $pins {
+                dict set core_pins [get_full_name $pin] 1
+            }
+        }
+        set gated {}
+        foreach inst [$block getInsts] {
+            set output [$inst findITerm GCLK]
+            if {$output eq "NULL"} {
+                if {![regexp {_drive\d*(_split\d*)?$} [$inst getName]]} continue
+                set output [$inst findITerm Y]
+            }
+            set net [$output getNet]
+            if {$net eq "NULL"} continue
+            set pins {}
+            set direct 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [regexp {^BUF} [$master getName]]} {
+                    set direct 0
+                    break
+                }
+                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+            if {$direct && [llength $pins] > 0 && [dict exists $core_pins [get_full_name [lindex $pins 0]]]} {
+                dict set gated $inst $pins
+            }
+        }
+
+        # Shared gates, which drive one buffer for each part of their registers
+        # Their wires to the part buffers run 20 to 40 um each way, and on sign-off's parasitics of
+        # flow run F57 the buffers' inputs read up to 78 ps at SS behind gates left at ICGx2 by the
+        # clock tree stage, which sized them on estimated wires. A part buffer whose input reads over
+        # 70 ps may not be sized up, so on flow runs F54 and F57 the registers behind such a buffer set
+        # the late end of the skew at SS (55.5 and 54.2 ps) and no step could move them. The gate is
+        # therefore sized with the drivers, its window being all the registers of its parts, within
+        # the sizes of the other gates: ICGx8DC, which the split gates take, asks 95 ps of setup at
+        # its enable at SS, and on flow run F59 it took the stall register's path to a shared gate to
+        # +6.8 ps.
+        set shared_gates {}
+        foreach inst [$block getInsts] {
+            set output [$inst findITerm GCLK]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set parts 0
+            set loads 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                if {[regexp {_drive\d*$} [[$iterm getInst] getName]]} {
+                    incr parts
+                }
+            }
+            if {$parts < 2 || $parts != $loads} continue
+            set pins [registers_below [$output getNet]]
+            if {[llength $pins] > 0 && [dict exists $core_pins [get_full_name [lindex $pins 0]]]} {
+                dict set gated $inst $pins
+                dict set shared_gates $inst 1
+            }
+        }
+        puts "eco: [dict size $shared_gates] shared gates sized with the gated drivers"
+
+        proc windows_of {drivers} {
+            set windows {}
+            dict for {inst pins} $drivers {
+                dict set windows $inst [window_of $pins]
+            }
+            return $windows
+        }
+        proc spread_of {windows} {
+            return [expr {[tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]] \
+                - [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]}]
+        }
+
+        # Squeeze the spread from both ends, keeping the best sizes seen
+        # A driver of the earliest registers gets one size smaller, and one of the latest one size
+        # larger, where its own registers then move inwards without passing the other end, and a
+        # smaller size keeps its edge fast enough. Each move is timed on its own, because moving every
+        # driver at the ends at once made the spread wider in trials (flow run F21, 35.4 to 37.2 ps).
+        proc squeeze {drivers all name size_of limit_of} {
+            set windows [windows_of $all]
+            set spread_before [spread_of $windows]
+            set best_spread $spread_before
+            set best_sizes [lmap inst [dict keys $drivers] {list $inst [$inst getMaster]}]
+            for {set round 0} {$round < 16} {incr round} {
+                set low [tcl::mathfunc::min {*}[lmap {inst window} $windows {lindex $window 0}]]
+                set high [tcl::mathfunc::max {*}[lmap {inst window} $windows {lindex $window 1}]]
+                set moves 0
+                dict for {inst pins} $drivers {
+                    lassign [dict get $windows $inst] early late
+                    set sizes [{*}$size_of $inst]
+                    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+                    if {$size < 0} continue
+                    if {$early < $low + $::leaf_band && $size > 0} {
+                        set step -1
+                    } elseif {$late > $high - $::leaf_band && $size < [llength $sizes] - 1} {
+                        set step 1
+                    } else {
+                        continue
+                    }
+                    set old_master [$inst getMaster]
+                    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + $step}]]]
+                    lassign [window_of $pins] new_early new_late
+                    if {$step < 0} {
+                        set keep [expr {$new_early > $early && $new_late <= $high && [{*}$limit_of $inst]}]
+                    } else {
+                        set keep [expr {$new_late < $late && $new_early >= $low && [input_slew_ok $inst]}]
+                    }
+                    if {!$keep} {
+                        $inst swapMaster $old_master
+                        continue
+                    }
+                    incr moves
+                }
+                set windows [windows_of $all]
+                set spread [spread_of $windows]
+                puts [format "eco: %s, round %d, %d resized, spread %.1f ps" $name $round $moves $spread]
+                if {$spread < $best_spread} {
+                    set best_spread $spread
+                    set best_sizes [lmap inst [dict keys $drivers] {list $inst [$inst getMaster]}]
+                }
+                if {$moves == 0} break
+            }
+            foreach item $best_sizes {
+                lassign $item inst master
+                if {[$inst getMaster] ne $master} {
+                    $inst swapMaster $master
+                }
+            }
+            puts [format "eco: %s, spread %.1f ps before, %.1f ps after" $name $spread_before \
+                [spread_of [windows_of $all]]]
+        }
+        # A larger cell loads its driver's net more
+        # On flow run F32 a leaf buffer at the end of a 101 um wire, sized up twice, read 97 ps at its
+        # input at SS against the constraints' 80 ps, so a larger size is kept only where the slew at
+        # its input stays within 70 ps at SS.
+        proc input_slew_ok {inst} {
+            set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+            set input [get_pins "[$inst getName]/$pin"]
+            return [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall]) <= 70.0}]
+        }
+        proc leaf_size_list {inst} {
+            return $::leaf_sizes
+        }
+        proc leaf_slew_ok {inst} {
+            return [expr {[get_property [get_pins "[$inst getName]/Y"] slew_max_rise] <= $::leaf_slew_limit}]
+        }
+        proc driver_size_list {inst} {
+            if {[$inst findITerm GCLK] ne "NULL"} {
+                return $::gate_sizes
+            }
+            return $::driver_sizes
+        }
+        proc driver_slew_ok {inst} {
+            set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+            return [expr {[load_slew $inst $pin] <= $::register_slew_limit}]
+        }
+        squeeze $leaves $leaves "clock leaves" leaf_size_list leaf_slew_ok
+        squeeze $gated [dict merge $leaves $gated] "gated drivers" driver_size_list driver_slew_ok
+
+        set resized 0
+        foreach inst [concat [dict keys $leaves] [dict keys $gated]] {
+            set name [$inst getName]
+            if {![dict exists $cells_before $name] || \
+                [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+                incr resized
+            }
+        }
+        set worst_slew 0.0
+        dict for {inst pins} $gated {
+            if {[dict exists $shared_gates $inst]} continue
+            set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+            set worst_slew [expr {max($worst_slew, [load_slew $inst $pin])}]
+        }
+        puts [format "eco: %d of %d clock leaves and gated drivers resized or added, worst gated register slew %.1f ps at SS" \
+            $resized [expr {[dict size $leaves] + [dict size $gated]}] $worst_slew]
     }
-    set worst_slew 0.0
-    dict for {inst pins} $gated {
-        if {[dict exists $shared_gates $inst]} continue
-        set pin [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
-        set worst_slew [expr {max($worst_slew, [load_slew $inst $pin])}]
-    }
-    puts [format "eco: %d of %d clock leaves and gated drivers resized or added, worst gated register slew %.1f ps at SS" \
-        $resized [expr {[dict size $leaves] + [dict size $gated]}] $worst_slew]
 
     # Legalize the resized clock cells, and take back a new size where it sent a cell far
     # The balance times a size at the cell's old place. Where the rows there are full, the
