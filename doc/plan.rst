@@ -411,15 +411,23 @@ Known limits of the tree
 The clock balance of the routed passes judges each resize on the wires
 before the pass routes its changes again. On flow run F57 the trim pass
 read its spread as 48.3 ps, and once routed the skew at SS was 54.6 ps,
-because a larger leaf buffer slowed its own input. The release layout's trim
-pass read 42.2 ps and sign-off 42.1 ps, but the step has no check after the
-routing.
+because a larger leaf buffer slowed its own input. On flow run F73 the
+first pass left 42.3 ps once routed, and the trim, which read 42.6 ps, left
+51.2 ps. The trim pass therefore runs only where the routed skew at SS,
+read without derates at its start, is over 45 ps. Once the last routed pass
+has run, the flow reads the skew at SS, TT and FF on sign-off's extraction
+of its DEF and stops above 50 ps (``5_6_eco.skew``). The leakage recovery
+after it keeps the masters of the registers and of the clock network, so
+the final tree is the one that the check read.
 
-50 of the 218 shared gates of release 1.2.1 give their part buffers over
-60 ps at SS, up to 73.8 ps on sign-off run 11's parasitics (54 gates on
-flow run F57). Most of them are ICGx2 sized at the clock tree stage on
-estimated wires. The routed balance sizes only those at the ends of the
-spread, so their registers' arrivals depend on those wires.
+The shared gates were sized at the clock tree stage on estimated wires, and
+50 of the 218 of release 1.3.1 gave their part buffers over 60 ps at SS, up
+to 73.8 ps on sign-off run 11's parasitics. The routed balance now sizes a
+shared gate up, one step at a time up to ICGx5, while its part buffers' inputs
+read over 60 ps at SS. On flow run F72 that took the gates over 60 ps from
+54 to 13. Those left are at ICGx5, where the wires to their part buffers set
+the edge, and the skew check lists them with their figures (release 1.4:
+see *Release notes of fps_engine*).
 
 The first routed pass puts a repeater on any clock tree input over 75 ps at
 SS, and its registers then come later than the rest of their tap. Releases
@@ -731,13 +739,28 @@ repair and legalization (``flow/spare_cells.tcl``). Their centres come from a
 greedy cover of the registers' global-placement places at 45 um, which leaves
 5 um of the reach for the moves of legalization, the clock tree and repair.
 Candidate centres stand every 4 um along every eighth row. The cover works in
-two passes. The first reaches every register outside the pin channels from
-row pieces of at least 16 um, as the first pass of release 1.3.1 did. The
-second reaches the registers that are left from candidates inside the
-channels, and a tie goes to the lowest candidate. Last, any cluster whose
-registers all lie within reach of others is dropped. A cluster's cells stand
-in six rows around its centre, each followed by a gap of its own width, so
-that legalization moves the function's cells little.
+three steps:
+
+1. Release 1.3.1's clusters: the registers outside the pin channels are
+   covered from row pieces of at least 16 um, then a cluster outside the
+   channels is added where it reaches 50 or more channel registers, and any
+   cluster whose registers all lie within reach of others is dropped.
+2. The channel registers that are still beyond reach are covered from
+   candidates inside the channels, the lowest candidate first on a tie, and
+   never within eight rows of a port buffer.
+3. The clusters of the first step are named ``c00`` to ``c20`` from west to
+   east as in release 1.3.1, and those of the second follow.
+
+A cluster's cells stand in six rows around its centre, each followed by a
+gap of its own width, so that legalization moves the function's cells
+little.
+
+Every cluster moves the legalized cells and the clock tree around it. A
+cover that chose its 22 to 24 clusters afresh (flow runs F68 to F72, with
+sixteen of release 1.3.1's places) left the routed tree 52 to 71 ps wide at
+SS, against 44 ps on release 1.3.1's clusters with the same flow (F71), so
+the first step keeps release 1.3.1's clusters where they stood (*Repair runs
+of release 1.4*).
 
 Clusters in the pin channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,88 +769,62 @@ The X-pin and load channels are 84 um deep, and the list channel is 11.6 um
 wide over its upper 42 um. Release 1.3.1 (flow run F61) served them from
 their mouths and from the lane-group channels and left 514 registers beyond
 50 um, up to 89.0 um away at the top of the load channel, where the load
-unit's beat and write registers stand. Three choices were weighed for the
-clusters that close this gap.
+unit's beat and write registers stand.
 
 The north end of a channel holds the buffers of the pins above it, fixed on
 the row sites nearest their pins (135 buffers, the load stream's among them,
 fill the top ten rows of the load channel). A cluster there would push the
-beat registers away from the buffers that feed them. Eight rows below the
+beat registers away from the buffers that feed them, and eight rows below the
 buffers (at y 111.4 um) a cluster reaches down only to about 72 um at the
-channel's sides, while a cluster at the mouth reaches up to about 70 um, so
-the channel's middle would still lie beyond 45 um of both. The cover therefore
-skips every channel candidate within eight rows of a port buffer.
-
-The row pieces at mid-depth are the right place. A cluster centred at about
-y 80 to 90 um reaches both the channel's top row and the registers just
-above the strip, and the lowest candidate that does so is taken, which keeps
-it well clear of the port buffers. Its 34 cells and five tie cells (4.7 um2)
-raise the fill of the channel's rows above the south strip by about one
-point at placement in the trial below (load channel 0.600 to 0.604, X-pin
-channel 0.604 to 0.615).
-
-A smaller kit for the channel clusters was not taken. It would save about
-2.4 um2 a cluster, but the load channel holds the load unit and the banks'
-read and write paths, on which an ECO is as likely as anywhere, and a single
-kit keeps the check and the inventory simple.
+channel's sides. A cluster at mid-depth (about y 80 to 90 um) reaches both
+the channel's top row and the registers just above the strip. Every cluster
+keeps the full kit: a smaller one would save about 2.4 um2, and the load
+channel holds the load unit and the banks' read and write paths, on which an
+ECO is as likely as anywhere.
 
 Count, area and cluster map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of the placement trial of release 1.4, which
-placed release 1.3.1's netlist and floorplan with this cover and went on
-through the clock tree and global routing stages. The release's flow run
-will replace them. The cover gave 24 clusters, four of them in pin channels,
-so the block carries 816 spare cells (96 of them flops, 1.10% of the
-synthesized cells) of 108.5 um2, and 120 tie cells of 5.2 um2. Together they
-take 0.20 points of the core's utilization. Sixteen clusters stand where
-release 1.3.1 has them, five of its clusters (among them those at the mouths
-of the X-pin and load channels) have given way to four at other places in
-the strip and the lane-group channels, and four are new in the pin channels.
-
-The cluster map below is that of the trial's placement. By global routing no
-centre had moved more than 0.3 um.
+The cover gives 25 clusters on the release layout (flow run F76), four of
+them in pin channels, so the block carries 850 spare cells (100 of them
+flops, 1.15% of the synthesized cells) of 113.0 um2, and 125 tie cells of
+5.5 um2. Together they take 0.2 points of the core's utilization. Clusters
+c00 to c20 stand where release 1.3.1 has them, within 0.6 um. The table
+gives each cluster's centre on the final layout.
 
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 Cluster x (um)   y (um)   Cluster x (um)   y (um)   Cluster x (um)   y (um)
 ======= ======== ======== ======= ======== ======== ======= ======== ========
-c00     13.6     3.0      c08     149.6    89.3     c16     333.5    33.2
-c01     13.6     78.6     c09     169.5    18.0     c17     361.5    2.9
-c02     49.6     20.2     c10     197.5    3.1      c18     365.5    80.7
-c03     53.5     85.0     c11     233.5    85.1     c19     377.6    28.8
-c04     97.5     3.0      c12     245.5    15.9     c20     377.5    89.5
-c05     109.5    39.6     c13     257.5    3.1      c21     425.5    80.7
-c06     113.5    85.0     c14     313.5    35.3     c22     429.5    24.5
-c07     149.6    67.7     c15     313.6    98.0     c23     469.5    22.3
+c00     13.9     3.0      c09     197.5    3.1      c18     425.7    80.6
+c01     13.6     78.6     c10     233.4    31.0     c19     429.4    24.5
+c02     49.5     20.3     c11     257.7    3.2      c20     469.3    22.3
+c03     53.7     85.1     c12     314.0    35.2     c21     149.3    89.4
+c04     97.7     3.1      c13     317.6    72.1     c22     149.5    67.8
+c05     109.6    39.6     c14     361.6    2.9      c23     232.8    84.0
+c06     117.3    104.4    c15     365.2    80.6     c24     313.7    98.0
+c07     117.6    85.0     c16     377.6    29.0
+c08     149.4    31.1     c17     377.3    89.4
 ======= ======== ======== ======= ======== ======== ======= ======== ========
 
-Clusters c07 and c08 stand in the X-pin channel, c11 in the load channel and
-c15 in the list channel. The channel between bank A and the list widens to
-33 um below the list macro, and c14 and c16 stand there. The lane-group
-channels, which are 27 um wide, and the west end hold clusters of their own
-(c01, c03, c06, c18, c20 and c21), because their upper registers
-lie up to 84 um above the south strip.
+Clusters c21 and c22 stand in the X-pin channel, c23 in the load channel and
+c24 in the list channel. Clusters c08 and c10 stand in the south strip at
+the mouths of the X-pin and load channels. The channel between bank A and
+the list widens to 33 um below the list macro, and c12 and c13 stand there.
+The lane-group channels, which are 27 um wide, and the west and east ends
+hold clusters of their own (c01, c03, c06, c07, c15, c17 and c18), because
+their upper registers lie up to 84 um above the south strip.
 
 Reach
 ~~~~~
 
 Of the 21,190 registers of the function (the lockup latch included), none
-lies beyond 50 um of a cluster in the trial:
-
-============== ================= ============================ ==============
-Stage          Farthest register Farthest in a pin channel    Beyond 50 um
-============== ================= ============================ ==============
-placement      45.4 um           45.2 um                      0
-clock tree     45.2 um           44.6 um                      0
-global route   45.2 um           44.6 um                      0
-============== ================= ============================ ==============
-
-The farthest register is the ring node's ``out_data_register[5]`` at the
-north-west corner (x 19.2, y 118.4 um), as in release 1.3.1, and the
-farthest in a channel stands near the foot of the load channel (x 228.8,
-y 44.4 um at placement). Release 1.3.1's layout (flow run F61) leaves 514
-registers in the pin channels beyond 50 um and fails the ``spares`` check
-under this rule.
+lies beyond 50 um of a cluster on the final layout of flow run F76. The
+farthest is the ring node's ``out_data_register[5]`` at the north-west
+corner (x 18.9, y 118.4 um), 45.0 um away, as in release 1.3.1, and the
+farthest in a pin channel is ``u_control.first_sweep`` at the top of the
+load channel (x 238.4, y 116.0 um), 37.6 um from c23. Release 1.3.1's
+layout fails the ``spares`` check under this rule (514 registers beyond
+50 um).
 
 Routing and sign-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -961,166 +958,150 @@ the other fill, and sign-off's LVS traces their supply pins only. The decap
 cells are RVT throughout, also beside LVT and SLVT cells, and the drc deck
 checks no implant width.
 
-ECO 1
------
-
-Release 1.3 is flow run F61 with one late change, ECO 1, which returns SLVT
-cells to LVT where their paths have slack to spare. The flow's global
-routing stage chose the extra SLVT cells of F61 in its high-effort repair,
-mostly on paths that already met (*SLVT trace of release 1.2.1*), and a
-rebuild of the flow would choose them again. Holding that repair to the
-failing paths is a change of the flow that opens the layout, so it stays for
-the next such change. ECO 1 is the block's first ECO and sets its form for
-the fixes that may follow.
-
-Form
-~~~~
-
-The design stays frozen: the RTL of commit b0861f7, the flow's scripts and
-settings, and flow run F61, which ``make`` rebuilds bit for bit. The own
-check ``eco1_start`` compares the final database and DEF with the sums in
-``eco/eco1_start.sha256``. The ECO is a stage of its own in ``eco/``:
-
-1. ``eco/eco1.tcl`` reads F61's final database, swaps each cell of
-   ``eco/eco1_cells.txt`` to the LVT master of the same footprint and
-   writes ``build/eco1/1_swap.odb``. It stops on a cell that is missing, not
-   SLVT, held dont_touch or without an LVT master of the same size.
-2. ``flow/finish.tcl`` writes the final database, DEF, netlist and
-   parasitics of ECO 1 from it, as it does for the flow, and the DEF is
-   streamed to GDS.
-3. ``signoff/fps_engine_eco1.toml`` signs ECO 1 off with the same locked
-   limits, the project's goals of release 1.2 and ECO 1's own targets. Its
-   frozen table compares the final layout with F61's final DEF (sign-off's
-   timer does not read the router's database) and keeps the ports, pins and
-   their order, the outline, the placement, the clock tree, the logic and
-   every wire and via of M1 to M9.
-
-The kit's LVT and SLVT masters of one footprint differ only in their
-threshold layers, so the pins, the placement and the routes stay as built,
-and the parasitics of F61 hold for ECO 1. ``make handoff`` builds the views
-from ECO 1's database, and the own checks and the picture read it too.
-``signoff/fps_engine.toml`` still signs the flow's own database, without
-the view comparison.
-
-Cell choice
-~~~~~~~~~~~
-
-The list is generated by ``make eco1-select`` (``eco/select_cells.tcl``)
-and committed with a header that names its generator. The target fails
-when the rebuilt list differs from the committed one. Each timing session
-reads F61's final netlist with sign-off's extraction of its layout, at SS:
-
-* The candidates are the SLVT cells that are no register, lie outside the
-  clock network and are not held dont_touch. A register's clock pin loads
-  the tree, and the port budgets count from the register nearest the mean
-  clock arrival (*Integration notes*, Timing budgets). A first list that
-  swapped 660 scan flops as well moved that register, and the input port
-  paths lost 0.85 ps at sign-off. The 900 SLVT registers therefore
-  stay as built, and so do the port buffers, which are held dont_touch at
-  their pins (279 SLVT cells), and the clock network's 13.
-* Each cell's floor is the worst slack through it as built, or 40 ps where
-  that is less. The slack through a cell is the worst over its pins.
-* Every candidate goes to LVT. Then, round by round, every third cell under
-  its floor (by name) goes back to SLVT and the design is timed again, so
-  that a path that needs only some of its cells back keeps the others at
-  LVT.
-* A swapped cell also slows the driver of its inputs, and a swapped
-  register the clock net that it loads, so a cell that no swap touches can
-  lose slack too. Once every swapped cell holds its floor, each other cell
-  that lost more than 0.25 ps goes on: the swapped cells that load a net of
-  its worst path, or a clock net of that path's ends, go back.
-* At the end the session reads the constraints again, so that the port
-  budgets' register is chosen on the changed design as sign-off chooses it,
-  and checks every floor once more.
-* The router's timer and sign-off's read some paths apart (*Timing reading
-  of release 1.2.2*), so the list passes the functional and the shift mode
-  in both, in that order, and a last session of the router's timer in the
-  functional mode must keep every cell.
-
-The sessions of ``make eco1-select`` on F61, in the order that they run:
-
-================================ ========== ========= =========================================
-Session                          Candidates Kept      Setup at SS, as built and with the list
-================================ ========== ========= =========================================
-functional, router's timer       13,226     10,916    +18.47 ps, +18.41 ps (15 rounds)
-shift, router's timer            10,916     10,916    +4,773.7 ps, unchanged
-functional, sign-off's timer     10,916     10,916    +19.00 ps, +18.94 ps
-shift, sign-off's timer          10,916     10,916    +4,773.6 ps, unchanged
-functional, router's timer again 10,916     10,916    +18.47 ps, +18.41 ps
-================================ ========== ========= =========================================
-
-In the first session 5,738 swapped cells fell under their floors, and
-rounds of a third each put 2,310 of them back. No cell that stayed as built
-lost more than 0.25 ps in the end. Hold at SS does not move (+27.6 ps).
-
-Figures
-~~~~~~~
-
-Sign-off run 13 rebuilt F61 and ECO 1 from a clean checkout. The frozen
-check found 10,916 cells resized, none added, removed or moved, no net
-rerouted, and the ports, pins, pin order, outline, placement, clock tree,
-logic and every layer from M1 to M9 and V1 to V9 unchanged.
-
-=============================== ===================== =====================
-Figure                          Flow run F61          ECO 1
-=============================== ===================== =====================
-SLVT share (own check)          13.6%                 3.3%
-power on the workload           105.5 mW              104.8 mW
-setup at SS                     +19.0 ps              +18.9 ps
-hold at FF, both modes          +8.6 ps               +8.6 ps
-skew, SS / TT / FF              42.1 / 37.9 / 35.4 ps unchanged
-broadcast (stricter reading)    +30.6 ps              +30.7 ps
-stall                           +59.0 ps              +45.0 ps
-macro read                      +31.4 ps              +31.7 ps
-argmax                          +27.2 ps              +27.1 ps
-input ports                     +18.5 ps              +18.4 ps
-output ports                    +83.1 ps              +83.2 ps
-=============================== ===================== =====================
-
-The stall class keeps 45.0 ps, above the 40 ps floor, and every other
-class is within 0.2 ps of F61. Many paths of no class now sit near 40 ps by
-sign-off's extraction. The flow's own extraction reads some of them far
-lower: the final stage of ECO 1 reads +8.8 ps of setup at SS at
-``u_compaction.g_buffer[0].g_slot[10].stored[21]``, which sign-off reads at
-+49.8 ps (+88.2 ps on F61). The path starts at
-``u_compaction.middle_swap[0][5]``, and the two extractions part by 41 ps on
-it. No figure of record comes from the flow's extraction. The cause, and the
-extraction that the next layout repairs by, are given below.
-
-A change of threshold voltage alters the implant layers of each swapped
-cell, so LVT cells now abut SLVT and RVT cells in new places. The drc deck
-checks no implant width or spacing, so such abutments are not checked. The
-deck passed in the default draw and in twelve more, which together checked
-401 of the die's 637 windows (*DRC draws of release 1.3* and *DRC draws of
-release 1.3.1*).
-
-Cause in the flow
-~~~~~~~~~~~~~~~~~
-
-The flow still makes the SLVT cells: the global routing stage's
-high-effort repair sizes every cell together to mend the last endpoints
-under its 10 ps margin, and ECO 1 takes most of them back on the final
-database. A change that holds that repair to the failing paths opens the
-layout, and is left for the next change that does.
+Routed timing and repair
+------------------------
 
 Extraction of the routed stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed stages (the route stage's timing, the routed repair passes and
-the final stage) time the router's own extraction, and only the clock
-balance reads sign-off's. Both use the kit's rules and cut resistances,
-but the router's extraction also counts the metal of layers beyond the
-nearest one above and below a wire, which the rules' patterns already
-bound. On ECO 1 it reads 8.4% more capacitance over the block (24% more on
-nets mostly on M2), the worst setup at SS 10.2 ps lower and most hold
-figures higher, and the path above 41 ps lower (*Extraction correlation of
-release 1.3*).
+Every routed stage times sign-off's extraction of its own DEF, which
+``flow/parasitics.tcl`` writes as ``<stage>.signoff.spef`` with the kit's
+rules and cut resistances. The route stage's timing (``5_2_route.timing``),
+each routed repair pass, the clock balance in the first two, the check of
+the last pass, the routed skew check, the leakage recovery and the final
+report (``6_final.timing``) read it, and the timing views are written from
+the final one. The router's own extraction, which counts metal beyond the
+nearest layer above and below each wire and read 8.4% more capacitance over
+release 1.3.1 (*Extraction correlation of release 1.3*), runs nowhere in the
+flow. Each extraction takes about a minute on one thread.
 
-The repair trusts sign-off's extraction. The next layout therefore times
-every routed stage on the SPEF of ``flow/parasitics.tcl``, which is
-sign-off's extraction of the stage's DEF, as the clock balance already
-does, and no routed stage reads the router's own extraction. The routed
-repair's setup margin of 10 ps, which covered a gap between the two
-extractions, is then set again from that layout's first routed pass. F61
-and ECO 1 keep the router's extraction in their stages, because the change
-would alter their rebuilt files.
+Because the flow now repairs by the extraction that sign-off judges, the
+10 ps that the routed repair kept for the gap between the two extractions is
+gone, and the margins below are set from the trials of release 1.4
+(*Repair runs of release 1.4*).
+
+Margins
+~~~~~~~
+
+=========================== ============ ============ ======================================
+Stage                       Setup at SS  Hold at FF   Set from
+=========================== ============ ============ ======================================
+global routing              20 ps        10 ps        F64, F66, F68: 10, 20 and 40 ps
+routed passes, functional   30 ps        9 ps         F67 and F71
+routed pass, shift          30 ps        25 ps        release 1.1 (F12), unchanged
+leakage recovery, SLVT step 40 ps        9 ps floor   F75: the recovery's own floor
+=========================== ============ ============ ======================================
+
+Global routing repaired to +0.6 ps at a margin of 10 ps (flow run F64), to
++1.6 and +4.7 ps at 20 ps (F66, F74), and to -0.8 ps at 40 ps with 21,275
+changes (F68), so 20 ps keeps the number of changes near 14,000 without
+losing slack. The routed passes time the nets that they change on estimated
+wires until they route them again: on F67 the second pass's repair saw its
+worst endpoint at +18.9 ps after the pass's trim of the tree, and the last
+pass read +10.5 ps once the trim was routed, so at a margin of 20 ps the
+passes found almost nothing to repair. At 30 ps they see the
+paths that routing then takes under 20 ps. With a functional hold margin of
+8 ps sign-off read +7.7 ps at FF on F71, under the release's goal of +8 ps,
+so the functional passes keep 9 ps. The hold repair pads ends only up to
+about 0.8 ps past its margin, which the repair audit allows for. The
+leakage recovery's SLVT step takes paths under 40 ps, the floor that its
+second step keeps, so that the second step does not give back what the
+first gave. On F75 it took 377 cells to SLVT, where a target of 20 ps took
+12.
+
+Repair held to the failing paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ahead of detailed routing the router's setup repair sizes every cell
+together, whichever ends fail, and on flow run F61 it resized 14,491 cells,
+9,957 of them to another threshold voltage, most on paths that met. Each
+repair of global routing and of the routed passes therefore runs as follows
+(``flow/repair_audit.tcl``):
+
+1. The slack of every cell, the worst over its pins at both corners, is
+   recorded after the electrical repair (``repair_design``), which mends
+   limit violations wherever they are.
+2. The cells of failing paths, with setup slack under the setup margin or
+   hold slack under the hold margin and 1 ps, are free, and so are the cells
+   that share a net of up to 32 pins with one of them. A smaller side load
+   or a larger driver of a failing path's net speeds that path up. Every
+   other cell, and every net whose cells are all kept, is held dont_touch
+   for the repair and set free after it.
+3. The first setup call has SLVT barred, and a second call may use it for
+   what still fails. Hold repair runs after both, from a new record, and
+   pads only ends that miss its margin.
+4. Every cell that the repair added, resized, pin-swapped or removed is
+   written to ``reports/repair_audit_<stage>.txt`` with the slack of its
+   paths before the repair: on a failing path, beside one, or on paths that
+   met. The own check ``repair`` reads every stage's file and fails on a
+   change of the last kind, on a missing stage, on an unread line, and on a
+   verdict that the slacks contradict.
+
+Holding the repair to the failing paths' cells alone (flow runs F62 and
+F65) left global routing at -10.8 and +3.7 ps, and the routed passes could
+not bring the paths that routing left short back over zero. Freeing the
+cells within two nets (F69) freed 74,389 cells, most of the design, and its routed tree read 71.4 ps of skew at SS. One net is
+the release's choice. On flow run F74 global routing made 13,607 setup
+changes (5,596 on failing paths and 8,011 beside them, 4,988 of them new
+SLVT cells) and 730 hold changes, and the routed passes added 968 hold
+buffers and no setup change. None was on a path that met both margins.
+
+A hold buffer whose output misses the setup margin is taken out at the
+start of each functional routed pass where, at each corner, the worst hold
+path through it keeps the hold margin and 4 ps without the buffer's own
+delay on that path. Judging the slow corner's delay against the fast
+corner's slack kept a buffer that cost 28 ps of setup at SS for 12 ps of
+hold at FF.
+
+Last pass and its check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The last functional pass places the decap and routes its changes, and its
+route can leave a net worse than its repair saw. On flow run F74 the pass
+rerouted a scan input net of lane 8, which then read 341 ps of slew at SS
+against the limit of 320 ps and took a lane path to -6.2 ps. The pass
+therefore runs in rounds: each round's DEF is extracted, and
+``flow/routed_check.tcl`` fails the round on setup or hold under zero or on
+a slew or capacitance violation, in which case the pass runs again on those
+wires, up to four rounds in all.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The leakage recovery (``5_7_recover``) is an ordinary stage of the flow
+before the final one, on the last pass's database and sign-off's extraction
+of it. A swap between threshold voltages of one footprint keeps every pin,
+place and wire, so the stage routes nothing.
+
+1. The cells of the worst path to each endpoint under 40 ps of setup at SS
+   go from LVT or RVT to SLVT, round by round, as long as hold at FF keeps
+   9 ps or what it had (``flow/recover_start.tcl``). Registers, the clock
+   network and cells held dont_touch keep their masters.
+2. Every other SLVT cell outside the registers, the clock network and the
+   dont_touch cells goes to LVT, and round by round a third of the cells
+   under their floors go back, until every swapped cell's worst path keeps
+   its slack as built or 40 ps, whichever is less, and no other cell loses
+   more than 0.25 ps (``flow/recover_select.tcl``). The list passes the
+   functional and the shift mode in the router's timer and in sign-off's,
+   and a last session of the router's timer must keep every cell.
+3. ``flow/recover.tcl`` swaps the list.
+
+The registers keep their masters because a register's clock pin loads the
+tree and the port budgets count from the register nearest the mean clock
+arrival. The method is that of ECO 1 on release 1.3, moved into the flow.
+
+Late changes
+~~~~~~~~~~~~
+
+The flow's final database is the released layout, and no late change follows
+it. The next late change keeps the form of ECO 1: ``eco/eco.mk`` checks the
+released database and DEF against ``eco/start.sha256``, swaps the cells of
+``eco/cells.txt`` to masters of the same footprint (``eco/eco.tcl``),
+writes its own final database with ``flow/finish.tcl`` into ``build/eco``
+and streams it to GDS (``make eco-change``). ``signoff/fps_engine_eco.toml``
+judges it with a frozen table that keeps the ports, pins, outline,
+placement, clock tree, logic and every wire and via of the release, and
+``make signoff LAYOUT=eco`` signs it off with the hand-off views built from
+it. ``make eco-start`` writes the sums of a new release's database and DEF.
+Releases 1.3 and 1.3.1 carry ECO 1, which builds from their commits
+(*Release notes of fps_engine*).
