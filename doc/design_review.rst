@@ -216,3 +216,33 @@ the extraction that the next layout's routed    the router's extraction read a p
 stages read is sign-off's                       sign-off's (*Extraction correlation of release  unchanged until the next
                                                 1.3*)                                           layout
 =============================================== =============================================== ===============================
+
+Release 1.4 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lays the block out again from the frozen RTL with a changed flow
+(*fps_engine plan*, Routed timing and repair, and Spare cells). ECO 1 leaves
+the layout, and the bench is unchanged.
+
+=============================================== =============================================== ===============================
+Change                                          Reason                                          Covered by
+=============================================== =============================================== ===============================
+every routed stage times sign-off's extraction  the router's extraction read 8.4% more          the final report against
+of its own DEF                                  capacitance and a path 41 ps under sign-off's   sign-off's timer
+                                                                                                (*Flow against sign-off on
+                                                                                                release 1.4*)
+the repairs keep every cell dont_touch that     global routing's repair resized 14,491 cells,   own check ``repair``, which
+neither lies on a failing path nor shares a net most on paths that met, and ECO 1 took 10,916  failed on a change given 500 ps
+with one, and SLVT comes in a second call       SLVT cells back                                 of slack and on a missing stage
+SLVT first on paths under 40 ps, then SLVT to   the last pass's route left a path at -6.2 ps;   sign-off setup goal (+18.5 ps);
+LVT where every path keeps its slack, in a      a late change after the flow is what the        own SLVT check at 6%; power
+stage of the flow                               release sets out to end                         goal at 104.8 mW
+the last functional pass runs again while its   a rerouted net read 341 ps of slew against      sign-off's electrical and slack
+extracted result shows a violation              320 ps                                          checks
+the trim pass runs only above 45 ps, and the    the trim widened the routed skew from 42.3 to   the flow's skew check at SS, TT
+routed skew is checked at SS, TT and FF before  51.2 ps; the routed tree had no check           and FF (50 ps), and the own
+the final stage                                                                                 skew check
+release 1.3.1's 21 spare clusters stay, and     514 registers in the pin channels lay beyond    own check ``spares``, which
+four more stand inside the pin channels         50 um of every cluster                          fails on a channel register
+                                                                                                beyond reach
+=============================================== =============================================== ===============================
