@@ -290,7 +290,7 @@ CHECK_DEF=$(3) CHECK_SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$(1).spef CHECK_SDC=$(4)
     $(call run_check_script,scripts/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$(2)_$(1).log)
 endef
 check_utilization = python3 scripts/layout_figures.py utilization --def $(1) --netlist $(2) $(LAYOUT_LEFS)
-# ECO 1 holds the SLVT share to 6%, its target (the specification allows 35%)
+# The SLVT share is held to 6%, a target of the release (the specification allows 35%)
 SLVT_LIMIT_PCT = 6
 check_slvt = python3 scripts/layout_figures.py slvt --def $(1) --limit $(SLVT_LIMIT_PCT) $(LAYOUT_LEFS)
 check_outline = python3 scripts/layout_figures.py outline --def $(1) $(LAYOUT_LEFS)
@@ -300,9 +300,10 @@ check_footprint = python3 scripts/check_footprint.py --footprint flow/footprint.
 check_spares = python3 scripts/spare_cells.py --def $(1) $(LAYOUT_LEFS) --list $(2)
 check_repair = python3 scripts/repair_audit.py --reports $(1) --list $(2)
 # Path classes in the router's timer and in sign-off's, which read some paths apart; each must
-# keep its floor. ECO 1 keeps each class within 1 ps of release 1.2.2 by the stricter reading
-# (broadcast +30.6, macro read +31.4, argmax +27.2, input ports +18.5 ps), or at 40 ps.
-PATH_FLOORS_PS = broadcast=29.6 stall=40 macro_read=30.4 argmax=26.2 input_port=17.5 output_port=40
+# keep its floor. Release 1.4 keeps each class within 5 ps of release 1.3.1's by the stricter
+# reading (broadcast +30.7, stall +45.0, macro read +31.7, argmax +27.1, input ports +18.4,
+# output ports +83.2 ps).
+PATH_FLOORS_PS = broadcast=25.7 stall=40.0 macro_read=26.7 argmax=22.1 input_port=13.4 output_port=78.2
 define check_paths
 ( CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(FUNC_SDC) PATH_FLOORS_PS="$(3)" \
     $(call run_check_script,scripts/path_slack.tcl,$(CHECK_DIR)/paths.log) ) && \

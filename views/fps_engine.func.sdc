@@ -47,12 +47,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Arrival of the rising clock edge at the register nearest the mean clock arrival of the final
 # layout, early and late, in ps. Set timing_corner to SS, TT or FF before reading this file.
 array set clock_arrival {
-    SS,clk {541.395 622.686}
-    SS,ring_clk {474.763 539.714}
-    TT,clk {406.798 469.018}
-    TT,ring_clk {350.833 397.697}
-    FF,clk {330.993 380.954}
-    FF,ring_clk {277.092 313.170}
+    SS,clk {551.401 634.622}
+    SS,ring_clk {482.522 546.417}
+    TT,clk {413.960 477.433}
+    TT,ring_clk {355.989 402.994}
+    FF,clk {336.890 387.243}
+    FF,ring_clk {281.170 316.919}
 }
 if {![info exists ::timing_corner] || ![info exists clock_arrival($::timing_corner,clk)]} {
     error "fps_engine constraints: set timing_corner to SS, TT or FF before reading them"
