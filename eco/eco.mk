@@ -4,7 +4,7 @@
 CHANGE_DIR = $(BUILD)/eco
 CHANGE_LOG_DIR = $(CHANGE_DIR)/logs
 CHANGE_CELLS = eco/cells.txt
-CHANGE_START = eco/start.sha256
+CHANGE_START = eco/start.sums
 CHANGE_SWAP_DB = $(CHANGE_DIR)/1_swap.odb
 CHANGE_FINAL_DB = $(CHANGE_DIR)/6_final.odb
 CHANGE_FINAL_DEF = $(CHANGE_DIR)/6_final.def
@@ -18,13 +18,13 @@ eco-change: $(CHANGE_DIR)/6_final.gds
 check_change_start = sha256sum --check $(1) && echo "FIGURE eco_start_files $$(grep -c . $(1))"
 BAD_NAMES += eco_start
 bad_command_eco_start = mkdir -p $(BAD_DIR); perl -pe 's/^(.)/$$1 eq "f" ? "e" : "f"/e if $$. == 1' $(CHANGE_START) \
-    > $(BAD_DIR)/eco_start.sha256; $(call check_change_start,$(BAD_DIR)/eco_start.sha256)
+    > $(BAD_DIR)/eco_start.sums; $(call check_change_start,$(BAD_DIR)/eco_start.sums)
 
 # Sums of the released database and DEF, to be committed as the start of the next change
 eco-start: $(FINAL_DB) $(FINAL_DEF)
 	@mkdir -p $(CHANGE_DIR)
-	sha256sum $(FINAL_DB) $(FINAL_DEF) > $(CHANGE_DIR)/start.sha256
-	@cat $(CHANGE_DIR)/start.sha256
+	sha256sum $(FINAL_DB) $(FINAL_DEF) > $(CHANGE_DIR)/start.sums
+	@cat $(CHANGE_DIR)/start.sums
 
 # Swap the listed cells to the listed masters, on the released database
 $(CHANGE_DIR)/1_swap.sha256: $(FINAL_DB) $(CHANGE_CELLS) $(CHANGE_START) $(FUNC_SDC) flow/setup.tcl eco/eco.tcl
