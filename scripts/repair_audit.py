@@ -6,6 +6,7 @@ import pathlib
 import sys
 
 STAGES = ["5_1_grt", "5_3_eco", "5_4_eco", "5_5_eco", "5_6_eco"]
+ROUNDING = 0.05
 
 
 def read_stage(path):
@@ -63,8 +64,10 @@ def main():
                 print(f"repair audit: FAIL, stage {stage} lists a change of part {change[0]}, which has no summary")
                 failed = True
                 continue
-            under = change[4] < setup_margin or change[5] < hold_limit
-            if under != (change[6] == "failing"):
+            # The file gives slacks to 0.1 ps, so a slack within 0.05 ps of a margin may read either way
+            surely_under = change[4] < setup_margin - ROUNDING or change[5] < hold_limit - ROUNDING
+            surely_over = change[4] >= setup_margin + ROUNDING and change[5] >= hold_limit + ROUNDING
+            if (surely_under and change[6] != "failing") or (surely_over and change[6] == "failing"):
                 print(f"repair audit: FAIL, stage {stage} calls {change[2]} {change[6]}, but its slacks say otherwise")
                 failed = True
             if change[6] == "met":
