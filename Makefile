@@ -162,10 +162,11 @@ doc/images/fps_engine_route.png: $(SIGNED_DEF)
 	   echo "save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(SIGNED_DIR)/route_image_small.tcl
 	$(call run_picture,$(SIGNED_DIR)/route_image_small.tcl,$(SIGNED_DIR)/logs/route_image_small.log)
 
-# Sign-off of the level: the layout to GDS, the sign-off command and the own checks
+# Sign-off of the level: the layout to GDS with the flow's final timing report, the sign-off command and
+# the own checks
 # Both halves run even when the first fails, and either failure fails the target.
 # SIGNOFF_FLAGS passes options such as --record or --release to the sign-off command.
-signoff: $(SIGNED_GDS)
+signoff: $(SIGNED_GDS) $(if $(filter eco,$(LAYOUT)),,$(LAYOUT_DIR)/6_final.timing)
 	status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
