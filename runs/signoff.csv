@@ -1,20 +1,20 @@
 name,figure,value
 fps_engine,bench_iteration_cycles,268
 fps_engine,bench_lanes,16
-fps_engine,cell_area_um2,16912.8
+fps_engine,cell_area_um2,16600.9
 fps_engine,core_area_um2,55931.2
 fps_engine,die_area_um2,58525.3
 fps_engine,excepted_endpoints,432
 fps_engine,exceptions,12
-fps_engine,hold_slack_ns,0.008638
+fps_engine,hold_slack_ns,0.008993
 fps_engine,loop_latency_cycles,12
 fps_engine,max_delays_ns,0.727
 fps_engine,period_ns,0.727
-fps_engine,power_mw,105.518
-fps_engine,setup_slack_ns,0.018998
+fps_engine,power_mw,103.909
+fps_engine,setup_slack_ns,0.021696
 fps_engine,synth_cells,74148
-fps_engine,timed_endpoints,90329
-fps_engine,wire_length_um,1.00724e+06
+fps_engine,timed_endpoints,90325
+fps_engine,wire_length_um,1.00432e+06
 fps_engine_eco1,bench_iteration_cycles,268
 fps_engine_eco1,bench_lanes,16
 fps_engine_eco1,cell_area_um2,16912.8
