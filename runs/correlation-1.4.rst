@@ -17,8 +17,8 @@ of its slack check in sign-off run 15.
 ========================= ================ ================= ==========
 Figure                    Flow's report    Sign-off          Apart
 ========================= ================ ================= ==========
-setup at SS, functional   +22.0 ps         @SETUP@           @SETUPD@
-hold at FF, functional    +9.1 ps          @HOLD@            @HOLDD@
+setup at SS, functional   +22.0 ps         +21.7 ps          0.3 ps
+hold at FF, functional    +9.1 ps          +9.0 ps           0.1 ps
 ========================= ================ ================= ==========
 
 Release 1.3.1 read 10.2 ps apart at SS, because its flow timed the router's
