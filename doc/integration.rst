@@ -146,18 +146,17 @@ open while ``ring_clk`` is low.
 Spare cells
 -----------
 
-The block carries 714 spare cells in 21 clusters for metal-only changes,
-besides 105 tie cells that hold their inputs, 99.5 um2 in all (flow run F61,
-release 1.2.1, with the cells and places of release 1.2). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four
+The block carries 850 spare cells in 25 clusters for metal-only changes,
+besides 125 tie cells that hold their inputs, 118.5 um2 in all (release 1.4,
+flow run F76). Each cluster holds six INVx2, two BUFx4, four NAND2x1, four
 NOR2x1, two AND2x2, two OR2x2, two AOI21x1, two OAI21x1, two AOI22x1, two
 XOR2x1, two XNOR2x1 and four SDFHx1, all RVT. Their names begin with
 ``spare_c`` and the cluster number. Every input is tied to its
 non-controlling value and every output is open. The spare flip-flops hang on
 ``clk`` from a tap of the tree like the block's own registers, with D, SI
 and SE tied low, and sit on no scan chain. Every register of the function
-lies within 50 um of a cluster, except 514 registers in the pin channels,
-the farthest 89 um away in the load channel (the build's ``spares`` check
-lists them). A change that uses a spare renames it, and the build's check
+lies within 50 um of a cluster, pin channels included, the farthest 45.0 um
+away (the build's ``spares`` check fails on any register beyond reach). A change that uses a spare renames it, and the build's check
 then fails until the plan's inventory follows. The plan gives the cluster
 map and the rule.
 
@@ -167,9 +166,9 @@ Decap
 The free sites of the final layout hold the kit's RVT decap cells, placed
 in the last routed repair pass before its detailed route, nearest first to
 the clock drivers and the lane registers, with plain fill cells in the gaps
-under four sites. The final layout has 56,855 decap cells in 11,034 um2
-(flow run F61, release 1.2.1; release 1.2 had 57,451 in 11,142 um2; the
-plan gives them by region). The kit gives its decap cells
+under four sites. The final layout of release 1.4 has 58,156 decap cells in
+11,378 um2 (flow run F76; release 1.3.1 had 56,855 in 11,034 um2; the plan
+gives them by region). The kit gives its decap cells
 no Liberty, so their capacitance, their leakage and the dynamic drop that
 they take are not measured, and sign-off's power and drop figures count
 nothing for them. A change that routes the block again removes them with
@@ -180,10 +179,10 @@ Hand-off views
 
 ``make handoff`` builds the views of the block from the signed-off layout
 into ``build/handoff`` and ends with the size and SHA-256 of each file. From
-release 1.3 on, that layout is ECO 1's (*fps_engine plan*, ECO 1). ECO 1
-changes only the threshold voltage of 10,916 cells, so the abstract and both
-constraint files equal release 1.2.2's byte for byte, and the three timing
-views change. The
+release 1.4 on, that layout is the flow's own final database again; releases
+1.3 and 1.3.1 handed off ECO 1's (*fps_engine plan*, Late changes). The
+abstract of release 1.4 equals release 1.3.1's byte for byte, since the
+outline, the pins and the macros stand where they stood. The
 abstract, the three timing views and the two constraint files are also
 committed in ``views/``, and sign-off compares the committed copies with the
 ones that it rebuilds. ``make views`` copies newly built views there. The
@@ -265,7 +264,8 @@ the registers is 560 ps at SS, 423 ps at TT and 346 ps at FF (sign-off run
 sign-off run 10) reads 586, 440 and 357 ps, because the taps are aligned to
 the slowest tap's tree; its registers lie within 42.5 ps of each other at
 SS. Release 1.2.1 (flow run F61, sign-off run 11) reads 593, 449 and 366 ps,
-within 42.1 ps at SS. A top level that balances its own tree against the
+within 42.1 ps at SS, and release 1.4 (flow run F76, sign-off run 15) 593,
+446 and 362 ps, within 42.4 ps at SS. A top level that balances its own tree against the
 block's takes the figures and hand-off constraints of the release that it
 places.
 
@@ -369,25 +369,25 @@ Known weaknesses
 
 The README lists the block's known weaknesses. Those that concern the chip:
 
-* Setup at SS is met by 18.9 ps in release 1.3 (sign-off run 13), by
-  19.0 ps in releases 1.2.1 and 1.2 (sign-off runs 11 and 10) and by 10.8 ps
-  in release 1.1 (sign-off run 8); the input ports keep 18.4 ps in release
-  1.3 by the stricter of the two timers, so the input budgets have little
-  reserve at the block.
-* ECO 1 lets paths of no class fall to 40 ps of setup at SS by sign-off's
-  extraction. The flow's own extraction reads some of them up to 41 ps lower,
-  because it counts metal beyond the nearest layer above and below each wire
-  (*Extraction correlation of release 1.3*). The hand-off parasitics are
-  sign-off's extraction. Neither extraction was compared with a field
-  solver.
-* Hold at FF is met by 11.1, 9.4 and 8.6 ps inside the block in releases
-  1.1, 1.2 and 1.2.1 (sign-off runs 8, 10 and 11), and by 8.6 ps in release
-  1.3 (sign-off run 13). That is 3.6 ps above the project's goal of +5 ps. The flow's own extraction
-  reads a few ps from the sign-off command's, in either direction, and flat
-  timing at the top may read a few ps less hold inside the block.
+* Setup at SS is met by 21.7 ps in release 1.4 (sign-off run 15), by 18.9 ps
+  in releases 1.3.1 and 1.3 and by 19.0 ps in releases 1.2.1 and 1.2; the
+  input ports keep 21.7 ps by the stricter of the two timers, so the input
+  budgets have little reserve at the block.
+* The stall paths from ``out_ready`` keep +36.3 ps of setup at SS in release
+  1.4, against 45.0 ps in release 1.3.1. Their registers were clocked 60 to
+  80 ps before the registers' mean arrival at SS on the layouts traced (flow
+  runs F61 to F70), the arrival from which the 400 ps budget counts, and
+  their hold at FF needs buffers on the same paths.
+* From release 1.4 on, every routed stage of the flow and the hand-off
+  parasitics are sign-off's extraction. Neither extraction was compared with
+  a field solver.
+* Hold at FF is met by 9.0 ps inside the block in release 1.4 (sign-off run
+  15), 8.6 ps in releases 1.3.1, 1.3 and 1.2.1, and 9.4 and 11.1 ps in
+  releases 1.2 and 1.1. Flat timing at the top may read a few ps less hold
+  inside the block.
 * The routed repair removes hold buffers from setup-critical paths by the
-  flow's own timing, keeping its hold margin and 4 ps through each. The hold
-  figures above are sign-off's after that removal.
+  flow's own timing, keeping its hold margin and 4 ps through each at each
+  corner. The hold figures above are sign-off's after that removal.
 * The footprint of releases 1.1, 1.2 and 1.2.1 differs from release 1.0's (Outline
   and pins), so their LEF replaces release 1.0's in the floorplan.
 * The static drop figures rest on the macros' stated power.

@@ -425,9 +425,10 @@ The shared gates were sized at the clock tree stage on estimated wires, and
 to 73.8 ps on sign-off run 11's parasitics. The routed balance now sizes a
 shared gate up, one step at a time up to ICGx5, while its part buffers' inputs
 read over 60 ps at SS. On flow run F72 that took the gates over 60 ps from
-54 to 13. Those left are at ICGx5, where the wires to their part buffers set
-the edge, and the skew check lists them with their figures (release 1.4:
-see *Release notes of fps_engine*).
+54 to 13, and on the release layout (flow run F76) 3 of the 222 remain, all
+at ICGx5, where the wires to their part buffers set the edge: up to 63.5 ps
+(``clockgate$_600``), 62.8 and 62.7 ps. The skew check lists them with their
+figures.
 
 The first routed pass puts a repeater on any clock tree input over 75 ps at
 SS, and its registers then come later than the rest of their tap. Releases
@@ -1095,7 +1096,7 @@ Late changes
 
 The flow's final database is the released layout, and no late change follows
 it. The next late change keeps the form of ECO 1: ``eco/eco.mk`` checks the
-released database and DEF against ``eco/start.sha256``, swaps the cells of
+released database and DEF against ``eco/start.sums``, swaps the cells of
 ``eco/cells.txt`` to masters of the same footprint (``eco/eco.tcl``),
 writes its own final database with ``flow/finish.tcl`` into ``build/eco``
 and streams it to GDS (``make eco-change``). ``signoff/fps_engine_eco.toml``

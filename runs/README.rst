@@ -71,6 +71,21 @@ F59 list fix     route+ECO +3.6     0        +7.6  0        --  --         `rout
 F60 list fix     route+ECO +14.1    0        +9.6  0        --  --         `route-1.2.1`_
 F61 list fix     route+ECO +15.9    0        +9.3  0        0   16,913     `signoff-11`_
 E1  list fix     ECO 1     +8.8     0        +9.3  --       0   16,913     `signoff-13`_
+F62 list fix     route+ECO -10.8    --       --    1        --  --         `flow-1.4`_
+F63 list fix     route+ECO +0.3     --       --    0        --  --         `flow-1.4`_
+F64 list fix     route+ECO +8.8     0        -7.0  0        --  --         `flow-1.4`_
+F65 list fix     route+ECO +0.1     0        -5.8  0        --  --         `flow-1.4`_
+F66 list fix     route+ECO -2.7     -2.7     +8.0  0        --  --         `flow-1.4`_
+F67 list fix     route+ECO +10.5    0        +8.7  0        --  --         `flow-1.4`_
+F68 list fix     route+ECO -23.0    --       +3.8  0        --  --         `flow-1.4`_
+F69 list fix     route+ECO +18.1    0        +3.4  0        --  --         `flow-1.4`_
+F70 list fix     route+ECO +10.0    0        +0.9  0        --  --         `flow-1.4`_
+F71 list fix     route+ECO +12.8    0        +6.4  0        --  --         `flow-1.4`_
+F72 list fix     route+ECO -6.9     --       +6.4  0        --  --         `flow-1.4`_
+F73 list fix     route+ECO +9.8     0        +2.6  0        --  --         `flow-1.4`_
+F74 list fix     route+ECO +4.8     0        +8.7  0        --  --         `flow-1.4`_
+F75 list fix     route+ECO +4.8     0        +8.7  0        --  --         `flow-1.4`_
+F76 list fix     route+ECO +4.5     0        +7.2  0        --  --         `signoff-15`_
 === ============ ========= ======== ======== ===== ======== === ========== =========================
 
 Hold in P6 is before any hold repair, which follows the clock tree. F1's
@@ -114,6 +129,11 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _signoff-14: signoff-14.rst
 .. _release-1.3.1: release-1.3.1.rst
 .. _drc-1.3.1: drc-1.3.1.rst
+.. _flow-1.4: flow-1.4.rst
+.. _signoff-15: signoff-15.rst
+.. _release-1.4: release-1.4.rst
+.. _correlation-1.4: correlation-1.4.rst
+.. _drc-1.4: drc-1.4.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -182,3 +202,13 @@ on E1, with no new flow run (`extraction-1.3`_). Sign-off run 14
 (`signoff-14`_) rebuilt F61 and E1 bit for bit from a clean checkout and
 passed; the release run of 1.3.1 (`release-1.3.1`_) read the same build,
 and eight more drc draws ran on E1's GDS (`drc-1.3.1`_).
+
+Release 1.4 changed the flow and laid the block out again. Runs F62 to F76
+chose the repair, the margins, the spare cover and the checks of the routed
+stages (`flow-1.4`_); their WNS and hold are those that the last functional
+pass read on sign-off's extraction of the pass before it, and their overflow
+is that of global routing. Sign-off run 15 (`signoff-15`_) rebuilt F76 bit
+for bit from a clean checkout and passed; the release run of 1.4
+(`release-1.4`_) read the same build, the flow's final report was compared
+with sign-off (`correlation-1.4`_), and twelve drc draws ran on F76's GDS
+(`drc-1.4`_).

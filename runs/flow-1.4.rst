@@ -38,7 +38,7 @@ F73   release 1.3.1's clusters kept, four added        +4.7 ps   +9.8 / +2.6 ps 
 F74   F73 with the trim only over 45 ps, hold 9 ps     +4.7 ps   +4.8 / +8.7 ps        42.2 ps       last pass left -6.2 ps and a slew violation
 F75   F74 with the last pass in rounds, SLVT step      +4.7 ps   +4.8 / +8.7 ps        42.2 ps       sign-off +22.5 / +8.7 ps, 103.9 mW; 11
                                                                                                      register clock pins over 50 ps at TT
-F76   F75 with the drivers' slew repaired in the trim  +4.7 ps   see *Sign-off run 15* --            release layout
+F76   F75 with the drivers' slew repaired in the trim  +4.7 ps   +4.5 / +7.2 ps        42.4 ps       release layout (*Sign-off run 15*)
 ===== ================================================ ========= ===================== ============= ============================================
 
 F62 to F66 changed only the repair. The router's repair of few cells at a
