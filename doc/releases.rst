@@ -641,3 +641,127 @@ Known limits of the bench
   and no run uses that size; it was seen in a probe run that is not kept.
 * The agent's handshake model repeats its step code for its two copies and
   both clocks, and the phase cases repeat some of the command cases' setup.
+
+Release 1.4
+-----------
+
+Release 1.4 is flow run F76, laid out again from the RTL frozen at commit
+b0861f7 and rebuilt by sign-off run 15 from a clean checkout of commit
+4b8a93e (*Sign-off run 15*). Its release run read the same build (*Release
+run of 1.4*). The flow's own final database is the released layout, with no
+late change after it, and ``signoff/fps_engine.toml`` signs it off with the
+release's goals. The bench, the model and the RTL are unchanged.
+
+The flow changes in five ways (*fps_engine plan*, Routed timing and repair;
+*Repair runs of release 1.4*):
+
+* Every routed stage times sign-off's extraction of its own DEF, and the
+  router's extraction runs nowhere in the flow. The flow's final report and
+  sign-off's slack check read the worst setup at SS and hold at FF 0.3 and 0.1 ps apart
+  (*Flow against sign-off on release 1.4*).
+* The repairs of global routing and of the routed passes keep every cell
+  dont_touch that neither lies on a failing path nor shares a net with one,
+  bar SLVT in their first setup call, and pad hold only where it misses. An
+  own check reads every change: 15,305 changes in sign-off run 15, 8,011 of them beside failing paths and none on paths that met both margins.
+* The last functional pass runs again while sign-off's extraction of it shows
+  a violation, and a leakage recovery stage gives SLVT to the cells of paths
+  under 40 ps on the final wires and takes every other SLVT cell back to LVT
+  where its paths keep their slack.
+* The routed clock tree is checked at SS, TT and FF before the final stage,
+  the trim pass aligns the taps only where the routed skew exceeds 45 ps, and
+  the shared gates are sized while their part buffers read over 60 ps.
+* Release 1.3.1's 21 spare clusters stay where they stood, and four more
+  stand inside the pin channels, so every register lies within 50 um of a
+  cluster (45.0 um at most).
+
+The LEF equals release 1.3.1's byte for byte. The netlist, the SPEF files,
+the GDS, the three Liberty views and both SDC files change, and the committed
+views in ``views/`` are the new ones.
+
+=========================== ============ ================================================================
+File                        Bytes        SHA-256
+=========================== ============ ================================================================
+``fps_engine.gds``          153,394,736  4a74c7d44e4ef3fc9324c069b134786b9aa3e6d79d14b39fb4ecc1bad4dc1d60
+``fps_engine.v``            13,436,123   8cb63afd78c4b358a05ff1e82890de82ece63db1ff7fa9b1d7c3e73f18770940
+``fps_engine_SS.spef``      189,743,625  8b406aad26de0e8246d339aae9b646f208a3552d9ba89e3d9bb2f9c3bc6887cc
+``fps_engine_TT.spef``      189,743,625  8b406aad26de0e8246d339aae9b646f208a3552d9ba89e3d9bb2f9c3bc6887cc
+``fps_engine_FF.spef``      189,743,625  8b406aad26de0e8246d339aae9b646f208a3552d9ba89e3d9bb2f9c3bc6887cc
+``fps_engine.lef``          74,916       d5c5efda76ce0992a792ea3511fefb5e1272c3224520f76c6aa3b2b0713b0db7
+``fps_engine_SS.lib``       893,760      5cf49ccc0218923babaa9b2c38449f332722abd56096563f401809472392c7b6
+``fps_engine_TT.lib``       877,887      619fa5dc393ec9355c4a23bba5cd7fbb7e56d02bad0ea85ba75ab894584faaa5
+``fps_engine_FF.lib``       873,322      667a57fb7ce288c5fbb7455f2b5c832c9ab5a57cae2534ac5d41e2308832ce18
+``fps_engine.func.sdc``     6,180        57ff3253c4532871f20639e17e642c341e7edc4f8319b72b5dc77e1c0434d5f4
+``fps_engine.shift.sdc``    4,507        b0e1866a7aa17db378e2facda8877227a9968e7f5f35b22fcef6614d7e8f40fb
+=========================== ============ ================================================================
+
+Release 1.3.1 against release 1.4 (sign-off runs 14 and 15 and their
+release runs):
+
+============================== ======================== ========================
+Figure                         Release 1.3.1 (run 14)   Release 1.4 (run 15)
+============================== ======================== ========================
+layout                         F61 with ECO 1           F76, the flow's own
+SLVT share                     3.3%                     4.7%
+power on the workload          104.82 mW                103.91 mW
+leakage / internal / switching 1.81 / 52.04 / 21.98 mW  1.81 / 51.41 / 21.69 mW
+setup, SS / hold, FF           +18.9 / +8.6 ps          +21.7 / +9.0 ps
+skew, SS / TT / FF             42.1 / 37.9 / 35.4 ps    42.4 / 40.7 / 38.9 ps
+register clock slew, TT        47.6 ps                  49.4 ps
+static drop, VDD / VSS         0.79% / 0.81%            0.79% / 0.80%
+broadcast / stall              +30.7 / +45.0 ps         +40.5 / +36.3 ps
+macro read / argmax            +31.7 / +27.1 ps         +40.2 / +40.0 ps
+load stream in / out           +24.7 / +156.3 ps        +44.8 / +95.8 ps
+output stream in / out         +18.4 / +83.2 ps         +21.7 / +94.1 ps
+spare cells, beyond 50 um      714, 514                 850, 0
+flow against sign-off, setup SS 10.2 ps apart            0.3 ps apart
+wire length                    1,007,240 um             1,004,319 um
+drc draws                      13 (401 windows)         13 (397 windows)
+whole sign-off run             2,440 s                  3,767 s
+release run                    1,228 s                  1,341 s
+============================== ======================== ========================
+
+The path classes and ports are the stricter of the router's timer and
+sign-off's on sign-off's parasitics. Release 1.3.1's leakage, internal and
+switching power are release 1.3's, which it equals.
+
+To rebuild release 1.4, check out its release commit in a clean clone and
+run ``make signoff``, then ``make handoff`` for the files. The rebuilt DEF
+and GDS have the sums ``f8d6572f...`` and ``4a74c7d4...``, which
+``eco/start.sums`` also holds for the database and DEF. Release 1.3.1 and
+release 1.3, which carry ECO 1 on flow run F61, rebuild from their release
+commits (2eae461 and b55fbcf) with ``make signoff``, whose Makefile builds
+F61, checks it against ``eco/eco1_start.sha256`` and runs ECO 1; the
+releases before them rebuild from 12bbe2b, 4691a37, b5f1cb1 and cce3142.
+
+Known limits of the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The stall class from ``out_ready`` reads +36.3 ps, 8.7 ps under release
+  1.3.1 and under the release's floor of 40 ps. Three attempts did not bring
+  it back: a routed setup margin of 30 ps (flow runs F70 and F71), hold
+  buffers judged at each corner's own delay (from F71 on), and SLVT on every
+  path under 40 ps after routing (F75 and F76), which left 14 such paths
+  with no cell to change. The paths start at a port whose budget counts from
+  the registers' mean clock arrival, their registers were clocked 60 to
+  80 ps earlier at SS on the layouts traced, and hold at FF needs buffers on
+  the same paths. ``signoff/pending`` lists it as a project row.
+* The load stream's out port (``in_ready``) reads +95.8 ps, 60.5 ps under
+  release 1.3.1 and far inside its 290 ps budget. No attempt was made on it,
+  and its cause was not traced. ``signoff/pending`` lists it as a project
+  row.
+* Global routing ends with no gcell edge over capacity, but the first two
+  routed passes end with 10 and 6 edges over the adjusted capacity after ten
+  reroutes (all with free tracks), where release 1.3.1 ended every pass with
+  none; their detailed routes are clean.
+* The repairs change cells that share a net with a failing path: 8,011 of
+  global routing's 13,607 setup changes. Holding them to the failing
+  paths' own cells left the routed passes unable to close (flow runs F62 and
+  F65).
+* The routed passes' setup repair changed no cell on F76; the setup that the
+  release reaches after routing comes from the hold buffers taken out of
+  setup-critical paths, the first pass's balance and the SLVT step.
+* The own checks read neither the register clock slew at TT nor the slew of
+  every tree pin against sign-off's 50 ps; sign-off's clocks check does, and
+  failed flow run F75 on it.
+* The drc deck checks no implant width or spacing, and the recovery changes
+  the implant layers of 7,950 cells (396 to SLVT, 7,554 to LVT); thirteen draws of the deck checked 397 of the die's 637 windows, and the rest were not checked (*DRC draws of release 1.4*).
