@@ -65,6 +65,12 @@ rows of global routing's audit lie within 0.05 ps of the 20 ps margin, which
 the stage judged on exact slacks and wrote rounded to 0.1 ps. With the check
 allowing for that rounding (commit 67418d2), it passes on this build with the
 same counts. No change of any stage lay on a path that met its margins.
+After the release run, ``make own-checks`` at commit e95d6f8 on the same
+build passed 19 of 20 (the path check alone failing, on the stall class),
+and ``make own-checks-bad`` saw each of its 19 checks fail on its bad input,
+among them the repair check on a change given 500 ps of slack and on a
+missing stage, the spares check on the load channel's cluster taken out
+(89.9 um at worst), and the late change's start check on a changed sum.
 
 ``make signoff`` left the flow's final timing report to ``make finish`` in
 this commit; it was written on the same build afterwards: setup +22.0 ps at
