@@ -657,12 +657,13 @@ The flow changes in five ways (*fps_engine plan*, Routed timing and repair;
 
 * Every routed stage times sign-off's extraction of its own DEF, and the
   router's extraction runs nowhere in the flow. The flow's final report and
-  sign-off's slack check read the worst setup at SS and hold at FF 0.3 and 0.1 ps apart
-  (*Flow against sign-off on release 1.4*).
+  sign-off's slack check read the worst setup at SS and hold at FF 0.3 and
+  0.1 ps apart (*Flow against sign-off on release 1.4*).
 * The repairs of global routing and of the routed passes keep every cell
   dont_touch that neither lies on a failing path nor shares a net with one,
   bar SLVT in their first setup call, and pad hold only where it misses. An
-  own check reads every change: 15,305 changes in sign-off run 15, 8,011 of them beside failing paths and none on paths that met both margins.
+  own check reads every change: 15,305 changes in sign-off run 15, 8,011 of
+  them beside failing paths and none on paths that met both margins.
 * The last functional pass runs again while sign-off's extraction of it shows
   a violation, and a leakage recovery stage gives SLVT to the cells of paths
   under 40 ps on the final wires and takes every other SLVT cell back to LVT
@@ -713,7 +714,7 @@ macro read / argmax            +31.7 / +27.1 ps         +40.2 / +40.0 ps
 load stream in / out           +24.7 / +156.3 ps        +44.8 / +95.8 ps
 output stream in / out         +18.4 / +83.2 ps         +21.7 / +94.1 ps
 spare cells, beyond 50 um      714, 514                 850, 0
-flow against sign-off, setup SS 10.2 ps apart            0.3 ps apart
+flow against sign-off, SS      10.2 ps apart            0.3 ps apart
 wire length                    1,007,240 um             1,004,319 um
 drc draws                      13 (401 windows)         13 (397 windows)
 whole sign-off run             2,440 s                  3,767 s
@@ -740,8 +741,8 @@ Known limits of the flow
   1.3.1 and under the release's floor of 40 ps. Three attempts did not bring
   it back: a routed setup margin of 30 ps (flow runs F70 and F71), hold
   buffers judged at each corner's own delay (from F71 on), and SLVT on every
-  path under 40 ps after routing (F75 and F76), which left 14 such paths
-  with no cell to change. The paths start at a port whose budget counts from
+  path under 40 ps after routing (F75 and F76), which stopped with paths
+  under 40 ps and no cell left to change on them. The paths start at a port whose budget counts from
   the registers' mean clock arrival, their registers were clocked 60 to
   80 ps earlier at SS on the layouts traced, and hold at FF needs buffers on
   the same paths. ``signoff/pending`` lists it as a project row.
