@@ -742,10 +742,11 @@ Known limits of the flow
   it back: a routed setup margin of 30 ps (flow runs F70 and F71), hold
   buffers judged at each corner's own delay (from F71 on), and SLVT on every
   path under 40 ps after routing (F75 and F76), which stopped with paths
-  under 40 ps and no cell left to change on them. The paths start at a port whose budget counts from
-  the registers' mean clock arrival, their registers were clocked 60 to
-  80 ps earlier at SS on the layouts traced, and hold at FF needs buffers on
-  the same paths. ``signoff/pending`` lists it as a project row.
+  under 40 ps and no cell left to change on them. The paths start at a port
+  whose budget counts from the registers' mean clock arrival, their registers
+  were clocked 60 to 80 ps earlier at SS on the layouts traced, and hold at
+  FF needs buffers on the same paths. ``signoff/pending`` lists it as a
+  project row.
 * The load stream's out port (``in_ready``) reads +95.8 ps, 60.5 ps under
   release 1.3.1 and far inside its 290 ps budget. No attempt was made on it,
   and its cause was not traced. ``signoff/pending`` lists it as a project
