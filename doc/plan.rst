@@ -1041,8 +1041,9 @@ repair of global routing and of the routed passes therefore runs as follows
 Holding the repair to the failing paths' cells alone (flow runs F62 and
 F65) left global routing at -10.8 and +3.7 ps, and the routed passes could
 not bring the paths that routing left short back over zero. Freeing the
-cells within two nets (F69) freed 74,389 cells, most of the design, and its routed tree read 71.4 ps of skew at SS. One net is
-the release's choice. On flow run F76 global routing made 13,607 setup
+cells within two nets (F69) freed 74,389 cells, most of the design, and
+its routed tree read 71.4 ps of skew at SS. One net is the release's
+choice. On flow run F76 global routing made 13,607 setup
 changes (5,596 on failing paths and 8,011 beside them, 4,988 of them new
 SLVT cells) and 730 hold changes, and the routed passes added 968 hold
 buffers and no setup change. None was on a path that met both margins.
