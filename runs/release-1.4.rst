@@ -37,3 +37,8 @@ equals release 1.3.1's byte for byte.
 The drc deck drew the same 128 windows as sign-off run 15 (the default
 seed), with 62,039 stock markers in 11 rules. *DRC draws of release 1.4*
 gives the twelve further draws.
+
+CI ran ``.ci/run`` in a clean clone of commit e95d6f8 with an empty home
+folder and passed: 15 steps passed, none failed, in 1,981 s (33 minutes).
+Its ``make finish`` rebuilt flow run F76's DEF and GDS with the sums above.
+The commits after e95d6f8 change documents only.
