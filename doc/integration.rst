@@ -87,8 +87,8 @@ all ports, shift mode             2 ns      2 ns      on the 10 ns shift clock
 
 Each port is specified with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
 The clock uncertainty is 22 ps for setup and 8 ps for hold. ``clk`` and
-``ring_clk`` are asynchronous to each other, and the block needs no relation
-between them in the functional mode.
+``ring_clk`` are asynchronous to each other, and the ``ring_clk`` period must
+be at most 16 ``clk`` periods (86 MHz or more with ``clk`` at 1.375 GHz).
 
 The project's path check and sign-off read a port delay with a reference pin
 in two ways. For setup at an output, the router's timer takes the reference

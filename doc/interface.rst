@@ -41,6 +41,11 @@ Port                         Dir   Width Clock      Notes
 ``scan_out``                 out   32    --         scan chain outputs
 ============================ ===== ===== ========== =======================================
 
+The ``ring_clk`` period must be at most 16 ``clk`` periods (86 MHz or more
+with ``clk`` at 1.375 GHz). With a slower ring clock a core reset can drop a
+command whose job has already run, and a STATUS or counter read can mix bytes
+of two snapshots.
+
 Every input and output is registered at its port with three exceptions:
 
 * ``out_ready`` also drives the FIFO's read pointer and the next value of
@@ -68,11 +73,14 @@ Bits   Field
 
 A job takes exactly ``ceil(N / 2)`` beats. For odd ``N`` the upper half of
 the last beat is ignored. ``in_ready`` is high only in the load phase of a
-job, and it is low from the cycle after the last beat is transferred. A
-source that holds ``in_valid`` high across the end of a load keeps its next
-beat, because ``in_ready`` is already low in the following cycle. A beat
-offered while no job is loading is simply not accepted. Points are numbered
-in the order in which they arrive, from 0.
+job. It rises at the third core edge after the acknowledge of an accepted
+command rises, stays high until the last beat is transferred, and is low from
+the cycle after that transfer. A source that holds ``in_valid`` high across
+the end of a load keeps its next beat, because ``in_ready`` is already low in
+the following cycle. A beat offered while no job is loading is simply not
+accepted. The source may change ``in_valid`` and ``in_data`` in any cycle
+without a transfer, and only the beat at a transfer counts. Points are
+numbered in the order in which they arrive, from 0.
 
 Output stream
 -------------
@@ -101,6 +109,9 @@ group has ``K`` hits with ``K < 32``, slots ``K`` to 31 are copies of the
 record in slot 0 with the pad flag set and their own slot numbers. Hits after
 the 32nd are dropped. The centroid itself is always a hit, so slot 0 is never
 a pad.
+
+With ``out_ready`` high, the first record is on ``out_valid`` at most
+``(M - 1)(W + 12) + W + 21`` cycles after the last beat is transferred.
 
 The sink may hold ``out_ready`` low for any number of cycles, before or after
 ``out_valid`` rises, and no record is lost or repeated. While ``out_valid`` is
@@ -132,9 +143,20 @@ Query
 
 For each centroid in turn, every point ``i < N`` is compared with the
 programmed squared radius (34 bits, unsigned). The group's records are sent as
-described above. A sweep of a group takes ``W + 1`` cycles, but a group's sweep
-starts only when one of the two record buffers is free, so a small cloud is
-limited by the output stream (32 cycles a group) rather than by the sweep.
+described above. A sweep of a group takes ``W + 1`` cycles, and it starts
+only when one of the two record buffers is free. With ``out_ready`` high a
+buffer is free again ``W + 43`` cycles after its sweep started, so two groups
+take ``max(64, W + 43, 2W + 2)`` cycles, and the groups' first records leave
+as follows.
+
+============= ==========================================
+``W``         Cycles between the groups' first records
+============= ==========================================
+up to 21      32
+22 to 31      32 and ``W + 11`` in turn
+32 to 40      ``W + 1`` and 42 in turn
+41 and above  ``W + 1``
+============= ==========================================
 
 Job limits
 ~~~~~~~~~~
@@ -226,7 +248,7 @@ STATUS bits:
 ===== ==================== =====================================================
 Bit   Name                 Meaning
 ===== ==================== =====================================================
-0     busy                 a job is running
+0     busy                 a job is running, 1 exactly while phase is not 0
 2:1   phase                0 idle, 1 load, 2 sampling, 3 query
 3     refused              the last start command was refused
 4     dropped              a start command was dropped by a core reset
@@ -237,17 +259,17 @@ Bit   Name                 Meaning
 ===== ==================== =====================================================
 
 Bits 3 and 4 clear when a command is accepted. Bit 5 sets when a job's last
-record is transferred and clears when a command is accepted. Bit 7 clears at
-the next start command.
+record is transferred and clears when a command is accepted. Bit 7 clears
+when a start command raises a request.
 
 Counters
 ~~~~~~~~
 
 The counters clear when a command is accepted and saturate at ``2^32 - 1``.
 
-* LOAD_CYCLES counts the cycles in which the job is in its load phase. It
-  includes the cycle in which ``in_ready`` first rises and ends with the
-  cycle in which the last point word is written.
+* LOAD_CYCLES counts the cycles from the rise of ``in_ready`` to the last
+  beat's transfer, both included, plus 2 when ``ceil(N / 2)`` is a multiple
+  of 8 and plus 3 otherwise.
 * SAMPLE_CYCLES counts the cycles of the sampling phase, which follows the
   load phase directly and ends when the last centroid index has been written.
   It equals ``(M - 1) * (W + 12)`` plus at most 24 cycles.
@@ -289,9 +311,10 @@ after both resets have ended.
 
 Let edge ``L`` be the ``ring_clk`` edge at which the last flit of a start
 command that raises the request is sampled on ``ring_in_*``. Bit 6 is set at
-edge ``L + 2``. A STATUS read reports bit 6 as it stands at the edge at which
-its flit 3 is sampled, and a write is checked against bit 6 at the edge at
-which the idle cycle that ends it is sampled. The start packet holds off the
+edge ``L + 2``. A STATUS read reports bit 6 as it stands after the edge at
+which its flit 3 is sampled, and a write is checked against bit 6 as it
+stands after the edge at which the idle cycle that ends it is sampled, so a
+change at that edge counts. The start packet holds off the
 snapshot that falls due during it, so the ring side takes one at edge
 ``L + 2``, which the core sent before it saw the request. The snapshot after
 it carries the outcome and can be taken from edge ``L + 8``. If
@@ -358,8 +381,10 @@ from any start state. A shorter pulse may or may not reset the domain.
 With ``scan_mode`` high the synchronizers are bypassed and each reset input
 acts directly: the domain's registers take their reset values at every edge
 at which the input is low, and its ready and valid outputs are low while the
-input is low. The rule for ring runs after a reset (first flit at edge
-``B + 3`` or later) applies unchanged. ``scan_mode`` is meant for test and
+input is low. Every edge that these rules count from ``A + 2`` or ``B + 2``
+then counts from ``A`` or ``B``, so the first snapshot after a core reset
+starts at core edge ``B + 63``. The rule for ring runs after a reset (first
+flit at edge ``B + 3`` or later) applies unchanged. ``scan_mode`` is meant for test and
 changes only while both resets are held.
 
 Core reset alone
@@ -367,8 +392,8 @@ Core reset alone
 
 A core reset ends the running job. Its remaining records are not sent, the
 FIFO is emptied and ``in_ready`` and ``out_valid`` are low. The core's status
-returns to idle with the counters at 0 and the refused and done bits clear. The ring registers and any packet in
-progress are not affected.
+returns to idle with the counters at 0 and the refused, dropped and done bits
+clear. The ring registers and any packet in progress are not affected.
 
 If a start request is high when the core leaves reset (seen by the core's
 synchronizer in the first cycle after reset), the core acknowledges it without
@@ -445,8 +470,10 @@ meets a command then gives the following.
 Case                                         Command             Bit 6                            Bits 5:0 while bit 6 is 0
 ============================================ =================== ================================ ===========================
 Core reset, request high at core edge B      dropped (bit 4)     high, clears at ``T + 2``        show the drop
-Core reset, request withdrawn before edge B  ended by the reset  clears at ``(A + 2)' + 1``       last snapshot before the
-                                                                                                  reset, until edge ``T``
+Core reset, request withdrawn before edge B  ended by the reset  clears at ``(A + 2)' + 1``       last snapshot that the core
+                                                                                                  started before the reset,
+                                                                                                  which can still show the
+                                                                                                  ended job, until edge ``T``
 Core reset, request rising after core edge B runs or is refused  clears two edges after the       show the outcome
                                                                  outcome snapshot, not before
                                                                  ``T + 2``
@@ -480,7 +507,7 @@ edge, ``X'`` may be that edge or the next one. When the request rises within
 decides between a drop and a normal run when the request rises close to core
 edge ``B``. A STATUS bit whose value depends on such a choice is free:
 either value is correct. After power-up from a random
-state, bit 6 and bit 7 are free until the first core reset has ended with the
+state, bits 4, 6 and 7 are free until the first core reset has ended with the
 request known to be low.
 
 Where requests meet

@@ -99,7 +99,7 @@ reason = "configuration is static while the command request is high and is captu
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_link.snapshot_status*", "u_core_link.snapshot_load_cycles*", "u_core_link.snapshot_sample_cycles*", "u_core_link.snapshot_query_cycles*", "u_core_link.snapshot_iteration_max*"]
-reason = "the status snapshot is static while the snapshot request is high and is captured once the synchronized request is seen"
+reason = "the status snapshot is static while the snapshot request is high and is captured once the synchronized request is seen, with the ring_clk period at most 16 clk periods (Interface of fps_engine, Ports)"
 
 # Resets
 [[crossing]]
