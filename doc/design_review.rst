@@ -232,8 +232,8 @@ of its own DEF                                  capacitance and a path 41 ps und
                                                                                                 (*Flow against sign-off on
                                                                                                 release 1.4*)
 the repairs keep every cell dont_touch that     global routing's repair resized 14,491 cells,   own check ``repair``, which
-neither lies on a failing path nor shares a net most on paths that met, and ECO 1 took 10,916  failed on a change given 500 ps
-with one, and SLVT comes in a second call       SLVT cells back                                 of slack and on a missing stage
+neither lies on a failing path nor shares a     most on paths that met, and ECO 1 took 10,916   failed on a change given 500 ps
+net with one, and SLVT comes in a second call   SLVT cells back                                 of slack and on a missing stage
 SLVT first on paths under 40 ps, then SLVT to   the last pass's route left a path at -6.2 ps;   sign-off setup goal (+18.5 ps);
 LVT where every path keeps its slack, in a      a late change after the flow is what the        own SLVT check at 6%; power
 stage of the flow                               release sets out to end                         goal at 104.8 mW
