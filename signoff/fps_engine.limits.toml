@@ -1,7 +1,7 @@
 # Bleak-FPS sign-off limits, from the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0
