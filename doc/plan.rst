@@ -133,7 +133,8 @@ so the ping-pong needs no bypass. The first iteration takes the old minimum as
 ``2^32 - 1`` and reads no bank.
 
 In query, the list read and the coordinate read of the next centroid take one
-bubble in the sweep, so a group takes ``W + 1`` cycles.
+bubble in the sweep, so a group's sweep takes ``W + 1`` cycles. The period of
+the groups is given in *Interface of fps_engine* (Query).
 
 Stall and freeze
 ----------------
@@ -1065,7 +1066,23 @@ against the limit of 320 ps and took a lane path to -6.2 ps. The pass
 therefore runs in rounds: each round's DEF is extracted, and
 ``flow/routed_check.tcl`` fails the round on setup or hold under zero or on
 a slew or capacitance violation, in which case the pass runs again on those
-wires, up to four rounds in all.
+wires, up to four rounds in all. The first round that passes gives the
+stage's files, and the stage fails when the fourth round fails the check.
+
+Gates of the routed stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make droute`` builds the detailed route and the four routed repair passes,
+and ``make finish`` the rest of the flow. Each ends with a gate
+(``scripts/flow_gate.py``) on the router's DRC report of the last pass's
+accepted round and on the timing of its database at SS and FF
+(``5_6_eco.timing`` for ``droute`` and ``6_final.timing`` for ``finish``). A
+router DRC violation or negative setup or hold at either corner fails the
+gate unless ``signoff/pending`` lists it under the key that the gate prints
+(for example ``flow-6_final-setup-slow``) with the figure that the gate
+measures. A row whose item is met, or whose figure differs, fails the gate
+too. The route alone is not gated, because the routed passes repair what it
+leaves (setup -17.8 ps at SS and hold +0.1 ps at FF on flow run F76).
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -1106,4 +1123,6 @@ placement, clock tree, logic and every wire and via of the release, and
 ``make signoff LAYOUT=eco`` signs it off with the hand-off views built from
 it. ``make eco-start`` writes the sums of a new release's database and DEF.
 Releases 1.3 and 1.3.1 carry ECO 1, which builds from their commits
-(*Release notes of fps_engine*).
+(*Release notes of fps_engine*). Its scripts, cell list and configuration
+are kept in ``eco/release-1.3.1/``, outside the build and CI, and run at
+commit 2eae461.

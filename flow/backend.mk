@@ -38,6 +38,11 @@ REPORT_DIR = $(LAYOUT_DIR)/reports
 	    $(call run_backend,flow/stage_timing.tcl,$(LOG_DIR)/$(notdir $*)_timing.log) || { tail -30 $(LOG_DIR)/$(notdir $*)_timing.log; exit 1; }
 	@cat $@
 
+# Gate of a routed stage
+# A router DRC violation or negative setup or hold at either corner fails the stage, unless
+# signoff/pending lists the item with its figure under the key that the gate prints.
+flow_gate = python3 scripts/flow_gate.py --stage $(1) --timing $(2) --drc $(3) --pending $(4)
+
 # Clock trees, then timing repair on the built trees
 cts: $(CTS_DB)
 
@@ -59,8 +64,6 @@ $(GRT_DB): $(LAYOUT_DIR)/5_1_grt.sha256
 	@grep -E "^(worst slack|tns)|overflow|stage run time" $(LOG_DIR)/5_1_grt.log | tail -8
 
 # Detailed routing and fill
-droute: $(ROUTE_DB) $(LAYOUT_DIR)/5_2_route.timing
-
 $(LAYOUT_DIR)/5_2_route.sha256: $(GRT_DB) $(FUNC_SDC) flow/setup.tcl flow/detailed_route.tcl
 $(ROUTE_DB): $(LAYOUT_DIR)/5_2_route.sha256
 	@echo "layout: detailed routing"
@@ -115,14 +118,18 @@ $(LAYOUT_DIR)/5_5_eco.odb: $(LAYOUT_DIR)/5_5_eco.sha256
 # rerouted scan input net left 341 ps of slew at SS against the limit of 320 ps and took a lane path
 # to -6.2 ps. Each round extracts the pass's DEF, and a failing check (flow/routed_check.tcl: setup
 # or hold under 0, or a slew or capacitance violation) runs the pass again on those wires, up to
-# three more times. The last round's files become the stage's.
+# three more times. The round that passes its check gives the stage's files, and the stage fails
+# when the last round fails it.
 LAST_PASS_ROUNDS = 4
+last_pass_verdict = grep -q "^check: PASS" "$(1)" || \
+    { echo "layout: last functional pass: FAIL, its last round still fails the check ($(1))"; exit 1; }
 $(LAYOUT_DIR)/5_6_eco.sha256: $(LAYOUT_DIR)/5_5_eco.odb $(LAYOUT_DIR)/5_5_eco.signoff.spef $(FUNC_SDC) flow/setup.tcl flow/eco_fix.tcl \
     flow/decap.tcl flow/repair_audit.tcl flow/parasitics.tcl flow/routed_check.tcl $(ROUTED_REPAIR_HOOKS)
 $(ECO_DB): $(LAYOUT_DIR)/5_6_eco.sha256
 	@echo "layout: routed repair, last functional pass"
-	@rm -f $(LAYOUT_DIR)/5_6_eco_*.odb $(LAYOUT_DIR)/5_6_eco_*.def $(LAYOUT_DIR)/5_6_eco_*.spef $(REPORT_DIR)/repair_audit_5_6_eco*.txt
-	@start_db=$(LAYOUT_DIR)/5_5_eco.odb; start_spef=$(LAYOUT_DIR)/5_5_eco.signoff.spef; \
+	@rm -f $(LAYOUT_DIR)/5_6_eco_*.odb $(LAYOUT_DIR)/5_6_eco_*.def $(LAYOUT_DIR)/5_6_eco_*.spef $(REPORT_DIR)/repair_audit_5_6_eco*.txt \
+	    $(REPORT_DIR)/5_6_eco*_drc.rpt
+	@start_db=$(LAYOUT_DIR)/5_5_eco.odb; start_spef=$(LAYOUT_DIR)/5_5_eco.signoff.spef; check_log=; \
 	for round in $$(seq 1 $(LAST_PASS_ROUNDS)); do \
 	    stage=$(LAYOUT_DIR)/5_6_eco_$$round; \
 	    echo "layout: last functional pass, round $$round"; \
@@ -132,13 +139,22 @@ $(ECO_DB): $(LAYOUT_DIR)/5_6_eco.sha256
 	    DESIGN_DEF=$$stage.def HANDOFF_SPEF=$$stage.signoff.spef \
 	        $(call run_openroad,flow/parasitics.tcl,$(LOG_DIR)/5_6_eco_$${round}_parasitics.log) || \
 	        { tail -30 $(LOG_DIR)/5_6_eco_$${round}_parasitics.log; exit 1; }; \
-	    if DESIGN_DB=$$stage.odb DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$$stage.signoff.spef \
-	        $(call run_backend,flow/routed_check.tcl,$(LOG_DIR)/5_6_eco_$${round}_check.log); then \
-	        grep -E "^check: " $(LOG_DIR)/5_6_eco_$${round}_check.log; break; fi; \
-	    grep -E "^check: " $(LOG_DIR)/5_6_eco_$${round}_check.log; \
+	    check_log=$(LOG_DIR)/5_6_eco_$${round}_check.log; \
+	    DESIGN_DB=$$stage.odb DESIGN_SDC=$(FUNC_SDC) DESIGN_SPEF=$$stage.signoff.spef \
+	        $(call run_backend,flow/routed_check.tcl,$$check_log); \
+	    grep -E "^check: " $$check_log; \
+	    if grep -q "^check: PASS" $$check_log; then break; fi; \
 	    start_db=$$stage.odb; start_spef=$$stage.signoff.spef; \
 	done; \
-	cp $$stage.def $(LAYOUT_DIR)/5_6_eco.def && cp $$stage.odb $@ && cp $$stage.signoff.spef $(LAYOUT_DIR)/5_6_eco.signoff.spef
+	$(call last_pass_verdict,$$check_log); \
+	cp $$stage.def $(LAYOUT_DIR)/5_6_eco.def && cp $$stage.odb $@ && cp $$stage.signoff.spef $(LAYOUT_DIR)/5_6_eco.signoff.spef && \
+	cp $(REPORT_DIR)/$$(basename $$stage)_drc.rpt $(REPORT_DIR)/5_6_eco_drc.rpt
+
+# Detailed routing with its routed repair passes, and the gate on their result
+# The route alone is not gated, because it leaves the setup that the passes repair (-17.8 ps at SS
+# on flow run F76).
+droute: $(ECO_DB) $(LAYOUT_DIR)/5_6_eco.timing
+	@$(call flow_gate,5_6_eco,$(LAYOUT_DIR)/5_6_eco.timing,$(REPORT_DIR)/5_6_eco_drc.rpt,signoff/pending)
 
 # Skew of the routed tree at every corner, after the last pass that can change it
 # The balance judges each resize before its pass routes the changes again, so the routed tree
@@ -214,6 +230,7 @@ $(RECOVER_DB): $(LAYOUT_DIR)/5_7_recover.sha256
 
 # Final database, netlist, parasitics, GDS and hand-off views
 finish: $(FINAL_GDS) $(LAYOUT_DIR)/6_final.timing timing-views
+	@$(call flow_gate,6_final,$(LAYOUT_DIR)/6_final.timing,$(REPORT_DIR)/5_6_eco_drc.rpt,signoff/pending)
 
 $(LAYOUT_DIR)/6_final.sha256: $(RECOVER_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/finish.tcl
 $(FINAL_DB): $(LAYOUT_DIR)/6_final.sha256
@@ -372,7 +389,10 @@ own-checks: $(SIGNED_DB) $(CELL_MODELS)
 # renumbered into its place, which must fail on a channel register beyond reach; clock slew: a
 # limit of 1 ps, and the shift constraints without their limit; scan shift: the polarity of
 # chain 0 inverted; reset: a run with both resets held high; repair: a change of the first routed
-# pass given 500 ps of setup and hold slack, and the audit of the shift pass left out.
+# pass given 500 ps of setup and hold slack, and the audit of the shift pass left out; flow gate:
+# the final DRC report with one violation more, the final timing with setup at SS and hold at FF
+# made negative, a negative setup that signoff/pending lists with another figure, and the timing cut
+# to one corner; last pass: the routed check of the final database at a 600 ps core period.
 BAD_DIR = $(CHECK_DIR)/bad
 BAD_DEF = $(LAYOUT_DIR)/3_place.def
 bad_command_skew = $(call check_skew,SS,$(BAD_DEF),)
@@ -416,10 +436,28 @@ bad_command_scan_shift = $(call check_chains,$(SIGNED_DEF),$(CHAIN_MAP)) > /dev/
     sed "s/INVERTS \[CHAINS\] = '{1'b\([01]\)/INVERTS [CHAINS] = '{!1'b\1/" $(CHECK_DIR)/scan_chains.svh > $(BAD_DIR)/scan_chains.svh; \
     $(call check_scan_shift,$(BAD_DIR))
 bad_command_reset_x = $(call check_reset_x,+no_reset)
+FINAL_TIMING = $(LAYOUT_DIR)/6_final.timing
+FINAL_DRC = $(REPORT_DIR)/5_6_eco_drc.rpt
+bad_command_gate_drc = { cat $(FINAL_DRC); printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer M2\n'; } \
+    > $(BAD_DIR)/gate_drc.rpt; $(call flow_gate,6_final,$(FINAL_TIMING),$(BAD_DIR)/gate_drc.rpt,signoff/pending)
+bad_command_gate_setup = sed '/slow corner/ s/setup \([0-9]\)/setup -\1/' $(FINAL_TIMING) > $(BAD_DIR)/gate_setup.timing; \
+    $(call flow_gate,6_final,$(BAD_DIR)/gate_setup.timing,$(FINAL_DRC),signoff/pending)
+bad_command_gate_hold = sed '/fast corner/ s/hold \([0-9]\)/hold -\1/' $(FINAL_TIMING) > $(BAD_DIR)/gate_hold.timing; \
+    $(call flow_gate,6_final,$(BAD_DIR)/gate_hold.timing,$(FINAL_DRC),signoff/pending)
+bad_command_gate_listed = sed '/slow corner/ s/setup \([0-9]\)/setup -\1/' $(FINAL_TIMING) > $(BAD_DIR)/gate_listed.timing; \
+    { cat signoff/pending; echo "flow-6_final-setup-slow   setup at SS -99.9 ps"; } > $(BAD_DIR)/gate_listed.pending; \
+    $(call flow_gate,6_final,$(BAD_DIR)/gate_listed.timing,$(FINAL_DRC),$(BAD_DIR)/gate_listed.pending)
+bad_command_gate_unparsed = head -1 $(FINAL_TIMING) > $(BAD_DIR)/gate_unparsed.timing; \
+    $(call flow_gate,6_final,$(BAD_DIR)/gate_unparsed.timing,$(FINAL_DRC),signoff/pending)
+bad_command_last_pass = sed 's/^set core_period 727$$/set core_period 600/' $(FUNC_SDC) > $(BAD_DIR)/last_pass.sdc; \
+    grep -q "^set core_period 600$$" $(BAD_DIR)/last_pass.sdc || { echo "last pass: no core period to shorten"; exit 0; }; \
+    DESIGN_DB=$(FINAL_DB) DESIGN_SDC=$(BAD_DIR)/last_pass.sdc DESIGN_SPEF=$(FINAL_SPEF) \
+        $(call run_backend,flow/routed_check.tcl,$(BAD_DIR)/last_pass_check.log); \
+    $(call last_pass_verdict,$(BAD_DIR)/last_pass_check.log)
 BAD_NAMES = skew paths paths_floor utilization slvt outline footprint decap chains spares spares_kit spares_channel repair \
-    repair_stage clock_slew clock_slew_unset scan_shift reset_x
+    repair_stage clock_slew clock_slew_unset scan_shift reset_x gate_drc gate_setup gate_hold gate_listed gate_unparsed last_pass
 
-own-checks-bad: $(SIGNED_DB) $(CELL_MODELS)
+own-checks-bad: $(SIGNED_DB) $(CELL_MODELS) $(FINAL_TIMING)
 	@mkdir -p $(BAD_DIR); missed=0; \
 	$(foreach name,$(BAD_NAMES),\
 	    if ( $(bad_command_$(name)) ) > $(BAD_DIR)/$(name).out 2>&1; then missed=$$((missed + 1)); \

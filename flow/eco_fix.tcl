@@ -997,11 +997,12 @@ for {set pass 1} {$pass <= 10 && [eco_overflow_edges] > 0} {incr pass} {
     puts "eco: reroute pass $pass leaves [eco_overflow_edges] gcell edges over capacity"
 }
 puts "eco: global route overflow on [eco_overflow_edges] gcell edges"
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+set drc_report $report_dir/[file rootname [file tail $::env(STAGE_DB)]]_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
 
 # Route once more from these wires, which closes the few violations a single call can leave
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
