@@ -178,7 +178,8 @@ Clock            Period       Domain
 The two clocks are asynchronous. Only single control bits cross between them,
 each through a two-stage synchronizer: the command request and acknowledge
 and the snapshot request and acknowledge. The configuration and snapshot
-buses cross as data held static under those handshakes.
+buses cross as data held static under those handshakes, which holds for the
+ring clock periods that *Interface of fps_engine* (Ports) allows.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -733,6 +733,7 @@ release 1.3, which carry ECO 1 on flow run F61, rebuild from their release
 commits (2eae461 and b55fbcf) with ``make signoff``, whose Makefile builds
 F61, checks it against ``eco/eco1_start.sha256`` and runs ECO 1; the
 releases before them rebuild from 12bbe2b, 4691a37, b5f1cb1 and cce3142.
+ECO 1's files are also kept in ``eco/release-1.3.1/``, outside the build.
 
 Known limits of the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,12 +746,12 @@ Known limits of the flow
   under 40 ps and no cell left to change on them. The paths start at a port
   whose budget counts from the registers' mean clock arrival, their registers
   were clocked 60 to 80 ps earlier at SS on the layouts traced, and hold at
-  FF needs buffers on the same paths. ``signoff/pending`` lists it as a
-  project row.
+  FF needs buffers on the same paths. The README lists it as a weakness,
+  because the locked list of open items permits no project row in
+  ``signoff/pending``.
 * The load stream's out port (``in_ready``) reads +95.8 ps, 60.5 ps under
   release 1.3.1 and far inside its 290 ps budget. No attempt was made on it,
-  and its cause was not traced. ``signoff/pending`` lists it as a project
-  row.
+  and its cause was not traced. The README lists it as a weakness.
 * Global routing ends with no gcell edge over capacity, but the first two
   routed passes end with 10 and 6 edges over the adjusted capacity after ten
   reroutes (all with free tracks), where release 1.3.1 ended every pass with
