@@ -768,7 +768,8 @@ Known limits of the flow
   failed flow run F75 on it.
 * The project's own path check fails on the stall class's floor, so ``make
   signoff`` ends with an error after sign-off's verdict: 19 of 20 own checks
-  pass on sign-off run 15's build at the release commit, and each of the 19
-  checks fails on its bad input (*Sign-off run 15*).
+  pass on sign-off run 15's build at the release commit and on sign-off run
+  16's, and each check fails on its bad input (*Sign-off run 15*, *Sign-off
+  run 16*).
 * The drc deck checks no implant width or spacing, and the recovery changes
   the implant layers of 7,950 cells (396 to SLVT, 7,554 to LVT); thirteen draws of the deck checked 397 of the die's 637 windows, and the rest were not checked (*DRC draws of release 1.4*).

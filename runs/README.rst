@@ -134,6 +134,8 @@ its overflow is the tracks over the adjusted capacity after global routing
 .. _release-1.4: release-1.4.rst
 .. _correlation-1.4: correlation-1.4.rst
 .. _drc-1.4: drc-1.4.rst
+.. _gates-1.4: gates-1.4.rst
+.. _signoff-16: signoff-16.rst
 
 Sign-off run 2 (`signoff-2`_) read the database of F2, and sign-off run 3
 (`signoff-3`_) that of F3.
@@ -211,4 +213,7 @@ is that of global routing. Sign-off run 15 (`signoff-15`_) rebuilt F76 bit
 for bit from a clean checkout and passed; the release run of 1.4
 (`release-1.4`_) read the same build, the flow's final report was compared
 with sign-off (`correlation-1.4`_), and twelve drc draws ran on F76's GDS
-(`drc-1.4`_).
+(`drc-1.4`_). The gates of the routed steps were added after the release,
+and CI passed them on F76, rebuilt bit for bit (`gates-1.4`_). Sign-off run
+16 (`signoff-16`_) rebuilt F76 again with the gated flow and the locked
+limits of 80,000 cells, and passed with every figure of run 15.
