@@ -771,5 +771,10 @@ Known limits of the flow
   pass on sign-off run 15's build at the release commit and on sign-off run
   16's, and each check fails on its bad input (*Sign-off run 15*, *Sign-off
   run 16*).
+* With ``out_ready`` high the bench expects the groups of a job
+  ``max(32, W + 1)`` cycles apart, which the query misses for ``W`` of 22
+  to 40 (*Interface of fps_engine*, Query). No bench run holds ``out_ready``
+  high through such a job, so the check passes, and a run that did would
+  fail on a correct engine.
 * The drc deck checks no implant width or spacing, and the recovery changes
   the implant layers of 7,950 cells (396 to SLVT, 7,554 to LVT); thirteen draws of the deck checked 397 of the die's 637 windows, and the rest were not checked (*DRC draws of release 1.4*).
