@@ -56,11 +56,12 @@ Commands
 
 .. code-block:: sh
 
-   # every endpoint at one corner and side, in the router's timer and then in sign-off's
+   # every endpoint at one corner and side, in the router's timer and then in sign-off's;
+   # ROUTER is the router's command line of run_check_script (tools/backend_tools.mk), on 1 thread
    CHECK_DEF=build/fps_engine/6_final.def CHECK_SPEF=build/fps_engine/6_final.signoff.spef \
        CHECK_SDC=constraints/fps_engine.func.sdc CHECK_CORNER=SS CHECK_SIDE=max \
        CHECK_SEQ_DIR=build/fps_engine/lib CHECK_TABLE=max_SS_router.tsv \
-       laypnr -threads 1 -exit scripts/path_slack.tcl
+       $ROUTER scripts/path_slack.tcl
    # ... the same with openroad -no_splash -no_init for max_SS_signoff.tsv, and for
    # TT (max and min) and FF (min)
    python3 scripts/slack_compare.py max_SS_signoff.tsv max_SS_router.tsv

@@ -13,13 +13,10 @@ The layout equals flow run F76 bit for bit: final database
 
 Verdict of ``make signoff``: SIGNOFF PASS, 29 checks passed, 5 not
 applicable (lock, frozen, antenna, levels, faults). The lock check was not
-applicable because the clone had no locked folder beside it:
+applicable because the clone had no folder of locked files beside it, so
+nothing was compared.
 
-.. code-block:: text
-
-   N/A   lock         there is no ../shared/lock, so nothing was compared
-
-With the locked folder put beside the clone, ``signoff run
+With that folder put beside the clone, ``signoff run
 signoff/fps_engine.toml --only lock`` passed (3 of 3), and the whole command
 ran again on the same build (``--out build/signoff/whole16``, 1,414 s):
 
