@@ -746,9 +746,9 @@ Known limits of the flow
   under 40 ps and no cell left to change on them. The paths start at a port
   whose budget counts from the registers' mean clock arrival, their registers
   were clocked 60 to 80 ps earlier at SS on the layouts traced, and hold at
-  FF needs buffers on the same paths. The README lists it as a weakness,
-  because the locked list of open items permits no project row in
-  ``signoff/pending``.
+  FF needs buffers on the same paths. It stands in ``signoff/pending``
+  under the key ``paths-stall`` with this figure and cause, and the README
+  lists it as a weakness.
 * The load stream's out port (``in_ready``) reads +95.8 ps, 60.5 ps under
   release 1.3.1 and far inside its 290 ps budget. No attempt was made on it,
   and its cause was not traced. The README lists it as a weakness.
