@@ -470,10 +470,10 @@ meets a command then gives the following.
 Case                                         Command             Bit 6                            Bits 5:0 while bit 6 is 0
 ============================================ =================== ================================ ===========================
 Core reset, request high at core edge B      dropped (bit 4)     high, clears at ``T + 2``        show the drop
-Core reset, request withdrawn before edge B  ended by the reset  clears at ``(A + 2)' + 1``       last snapshot that the core
-                                                                                                  started before the reset,
-                                                                                                  which can still show the
-                                                                                                  ended job, until edge ``T``
+Core reset, request withdrawn before edge B  ended by the reset  clears at ``(A + 2)' + 1``       last snapshot taken, which the
+                                                                                                  core started before the reset
+                                                                                                  and can still show the ended
+                                                                                                  job, until edge ``T``
 Core reset, request rising after core edge B runs or is refused  clears two edges after the       show the outcome
                                                                  outcome snapshot, not before
                                                                  ``T + 2``

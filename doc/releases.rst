@@ -635,10 +635,6 @@ Known limits of the bench
 * The every-edge comparison of the handshake wrapper runs only in
   ``tb/run.sh``, not in sign-off's bench, which builds the bench without the
   wrapper.
-* A 512-point job with ``out_ready`` high starts its groups 33 and 42 cycles
-  apart in turn, where the interface's description of the query suggests
-  33 (*Interface of fps_engine*, Query). No run uses that size, and it was
-  seen in a probe run that is not kept.
 * The agent's handshake model repeats its step code for its two copies and
   both clocks, and the phase cases repeat some of the command cases' setup.
 
